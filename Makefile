@@ -13,7 +13,7 @@ REPORTS = $(BUILD)/reports
 RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW = flow/settings.tcl flow/kit.tcl $(SDC)
 PLACED = $(BUILD)/3_4_placed.odb
-FRONT_CHECKS = lock,design,bench,mutants
+FRONT_CHECKS = lock,design,bench,mutants,coverage
 
 export PLATFORM_DIR CELL_LIBS SRAM_VIEWS TECH_LEF CELL_LEF SLOW_CORNER FAST_CORNER SRAMS SRAM_CORNER DONT_USE THREADS
 export TOP DESIGN_JSON KIT_COPY SDC REPORTS
@@ -29,7 +29,7 @@ define stage
 endef
 
 .PHONY: all views synth floorplan pdn io_place global_place resize detail_place place image feed-points \
-	check-floorplan early design-checks ci clean
+	check-floorplan early design-checks reset-tree ci clean
 
 all: place check-floorplan
 
@@ -103,13 +103,18 @@ design-checks:
 	$(call stage,signoff_front,signoff run $(CONFIG) --only $(FRONT_CHECKS))
 	@tail -3 $(LOGS)/signoff_front.log
 
+reset-tree:
+	$(call stage,reset_tree,tests/reset_tree.sh)
+	@cat $(LOGS)/reset_tree.log
+
 # CI
-# Sign-off's front checks (lock, design, bench, mutants) run beside the flow through placement; the early
-# constraint check and the floorplan check follow on the placed database.
+# Sign-off's front checks (lock, design, bench, mutants, coverage) run beside the flow through placement; the reset
+# structure check, the early constraint check and the floorplan check follow.
 ci:
 	@mkdir -p $(LOGS)
 	@rm -f $(LOGS)/times.txt
 	$(MAKE) --no-print-directory -j2 design-checks detail_place
+	$(MAKE) --no-print-directory reset-tree
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 	@cat $(LOGS)/times.txt

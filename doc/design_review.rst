@@ -3,6 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan.
 Each worked concrete cases through it and reported only faults that it could show.
+A second review of the plan worked further cases through it (DR-15 to DR-20).
 The table keeps every finding, the fix now in the plan, and the test or run that covers it.
 A cover marked "open" has no test yet.
 
@@ -53,7 +54,7 @@ A cover marked "open" has no test yet.
    * - DR-08
      - ``ctrl_rst_n`` alone changes the running chains' settings at an untimed moment and loses the layers' pairing.
      - serious
-     - Settings cross only on ``COMMIT`` into ``clk`` registers that only ``rst_n`` clears, apply through the buffer tag, and reload the last committed values after ``rst_n``.
+     - Settings cross only on ``COMMIT`` into ``clk`` registers that only the reset of both domains clears (DR-20), and apply through the buffer tag.
      - bench run ``ctrl_reset``
    * - DR-09
      - A second point-table load lands in the bank still in use while a switch is pending, and the bank register disagrees with ``csr`` after either reset alone.
@@ -85,3 +86,33 @@ A cover marked "open" has no test yet.
      - minor
      - The outline counts taps as utilization does, and the slice is chosen on logic cells.
      - floorplan check (utilization), size record in ``runs/``
+   * - DR-15
+     - Framing revision, core at QPSK, 2/15, BCH: a 1,500-byte ALP packet needs seven codewords of 249 bytes. It fills both core buffers and holds the shared input, while the enhanced layer waits for core cells, so the output stops for good.
+     - serious
+     - In the framing revision ``pkt_tdest`` may change inside an ALP packet, each layer keeps its own framing state, and the order rule applies to each codeword's share of the bytes.
+     - not built yet; the framing revision's bench gets a run with such a packet (plan, Framing revision input)
+   * - DR-16
+     - Codeword B (bank 0) is mapped, C (bank 1) waits in the other buffer, and software commits bank 0 again. If only the mapper's bank and the pending bank were locked, a load into bank 1 would change C's points with OKAY.
+     - moderate
+     - A bank is locked while a held codeword's tag, the committed bank of a layer that holds a codeword, the mapper's codeword or the one before it names it. The RTL already locked all four; the interface note now lists them.
+     - bench run ``point_load``
+   * - DR-17
+     - ``rst_n`` falls just before a ``clk`` edge while the DDR master's address register, which outlives the reset, samples logic that the reset clears asynchronously in the same instant, so it can issue a mixed address. Static timing does not see it.
+     - serious
+     - Every register of the function takes its reset asserted and released on its own clock, through a second, synchronously asserting ``reset_sync``. The clears are timed paths.
+     - reset structure check (``make reset-tree``), recovery and removal timing in sign-off, four-state reset run
+   * - DR-18
+     - After ``rst_n`` alone a source that goes on with its sequence (or is inside a packet) fills both enhanced buffers while the core layer is empty, and no cell ever leaves.
+     - serious
+     - After ``rst_n`` alone the input is halted and discards words until ``CTRL.RESTART`` and the next packet boundary. The source resumes with the first codewords of both layers.
+     - bench run ``core_reset`` (source continues through the reset, restart inside a packet), ``order``
+   * - DR-19
+     - After a restart, row ``j`` is visited before any write of its cells. Reading DDR anyway would output cells of the previous stream, and a DDR model that starts at zero cannot tell.
+     - moderate
+     - A slot of the first lap outputs a zero cell made in the block and issues no DDR read. The RTL already did this; the plan and interface note now state it.
+     - DDR model with non-zero contents and a check on reads of unwritten words, in every run
+   * - DR-20
+     - Software commits settings, then ``ctrl_rst_n`` alone, then ``rst_n`` alone. The core domain reloaded the defaults from ``csr``, and the source's packets no longer fit the rate.
+     - serious
+     - The committed settings live in ``clk`` registers that only the reset of both domains clears.
+     - bench run ``ctrl_reset``

@@ -21,10 +21,10 @@ Clocks and resets
      - Register clock, 41.472 MHz, rising edge aligned with every other rising edge of ``clk``
    * - ``rst_n``
      - in
-     - Core reset, active low, asserted asynchronously, released on ``clk``
+     - Core reset, active low, may fall and rise at any time
    * - ``ctrl_rst_n``
      - in
-     - Register reset, active low, asserted asynchronously, released on ``ctrl_clk``
+     - Register reset, active low, may fall and rise at any time
    * - ``scan_en``
      - in
      - Scan shift enable, 0 in functional mode
@@ -37,6 +37,14 @@ Clocks and resets
    * - ``scan_out[7:0]``
      - out
      - Scan chain outputs, 0 in the RTL until the chains are stitched
+
+Each reset pin is synchronised to its own clock before it reaches any register of the function, for assertion as well as release.
+The core domain enters reset on the second rising edge of ``clk`` after ``rst_n`` falls, and its outputs show their reset values after the next edge at the latest.
+It leaves reset on the fourth rising edge after ``rst_n`` rises, and ``pkt_tready`` can be 1 from the next edge.
+The register domain does the same on ``ctrl_clk`` edges for ``ctrl_rst_n``.
+A reset pin must therefore stay low for at least two cycles of its clock, and the clock must run while it is low.
+The reset of both domains, which clears the state that must outlive a reset of one domain, is asserted and released on ``clk`` edges in the same way, while both pins are low together.
+With ``test_mode`` at 1 the registers take the reset pins directly.
 
 Packet input (``pkt_``, AXI4-Stream, west edge)
 -----------------------------------------------
@@ -78,6 +86,23 @@ The source must therefore send packets in the order of the first output cell of 
 When the head word has waited for 256 cycles on a layer without a free buffer while the other layer holds no codeword and its mapper has no cell to give, ``STATUS.ORDER_ERR`` is set and ``ORDER_COUNT`` counts one event for that wait.
 A shorter wait of this kind can happen at a legal edge of the order window, while a freed buffer's state settles.
 The block is then deadlocked and ``rst_n`` is the recovery.
+
+Restart after ``rst_n`` alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A source that was not reset may go on with its sequence after ``rst_n`` alone, and may be inside a packet when ``rst_n`` falls.
+To avoid taking such words as the start of a packet, the input is halted after a reset of the core domain alone.
+
+- ``STATUS.INPUT_HALTED`` is set when the core domain enters reset while ``ctrl_rst_n`` is high.
+- While the core domain is out of reset and the input is halted, ``pkt_tready`` is 1 and every word is taken and discarded.
+- Writing 1 to ``CTRL.RESTART`` ends the halt at the next packet boundary. If the last word taken before the write response is sent had ``pkt_tlast`` at 1, the next word starts a packet. Otherwise words are discarded up to and including the next word with ``pkt_tlast`` at 1, and ``INPUT_HALTED`` stays 1 until then.
+- ``INPUT_HALTED`` falls within 8 ``clk`` cycles of the ``RESTART`` write response, or of the word with ``pkt_tlast`` that ends the halt.
+- A ``RESTART`` written while the core domain is in reset, or while the input is not halted, has no effect.
+- The block follows packet boundaries on ``pkt_`` through ``rst_n``, words taken during the halt included. Only the reset of both domains clears that state, and it also clears ``INPUT_HALTED``, so after both resets the first word starts a packet.
+
+The first packet accepted after the halt starts a new stream, as at power-up.
+The source must resume there with the first codewords of both layers, which start on one cell, and keep the packet order rule from there.
+A discarded word changes no status flag or count.
 
 Cell output (``cell_``, AXI4-Stream, east edge)
 -----------------------------------------------
@@ -201,6 +226,7 @@ A write burst covers consecutive slots, two cells a beat, and never crosses a 12
 A read is one beat, and the cell is its lower half for an even slot and its upper half for an odd one.
 Up to 16 reads are outstanding.
 Slot ``t`` is output only after cell ``t`` has entered the interleaver, so the block gives as many cells as it takes.
+A slot that outputs a zero cell after an interleaver restart (slot ``t`` of row ``j`` while ``t < j N``) issues no DDR read, so whatever DDR holds from before the restart is never output.
 
 Two ordering rules hold between the channels.
 The read of a cell is issued only after the write response of the burst that stored it has been received.
@@ -233,7 +259,7 @@ An address that maps to nothing reads 0 and ignores writes, with OKAY.
    * - ``0x004``
      - ``CTRL``
      - WO
-     - bit 0 ``COMMIT``: writing 1 copies the staged settings to the core domain
+     - bit 0 ``COMMIT``: writing 1 copies the staged settings to the core domain. Bit 1 ``RESTART``: writing 1 ends the input halt after ``rst_n`` alone
      - 0
    * - ``0x008``
      - ``CORE_CFG``
@@ -263,7 +289,7 @@ An address that maps to nothing reads 0 and ignores writes, with OKAY.
    * - ``0x020``
      - ``STATUS``
      - RO, W1C
-     - [0] ``ORDER_ERR`` (W1C), [1] ``LEN_ERR`` (W1C), [4] core bank in use, [5] enhanced bank in use, [6] core bank switch pending, [7] enhanced bank switch pending, [8] ``CORE_RESET`` (1 while the core domain is in reset), [9] ``COMMIT_BUSY``
+     - [0] ``ORDER_ERR`` (W1C), [1] ``LEN_ERR`` (W1C), [4] core bank in use, [5] enhanced bank in use, [6] core bank switch pending, [7] enhanced bank switch pending, [8] ``CORE_RESET`` (1 while the core domain is in reset), [9] ``COMMIT_BUSY``, [10] ``INPUT_HALTED``
      - 0
    * - ``0x024``
      - ``ORDER_COUNT``
@@ -287,7 +313,9 @@ An address that maps to nothing reads 0 and ignores writes, with OKAY.
      - undefined
 
 The staged settings are ``CORE_CFG``, ``ENH_CFG``, ``LDM_CFG``, ``CTI_CFG`` and ``DDR_BASE``.
-A write to ``COMMIT`` copies all of them at once into the core domain and keeps a copy as the last committed values.
+``RATE`` values 12 to 15 and ``MOD`` values 6 and 7 must not be committed, and the codewords of a layer that uses them are undefined.
+A write to ``COMMIT`` copies all of them at once into the core domain's settings registers, which hold the last committed values.
+These registers run on ``clk`` and return to their reset values only while both resets are low together, so neither reset alone loses a committed setting.
 Its write response is sent once the copy is made, so a following access sees ``COMMIT_BUSY`` at 0.
 The copy applies as follows:
 
@@ -295,6 +323,8 @@ The copy applies as follows:
   Every later stage of that codeword uses them, so a change never applies to part of a codeword.
 - ``ALPHA`` and ``BETA`` apply from the next cell that ``superpos`` takes.
 - ``ROWS`` and ``DDR_BASE`` apply at the next interleaver restart, which is the end of ``rst_n``.
+
+A ``COMMIT`` while ``rst_n`` is low works as usual, and its settings apply when the core domain leaves reset.
 
 Point tables
 ~~~~~~~~~~~~
@@ -304,8 +334,15 @@ The mapper of a layer reads the bank named by the ``BANK`` setting of the codewo
 A bank is in use while a codeword held in either buffer of the layer (filling, encoding, waiting or being read) was tagged with it.
 After its buffer is freed, the bank stays in use until the first cell of the next codeword reaches the mapper, or until the reader and mapper are idle, so the mapper's last reads of a codeword are covered.
 A switch is pending while the layer holds a codeword and its committed ``BANK`` differs from the tag of the newest codeword held.
-A bank is locked while it is in use, or while a switch to it is pending.
-With no codeword held, as after either reset, no bank is locked, so both banks can be loaded before traffic starts.
+A bank of a layer is locked while any of these name it:
+
+- the tag of a codeword held in either buffer of the layer,
+- the committed ``BANK``, while the layer holds a codeword,
+- the codeword whose cells the mapper is giving,
+- the codeword before it, until the first cell of the next codeword reaches the mapper.
+
+A bank is therefore locked while it is in use, while a switch to it is pending, and while a codeword that will be mapped from it waits in a buffer.
+With no codeword held, as after ``rst_n``, no bank is locked, so both banks can be loaded before traffic starts.
 ``STATUS`` shows the bank of the codeword being mapped (0 when there is none) and whether a switch is pending.
 A write to a locked bank gets SLVERR and changes nothing, so a load never meets a mapper read on one address.
 A read of a point table word is always allowed.
@@ -320,7 +357,7 @@ Reset behaviour
      - ``rst_n`` alone low
      - ``ctrl_rst_n`` alone low
    * - ``pkt_``
-     - ``pkt_tready`` is 0
+     - ``pkt_tready`` is 0, then the input is halted until ``RESTART``
      - unchanged
    * - ``cell_``
      - an offered cell stays until taken, then ``cell_tvalid`` is 0
@@ -332,11 +369,11 @@ Reset behaviour
      - unchanged
      - unchanged
    * - ``csr_``
-     - point table accesses get SLVERR (reads return 0), ``COMMIT`` updates only the last committed values, other registers as usual: ``STATUS`` flags, ``ORDER_COUNT`` and ``CELL_COUNT`` keep their values
+     - point table accesses get SLVERR (reads return 0), other registers as usual: ``STATUS`` flags, ``ORDER_COUNT`` and ``CELL_COUNT`` keep their values
      - ``csr_awready``, ``csr_wready``, ``csr_arready`` and the response valids are 0
    * - settings
-     - the core domain loads the last committed values when ``rst_n`` ends
-     - the staged and last committed values, ``STATUS`` flags and ``ORDER_COUNT`` return to their reset values, and the core domain keeps its settings. ``CELL_COUNT`` keeps counting, because only the reset of both domains clears it
+     - the last committed values are kept and apply from the end of ``rst_n``
+     - the staged values, ``ORDER_ERR``, ``LEN_ERR`` and ``ORDER_COUNT`` return to their reset values, and the last committed values and ``INPUT_HALTED`` are kept. ``CELL_COUNT`` keeps counting, because only the reset of both domains clears it
 
 While ``rst_n`` is low the chains stop and their buffers are emptied, so every codeword in flight is lost, and the interleaver restarts with its new ``ROWS`` and ``DDR_BASE`` when ``rst_n`` ends.
 The DDR master drains rather than cutting its transactions.
@@ -344,6 +381,7 @@ It keeps an offered address valid until it is accepted, sends the write beats st
 Its count of owed beats is cleared only while both resets are low together, which the integration notes tie to the DDR controller's own reset.
 
 The first access after a reset ends is served normally: a register access in the first ``ctrl_clk`` cycle after ``ctrl_rst_n`` is released, and a packet word or a point table access in the first ``clk`` cycle after the core domain leaves reset (``STATUS.CORE_RESET`` at 0).
+After ``rst_n`` alone that first packet word is taken and discarded, because the input is halted, and the first word after the halt ends starts a packet.
 
 Requests that meet on one resource
 ----------------------------------

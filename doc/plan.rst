@@ -112,6 +112,8 @@ Slots count cells from the interleaver restart: cell ``t`` of the superposed str
 - Row 0 has no delay, so slot ``t`` outputs cell ``t``.
 - A row ``j`` of 1 or more delays by ``j N`` slots, so slot ``t`` outputs cell ``t - j N``, or 0 while ``t < j N``.
 
+A zero cell of the first lap is made in the block and never read from DDR, so cells of a stream from before the restart cannot reach the output.
+
 Cells are stored in DDR at slot address ``t mod 2^20``, and a cell is read back ``j N`` slots later.
 Rows 1 and up go through DDR, and row 0 bypasses it.
 The interface note gives the addresses and the ordering rules.
@@ -181,6 +183,24 @@ Measured against that order, a packet of layer A may come up to one codeword of 
 For the usual pair, core at QPSK and enhanced at 4096NUC, an enhanced packet may come up to 1,350 pairs early and 8,100 pairs late, and a core packet up to 8,100 early and 1,350 late.
 The bench run ``order`` sends packets exactly at both edges, with each layer first at start-up, and then one packet a whole codeword beyond the edge.
 
+After ``rst_n`` alone the source need not restart with the block, so the input discards words until software writes ``RESTART`` and the next packet boundary has passed (interface note, Restart after ``rst_n`` alone).
+The stream then starts again from the first codewords of both layers.
+
+Framing revision input
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the framing revision an ALP packet can span several codewords.
+At QPSK, rate 2/15 with BCH, a codeword carries 2,160 - 168 = 1,992 bits, so a 1,500-byte core packet needs seven codewords, more than the layer's two buffers.
+If the order rule applied to whole ALP packets, such a packet would fill both core buffers and hold the shared input while the enhanced layer waits for core cells, and the output would stop for good.
+The framing revision therefore applies the rule to each codeword's share of the ALP bytes:
+
+- ``pkt_tdest`` may change between any two words, also inside an ALP packet, and ``pkt_tlast`` marks the last word of an ALP packet of the layer that ``pkt_tdest`` names.
+- Each layer keeps its own framing state (position in the ALP packet, in the baseband frame and in the scrambler), so the words of the two layers may interleave freely.
+- The source sends the words that fill codeword ``k`` of a layer in the place that the order rule above gives codeword ``k``.
+
+The framing revision is not built yet.
+Its bench gets a run with a 1,500-byte core packet at QPSK, 2/15 and BCH across seven codewords, interleaved with 4096NUC enhanced codewords, which must give every cell.
+
 Clocks, resets and modes
 ------------------------
 
@@ -204,10 +224,11 @@ Both clocks come from one source, and ``ctrl_clk`` rises with every other rising
 They are timed together with no exception and no synchroniser.
 Signals between them use a toggle on one side, seen by a register on the other in the next cycle of its own clock.
 
-Each domain has its own active-low reset, asserted asynchronously and released through a ``reset_sync`` wrapper.
-Registers whose outputs cross to the other domain take a reset that is asserted and released on their own clock.
+Each domain has its own active-low reset pin, which may fall at any time.
+Every register of the function takes its domain's reset asserted and released on its own clock, through two ``reset_sync`` wrappers in series (asynchronous assertion into the first, synchronous assertion in the second).
+An asynchronous clear would let a register that outlives the reset sample logic that is being cleared in the same instant, which static timing does not see, so the clears of the function are timed paths from the wrapper's last register.
 The capture pipeline has no reset.
-The DDR master's channel state and the cell output register are cleared only while both resets are low.
+The DDR master's channel state, the cell output register, the packet boundary state and the settings registers are cleared only by the reset of both domains, which is asserted while both pins are low and synchronised the same way.
 
 The modes are ``func`` and ``shift``.
 In ``shift``, ``scan_en`` is 1 and both clocks run at 40 ns.
@@ -368,16 +389,17 @@ Record kinds in ``packets.hex``:
    * - A
      - write the data to ``LDM_CFG`` and ``COMMIT`` before the next word is offered
    * - F
-     - end of a segment: the run's reset action comes here, and the next segment starts from a restarted core domain
+     - end of a segment: the run's reset action comes here, and the next segment starts from a restarted core domain, after ``RESTART`` where the reset was ``rst_n`` alone
 
 A segment's expected cells are every cell that the block gives for that segment's packets: the superposed cells of both layers, paired, through the interleaver.
 Their number is the smaller of the two layers' cell totals.
 The block gives every cell that it has taken without further input, so the DDR master writes out a part-filled burst once cells stop coming.
 Every segment ends with an F record, the last one too.
-Each segment starts from the settings of ``meta.hex``, written and committed while ``rst_n`` is low, so the core domain loads them as it leaves reset.
+Each segment starts from the settings of ``meta.hex``, written and committed while ``rst_n`` is low, so they apply as the core domain leaves reset.
 The point tables are loaded after ``rst_n`` is released, since point accesses during the reset get SLVERR, and keep their contents across segments.
 The bench writes a kind A record only once it has received ``P`` cells, where ``P`` is the smaller of the layers' cell totals over the packets sent so far, so the new ``ALPHA`` and ``BETA`` apply from pair ``P``.
 ``ctrl_reset`` has no records, because ``ctrl_rst_n`` returns the staged settings to their defaults.
+Its second segment runs on the settings committed at start-up, which equal those of ``meta.hex``, and nothing is written during its ``rst_n``.
 The payload bits past ``Kpayload`` in a packet's last word are random, and the block ignores them.
 
 Runs
@@ -408,13 +430,13 @@ Runs
      - 64 rows, ``cell_tready`` low for 12,000 cycles while cells flow
      - no cell lost or overtaken when both FIFOs fill
    * - ``core_reset``
-     - two segments, ``rst_n`` alone in mid-traffic with a write burst half sent and reads outstanding
-     - the DDR drain, ``cell_tvalid`` held through the reset, a packet word and a point table access in the first cycle after
+     - two segments, ``rst_n`` alone in mid-traffic with a write burst half sent, reads outstanding and a packet half sent. The source goes on with its sequence after the reset until ``RESTART``, which is written inside a packet
+     - the DDR drain, ``cell_tvalid`` held through the reset, a packet word and a point table access in the first cycle after, ``INPUT_HALTED``, discarded words, the restart at the packet boundary, zero cells of the first lap over old DDR contents
    * - ``ctrl_reset``
-     - ``ctrl_rst_n`` alone in mid-traffic
-     - the cell stream equals the undisturbed one, a register access in the first cycle after
+     - settings other than the defaults committed, ``ctrl_rst_n`` alone in mid-traffic, then ``rst_n`` alone
+     - the cell stream equals the undisturbed one, a register access in the first cycle after, and after ``rst_n`` the stream restarts with the committed settings, not the defaults
    * - ``point_load``
-     - 1,024 rows, bank switch by commit while cells flow, loads into the bank in use, the pending bank and the free bank, loads after each reset alone
+     - 1,024 rows, bank switch by commit while cells flow, loads into the bank in use, the pending bank and the free bank, loads after each reset alone, and a commit back to the mapper's bank while the next codeword waits with the other bank
      - SLVERR where the interface note says, no pending switch and OKAY loads once a layer has drained, a point read in flight as ``rst_n`` asserts, every cell
    * - ``order``
      - packets at both edges of the order window, each layer first at start-up, then an order that breaks the rule
@@ -424,7 +446,15 @@ Runs
      - every cell, outstanding reads and the ordering rules
 
 Every run drives the capture bus with random words and asserts its two-cycle latency on every cycle, through resets.
+The DDR model starts with non-zero contents in every run, so a zero cell of the first lap that were read from DDR would fail the cell check.
 Every run has a watchdog, and the runs take under 40 s together.
+
+Known gaps of the bench:
+
+- The last reason for a locked bank (the codeword before the one being mapped, until the next codeword's first cell reaches the mapper) has no test of its own.
+- In ``order`` the source drops ``pkt_tvalid`` on the word that waits before the reset without a handshake, which AXI4-Stream does not allow of a source.
+- The QPSK group orders of rates 3/15 to 12/15 are not run, because a QPSK codeword takes 72,900 cycles.
+- ``ORDER_COUNT`` is never driven to saturation.
 
 Floorplan
 ---------

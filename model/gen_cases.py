@@ -28,9 +28,18 @@ The testbench shares these conventions:
   that the packets before it can pair, so its ALPHA and BETA apply from exactly
   that pair.
 - The core_reset run lists the cells of its whole first segment, and the cells
-  received before the reset must be a prefix of them.  The order run's first
-  segment is given in full before the deadlock, because the packet that breaks
-  the rule belongs to the layer with more cells.
+  received before the reset must be a prefix of them.  The reset cuts the
+  packet of the third enhanced codeword, which is taken only once the first is
+  read out, so cells flow while it is sent.  The source goes on with the rest
+  of that packet and the core packet after it, and the testbench writes
+  RESTART inside the core packet, so the block discards both.  The order run's
+  first segment is given in full before the deadlock, because the packet that
+  breaks the rule belongs to the layer with more cells.
+- The ctrl_reset run commits settings that differ from the reset values in
+  every field, and its second segment, after rst_n alone, runs on them without
+  a new commit.
+- In the point_load run the enhanced layer commits bank 0 again just after its
+  bank 1 packet, while the codeword before it is mapped from bank 0.
 - The order run ends with a segment of one core packet whose pkt_tlast is on
   its first word, for STATUS.LEN_ERR. It pairs with nothing, so no cell of it
   is compared.
@@ -265,28 +274,38 @@ def build_runs():
     run.in_cell_order([core] * 3, [enh])
     runs.append(run)
 
-    # core_reset: the reset cuts the first segment
+    # core_reset: the reset cuts the third enhanced packet, and the core packet after it holds the restart
     core, enh = setting(13, "bch", 6), setting(4, "crc", 10)
     run = Run("core_reset", Meta(model.layer_register(core), model.layer_register(enh), injection(5.0), 32, 0x12C0_0000),
               point_tables(17, (6, 8), (10, 12)))
-    run.in_cell_order([core], [enh] * 2)
+    run.in_given_order([(CORE, core), (ENHANCED, enh), (ENHANCED, enh), (ENHANCED, enh), (CORE, core)])
     run.in_cell_order([core], [enh] * 2)
     runs.append(run)
 
-    # ctrl_reset: no setting record, so no commit follows the reset
-    core, enh = setting(9, "crc", 6), setting(6, "crc", 12)
+    # ctrl_reset: no setting record, so no commit follows either reset
+    core, enh = setting(9, "crc", 6, 1), setting(8, "crc", 10, 1)
     run = Run("ctrl_reset", Meta(model.layer_register(core), model.layer_register(enh), injection(4.5), 20, 0x3FC0_0000),
-              point_tables(18, (6, 4), (12, 10)))
+              point_tables(18, (4, 6), (12, 10)))
+    defaults = Meta(0x0000_0004, 0x0000_0504, 0x8000_4000, 16, 0x0000_0000)
+    if not all(getattr(run.meta, name) != getattr(defaults, name) for name in vars(defaults)):
+        raise SystemExit("ctrl_reset: every setting must differ from its reset value")
+    for default, config in ((defaults.core_cfg, core), (defaults.enh_cfg, enh)):
+        reset = model.layer_config(default)
+        if reset.rate == config.rate or reset.outer == config.outer or reset.bits == config.bits or reset.bank == config.bank:
+            raise SystemExit("ctrl_reset: every layer field must differ from its reset value")
     run.in_cell_order([core] * 2, [enh] * 3)
+    run.in_cell_order([core], [enh] * 2)
     runs.append(run)
 
     # point_load: both layers switch to bank 1, the core while cells flow; bank 1 unlike bank 0.
-    # The enhanced layer reads out all of segment 0 and the core all of segment 1.
+    # The enhanced layer commits bank 0 again once its bank 1 packet is in. It reads out all of
+    # segment 0 and the core all of segment 1.
     core, enh = setting(13, "crc", 10), setting(12, "bch", 12)
     core_1, enh_1 = setting(13, "crc", 10, 1), setting(12, "bch", 12, 1)
     run = Run("point_load", Meta(model.layer_register(core), model.layer_register(enh), injection(5.5), 1024, 0x5540_0000),
               point_tables(19, (10, (10, 0.6)), (12, (12, 0.6))))
-    run.in_cell_order([core, core, core_1], [enh, enh, enh_1])
+    run.in_given_order([(CORE, core), (ENHANCED, enh), (ENHANCED, enh), (CORE, core), (ENHANCED, enh_1),
+                        ("setting", ENHANCED, enh), (CORE, core_1)])
     run.in_cell_order([core], [enh, enh])
     runs.append(run)
 

@@ -1,9 +1,8 @@
 // Output register stage of the cell stream, with a skid entry and the cell count.
 module cell_out (
   input  logic        clk,
-  input  logic        rst_n,            // core reset
-  input  logic        rst_both_n,       // low only while both resets are low
-  input  logic        rst_both_sync_n,  // as rst_both_n, asserted on clk
+  input  logic        rst_n,       // core reset
+  input  logic        rst_both_n,  // reset of both domains
   input  logic        ti_valid,
   output logic        ti_ready,
   input  logic [31:0] ti_data,
@@ -50,7 +49,6 @@ module cell_out (
 
   // SKID ENTRY
   // The skid entry and the ready flag belong to the core domain, so a cell not yet offered is dropped with the chains.
-  // No cell is taken before the count runs, because the count leaves reset two cycles after the output register.
   logic skid_valid_next;
 
   always_comb begin
@@ -67,7 +65,7 @@ module cell_out (
       ready_q      <= 1'b0;
     end else begin
       skid_valid_q <= skid_valid_next;
-      ready_q      <= ~skid_valid_next & rst_both_sync_n;
+      ready_q      <= ~skid_valid_next;
     end
   end
 
@@ -78,9 +76,8 @@ module cell_out (
   end
 
   // CELL COUNT
-  // The count is read from ctrl_clk, so its reset is asserted on clk too.
-  always_ff @(posedge clk or negedge rst_both_sync_n) begin
-    if (!rst_both_sync_n) begin
+  always_ff @(posedge clk or negedge rst_both_n) begin
+    if (!rst_both_n) begin
       sent_q  <= 1'b0;
       count_q <= '0;
     end else begin

@@ -4,9 +4,9 @@ module csr
 (
   input  logic              ctrl_clk,
   input  logic              clk,
-  input  logic              rst_ctrl_n,       // register reset, asserted asynchronously
-  input  logic              rst_ctrl_sync_n,  // register reset, asserted and released on ctrl_clk
-  input  logic              rst_core_sync_n,  // core reset, asserted and released on clk
+  input  logic              rst_ctrl_sync_n,  // register reset, on ctrl_clk
+  input  logic              rst_core_sync_n,  // core reset, on clk
+  input  logic              rst_both_sync_n,  // reset of both domains, on clk
   input  logic              cg_test,
 
   // AXI4-Lite slave
@@ -52,6 +52,10 @@ module csr
   input  logic              enh_bank_in_use,
   input  logic              enh_bank_pending,
   input  logic [1:0]        enh_bank_locked,
+
+  // input halt, clk domain
+  output logic              input_restart,
+  input  logic              input_halted,
 
   // events and counts, clk domain
   input  logic              order_event,
@@ -107,27 +111,25 @@ module csr
   logic [31:0] wdata_q;
   logic        write_q;       // access is a write
 
-  // Staged and committed settings, clock-gated
+  // Staged settings, clock-gated
   layer_cfg_t  staged_core_q;
   layer_cfg_t  staged_enh_q;
   logic [31:0] staged_ldm_q;
   logic [10:0] staged_rows_q;
   logic [9:0]  staged_base_q;
-  layer_cfg_t  committed_core_q;
-  layer_cfg_t  committed_enh_q;
-  logic [31:0] committed_ldm_q;
-  logic [10:0] committed_rows_q;
-  logic [9:0]  committed_base_q;
 
   // Actions that reach the clk domain
   logic [4:0]  stage_load_q;
   logic        commit_start_q;
+  logic        restart_start_q;
   logic        point_start_q;
   logic        commit_toggle_q;
+  logic        restart_toggle_q;
   logic        point_toggle_q;
 
   // clk side of the handshakes
   logic        commit_seen_q;
+  logic        restart_seen_q;
   logic        point_seen_q;
   logic        point_done_q;
   logic        point_busy_q;
@@ -153,6 +155,7 @@ module csr
   logic point_enh;
   logic reg_hit;
   logic commit_hit;
+  logic restart_hit;
   logic status_clear;
   logic commit_busy;
   logic point_pending;
@@ -162,14 +165,15 @@ module csr
   assign point_enh     = index_q[9];
   assign reg_hit       = index_q[9:8] == 2'b00;
   assign commit_hit    = write_q & (index_q == INDEX_CTRL) & wdata_q[0];
+  assign restart_hit   = write_q & (index_q == INDEX_CTRL) & wdata_q[1];
   assign status_clear  = (state_q == ACTION) & write_q & (index_q == INDEX_STATUS);
   assign commit_busy   = commit_toggle_q ^ commit_seen_q;
   assign point_pending = point_toggle_q ^ point_done_q;
 
   // AXI4-LITE HANDSHAKE
-  // A write is taken first when both kinds are offered, and the port waits until the crossing registers are out of reset.
-  always_ff @(posedge ctrl_clk or negedge rst_ctrl_n) begin
-    if (!rst_ctrl_n) begin
+  // A write is taken first when both kinds are offered.
+  always_ff @(posedge ctrl_clk or negedge rst_ctrl_sync_n) begin
+    if (!rst_ctrl_sync_n) begin
       state_q   <= IDLE;
       awready_q <= 1'b0;
       wready_q  <= 1'b0;
@@ -182,11 +186,11 @@ module csr
     end else begin
       case (state_q)
         IDLE: begin
-          if (rst_ctrl_sync_n & csr_awvalid & csr_wvalid) begin
+          if (csr_awvalid & csr_wvalid) begin
             awready_q <= 1'b1;
             wready_q  <= 1'b1;
             state_q   <= WRITE_ACCEPT;
-          end else if (rst_ctrl_sync_n & csr_arvalid & ~csr_awvalid & ~csr_wvalid) begin
+          end else if (csr_arvalid & ~csr_awvalid & ~csr_wvalid) begin
             arready_q <= 1'b1;
             state_q   <= READ_ACCEPT;
           end
@@ -290,13 +294,12 @@ module csr
   assign csr_rresp   = rresp_q;
 
   // ACTION STROBES
-  // The strobes are registered in the synchronously reset domain, so an asynchronous reset of the
-  // handshake never reaches the crossing registers or the clock gate enables directly.
   always_ff @(posedge ctrl_clk or negedge rst_ctrl_sync_n) begin
     if (!rst_ctrl_sync_n) begin
-      stage_load_q   <= '0;
-      commit_start_q <= 1'b0;
-      point_start_q  <= 1'b0;
+      stage_load_q    <= '0;
+      commit_start_q  <= 1'b0;
+      restart_start_q <= 1'b0;
+      point_start_q   <= 1'b0;
     end else begin
       stage_load_q[0] <= (state_q == EXEC) & write_q & (index_q == INDEX_CORE_CFG);
       stage_load_q[1] <= (state_q == EXEC) & write_q & (index_q == INDEX_ENH_CFG);
@@ -304,13 +307,15 @@ module csr
       stage_load_q[3] <= (state_q == EXEC) & write_q & (index_q == INDEX_CTI_CFG);
       stage_load_q[4] <= (state_q == EXEC) & write_q & (index_q == INDEX_DDR_BASE);
       commit_start_q  <= (state_q == EXEC) & commit_hit;
+      restart_start_q <= (state_q == EXEC) & restart_hit;
       point_start_q   <= (state_q == EXEC) & point_hit;
     end
   end
 
   // STAGED SETTINGS
+  // A staged register loads only in the access that writes it, and accesses are served one at a
+  // time, so the staged values hold still while a commit is in flight.
   logic [4:0] staged_clk;
-  logic       committed_clk;
   layer_cfg_t register_cfg;
 
   assign register_cfg = {wdata_q[12], wdata_q[10:8], wdata_q[4], wdata_q[3:0]};
@@ -366,37 +371,18 @@ module csr
     end
   end
 
-  // COMMIT
-  clock_gate u_committed_gate (
-    .clk         (ctrl_clk),
-    .enable      (commit_start_q | ~rst_ctrl_sync_n),
-    .test_enable (cg_test),
-    .gated_clk   (committed_clk)
-  );
-
-  always_ff @(posedge committed_clk or negedge rst_ctrl_sync_n) begin
-    if (!rst_ctrl_sync_n) begin
-      committed_core_q <= CORE_DEFAULT;
-      committed_enh_q  <= ENH_DEFAULT;
-      committed_ldm_q  <= 32'h8000_4000;
-      committed_rows_q <= 11'd16;
-      committed_base_q <= '0;
-    end else begin
-      committed_core_q <= staged_core_q;
-      committed_enh_q  <= staged_enh_q;
-      committed_ldm_q  <= staged_ldm_q;
-      committed_rows_q <= staged_rows_q;
-      committed_base_q <= staged_base_q;
-    end
-  end
-
+  // COMMIT AND RESTART
   always_ff @(posedge ctrl_clk or negedge rst_ctrl_sync_n) begin
     if (!rst_ctrl_sync_n) begin
-      commit_toggle_q <= 1'b0;
-      point_toggle_q  <= 1'b0;
+      commit_toggle_q  <= 1'b0;
+      restart_toggle_q <= 1'b0;
+      point_toggle_q   <= 1'b0;
     end else begin
       if (commit_start_q) begin
         commit_toggle_q <= ~commit_toggle_q;
+      end
+      if (restart_start_q) begin
+        restart_toggle_q <= ~restart_toggle_q;
       end
       if (point_start_q) begin
         point_toggle_q <= ~point_toggle_q;
@@ -404,12 +390,27 @@ module csr
     end
   end
 
-  // CORE SETTINGS
-  // The clocks are synchronous and timed together, so the toggle is compared without a synchroniser.
-  // While the core is in reset the settings follow the last committed values, so they are in place
-  // in the first cycle after its release.
+  // The clocks are synchronous and timed together, so the toggles are compared without a synchroniser.
   logic commit_new;
   logic core_in_reset;
+
+  assign commit_new    = commit_toggle_q ^ commit_seen_q;
+  assign core_in_reset = ~rst_core_sync_n;
+  assign input_restart = restart_toggle_q ^ restart_seen_q;
+
+  always_ff @(posedge clk or negedge rst_ctrl_sync_n) begin
+    if (!rst_ctrl_sync_n) begin
+      commit_seen_q  <= 1'b0;
+      restart_seen_q <= 1'b0;
+    end else begin
+      commit_seen_q  <= commit_toggle_q;
+      restart_seen_q <= restart_toggle_q;
+    end
+  end
+
+  // SETTINGS REGISTERS
+  // Only the reset of both domains clears the committed settings, so they apply unchanged after
+  // either reset alone, and a commit during rst_n applies when the core domain leaves it.
   logic layer_clk;
 
   layer_cfg_t  core_cfg_q;
@@ -418,30 +419,27 @@ module csr
   logic [10:0] rows_q;
   logic [9:0]  base_q;
 
-  assign commit_new    = commit_toggle_q ^ commit_seen_q;
-  assign core_in_reset = ~rst_core_sync_n;
-
-  always_ff @(posedge clk or negedge rst_ctrl_sync_n) begin
-    if (!rst_ctrl_sync_n) begin
-      commit_seen_q <= 1'b0;
-    end else begin
-      commit_seen_q <= commit_toggle_q;
-    end
-  end
-
   clock_gate u_layer_gate (
     .clk         (clk),
-    .enable      (commit_new | core_in_reset),
+    .enable      (commit_new | ~rst_both_sync_n),
     .test_enable (cg_test),
     .gated_clk   (layer_clk)
   );
 
-  always_ff @(posedge layer_clk) begin
-    core_cfg_q <= committed_core_q;
-    enh_cfg_q  <= committed_enh_q;
-    ldm_q      <= committed_ldm_q;
-    rows_q     <= committed_rows_q;
-    base_q     <= committed_base_q;
+  always_ff @(posedge layer_clk or negedge rst_both_sync_n) begin
+    if (!rst_both_sync_n) begin
+      core_cfg_q <= CORE_DEFAULT;
+      enh_cfg_q  <= ENH_DEFAULT;
+      ldm_q      <= 32'h8000_4000;
+      rows_q     <= 11'd16;
+      base_q     <= '0;
+    end else begin
+      core_cfg_q <= staged_core_q;
+      enh_cfg_q  <= staged_enh_q;
+      ldm_q      <= staged_ldm_q;
+      rows_q     <= staged_rows_q;
+      base_q     <= staged_base_q;
+    end
   end
 
   assign core_cfg     = core_cfg_q;
@@ -558,8 +556,8 @@ module csr
   end
 
   // A new event wins over a clear in the same cycle.
-  always_ff @(posedge ctrl_clk or negedge rst_ctrl_n) begin
-    if (!rst_ctrl_n) begin
+  always_ff @(posedge ctrl_clk or negedge rst_ctrl_sync_n) begin
+    if (!rst_ctrl_sync_n) begin
       order_err_q   <= 1'b0;
       len_err_q     <= 1'b0;
       order_count_q <= '0;
@@ -602,7 +600,7 @@ module csr
           read_value = {staged_base_q, 22'd0};
         end
         INDEX_STATUS: begin
-          read_value = {22'd0, commit_busy, core_in_reset, bank_status_q, 2'd0, len_err_q, order_err_q};
+          read_value = {21'd0, input_halted, commit_busy, core_in_reset, bank_status_q, 2'd0, len_err_q, order_err_q};
         end
         INDEX_ORDER_COUNT: begin
           read_value = {16'd0, order_count_q};

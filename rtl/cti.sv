@@ -4,7 +4,7 @@ module cti #(
 ) (
   input  logic        clk,
   input  logic        rst_n,              // core reset
-  input  logic        rst_both_n,         // low only while both resets are low
+  input  logic        rst_both_n,         // reset of both domains
   input  logic        cg_test,
 
   // SUPERPOSED CELLS

@@ -1,7 +1,10 @@
-// Packet input skid buffer, layer routing and order check.
+// Packet input skid buffer, layer routing, order check and input halt.
 module pkt_in (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_n,          // core reset
+  input  logic        rst_both_n,     // reset of both domains
+  input  logic        restart,        // RESTART written, one cycle
+  output logic        input_halted,
 
   // PINS
   input  logic        pkt_tvalid,
@@ -30,17 +33,21 @@ module pkt_in (
 );
 
   // INPUT SIDE
-  // A word's layer comes from the first word of its packet.
+  // A word's layer comes from the first word of its packet. The packet boundary follows discarded
+  // words too, and only the reset of both domains clears it.
   logic accept;
+  logic take;          // accepted and passed on
   logic first_word;    // next word accepted starts a packet
   logic packet_layer;
   logic word_layer;
+  logic halted;
 
   assign accept = pkt_tvalid && pkt_tready;
+  assign take = accept && !halted;
   assign word_layer = first_word ? pkt_tdest : packet_layer;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_both_n) begin
+    if (!rst_both_n) begin
       first_word <= 1'b1;
       packet_layer <= 1'b0;
     end else if (accept) begin
@@ -48,6 +55,38 @@ module pkt_in (
       packet_layer <= word_layer;
     end
   end
+
+  // INPUT HALT
+  // A reset of the core domain alone halts the input, because the source may be inside a packet.
+  // The reset of both domains holds core_reset_prev at 1, so a core reset that comes with it, as at
+  // power-up, never halts the input, whichever pin rises first.
+  logic core_reset_prev;  // core domain in reset in the last cycle
+  logic restart_armed;
+  logic halt_enter;
+  logic restart_now;
+  logic boundary_next;
+
+  assign halt_enter = !rst_n && !core_reset_prev;
+  assign restart_now = rst_n && halted && (restart || restart_armed);
+  assign boundary_next = accept ? pkt_tlast : first_word;
+
+  always_ff @(posedge clk or negedge rst_both_n) begin
+    if (!rst_both_n) begin
+      core_reset_prev <= 1'b1;
+      halted <= 1'b0;
+      restart_armed <= 1'b0;
+    end else begin
+      core_reset_prev <= !rst_n;
+      if (halt_enter) begin
+        halted <= 1'b1;
+      end else if (restart_now && boundary_next) begin
+        halted <= 1'b0;
+      end
+      restart_armed <= restart_now && !boundary_next;
+    end
+  end
+
+  assign input_halted = halted;
 
   // SKID BUFFER
   logic        head_valid;
@@ -68,7 +107,7 @@ module pkt_in (
   assign head_ready = head_layer ? enh_in_ready : core_in_ready;
   assign head_take = head_valid && head_ready;
   assign head_load = !head_valid || head_take;
-  assign skid_load = accept && !head_load;
+  assign skid_load = take && !head_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,7 +116,7 @@ module pkt_in (
       pkt_tready <= 1'b0;
     end else begin
       if (head_load) begin
-        head_valid <= skid_valid || accept;
+        head_valid <= skid_valid || take;
       end
       if (skid_load) begin
         skid_valid <= 1'b1;

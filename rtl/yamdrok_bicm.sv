@@ -86,12 +86,16 @@ module yamdrok_bicm
   assign cg_test = test_mode | scan_en;
 
   // RESETS
-  logic rst_core_n;        // core logic
-  logic rst_core_sync_n;   // core registers read from ctrl_clk
-  logic rst_ctrl_n;        // register port
-  logic rst_ctrl_sync_n;   // register and clk-side registers that cross between the clocks
-  logic rst_both_n;        // DDR drain state and offered cell
-  logic rst_both_sync_n;   // cell count
+  // Every register of the function takes a reset that is asserted and released on its own clock,
+  // through a second synchroniser behind the asynchronously asserted one. An asynchronous clear
+  // would let a register that outlives the reset sample logic cleared in the same instant, a path
+  // that static timing does not see.
+  logic rst_core_n;        // first stage
+  logic rst_core_sync_n;   // core domain
+  logic rst_ctrl_n;        // first stage
+  logic rst_ctrl_sync_n;   // register domain
+  logic rst_both_n;        // first stage
+  logic rst_both_sync_n;   // state that outlives a reset of one domain
   logic both_pins_n;
 
   reset_sync u_rst_core (
@@ -127,8 +131,8 @@ module yamdrok_bicm
   );
 
   // The reset of both domains is the OR of the two pins, synchronised on clk. It asserts only while
-  // both pins are low and releases when either rises, so a reset of one domain alone never clears
-  // the DDR master's owed beats or the offered cell.
+  // both pins are low and releases when either rises, so a reset of one domain alone keeps the DDR
+  // master's owed beats, the offered cell, the packet boundary and the committed settings.
   assign both_pins_n = rst_n | ctrl_rst_n;
 
   reset_sync u_rst_both (
@@ -169,10 +173,15 @@ module yamdrok_bicm
   logic        enh_buf_full;
   logic        enh_rd_starved;
   logic        order_event;
+  logic        input_restart;
+  logic        input_halted;
 
   pkt_in u_pkt_in (
     .clk             (clk),
-    .rst_n           (rst_core_n),
+    .rst_n           (rst_core_sync_n),
+    .rst_both_n      (rst_both_sync_n),
+    .restart         (input_restart),
+    .input_halted    (input_halted),
     .pkt_tvalid      (pkt_tvalid),
     .pkt_tready      (pkt_tready),
     .pkt_tdata       (pkt_tdata),
@@ -254,7 +263,7 @@ module yamdrok_bicm
 
   bicm_chain u_core (
     .clk             (clk),
-    .rst_n           (rst_core_n),
+    .rst_n           (rst_core_sync_n),
     .cg_test         (cg_test),
     .cfg             (core_cfg),
     .in_valid        (core_in_valid),
@@ -296,7 +305,7 @@ module yamdrok_bicm
 
   bicm_chain u_enh (
     .clk             (clk),
-    .rst_n           (rst_core_n),
+    .rst_n           (rst_core_sync_n),
     .cg_test         (cg_test),
     .cfg             (enh_cfg),
     .in_valid        (enh_in_valid),
@@ -339,7 +348,7 @@ module yamdrok_bicm
   // CODE TABLES
   fec_tables u_tables (
     .clk                  (clk),
-    .rst_n                (rst_core_n),
+    .rst_n                (rst_core_sync_n),
     .core_ldpc_req        (core_ldpc_req),
     .core_ldpc_rate       (core_ldpc_rate),
     .core_ldpc_index      (core_ldpc_index),
@@ -379,7 +388,7 @@ module yamdrok_bicm
 
   superpos u_superpos (
     .clk        (clk),
-    .rst_n      (rst_core_n),
+    .rst_n      (rst_core_sync_n),
     .alpha      (ldm_alpha),
     .beta       (ldm_beta),
     .core_valid (core_cell_valid),
@@ -400,12 +409,10 @@ module yamdrok_bicm
   logic        ti_ready;
   logic [31:0] ti_data;
 
-  // The interleaver and the output stage take the core reset asserted on clk, because their
-  // datapath feeds registers that only the reset of both domains clears.
   cti u_cti (
     .clk          (clk),
     .rst_n        (rst_core_sync_n),
-    .rst_both_n   (rst_both_n),
+    .rst_both_n   (rst_both_sync_n),
     .cg_test      (cg_test),
     .sp_valid     (sp_valid),
     .sp_ready     (sp_ready),
@@ -446,17 +453,16 @@ module yamdrok_bicm
   logic [31:0] cell_count;
 
   cell_out u_cell_out (
-    .clk             (clk),
-    .rst_n           (rst_core_sync_n),
-    .rst_both_n      (rst_both_n),
-    .rst_both_sync_n (rst_both_sync_n),
-    .ti_valid        (ti_valid),
-    .ti_ready        (ti_ready),
-    .ti_data         (ti_data),
-    .cell_tvalid     (cell_tvalid),
-    .cell_tready     (cell_tready),
-    .cell_tdata      (cell_tdata),
-    .cell_count      (cell_count)
+    .clk         (clk),
+    .rst_n       (rst_core_sync_n),
+    .rst_both_n  (rst_both_sync_n),
+    .ti_valid    (ti_valid),
+    .ti_ready    (ti_ready),
+    .ti_data     (ti_data),
+    .cell_tvalid (cell_tvalid),
+    .cell_tready (cell_tready),
+    .cell_tdata  (cell_tdata),
+    .cell_count  (cell_count)
   );
 
   // CAPTURE BUS
@@ -472,9 +478,9 @@ module yamdrok_bicm
   csr u_csr (
     .ctrl_clk          (ctrl_clk),
     .clk               (clk),
-    .rst_ctrl_n        (rst_ctrl_n),
     .rst_ctrl_sync_n   (rst_ctrl_sync_n),
     .rst_core_sync_n   (rst_core_sync_n),
+    .rst_both_sync_n   (rst_both_sync_n),
     .cg_test           (cg_test),
     .csr_awvalid       (csr_awvalid),
     .csr_awready       (csr_awready),
@@ -514,6 +520,8 @@ module yamdrok_bicm
     .enh_bank_in_use   (enh_bank_in_use),
     .enh_bank_pending  (enh_bank_pending),
     .enh_bank_locked   (enh_bank_locked),
+    .input_restart     (input_restart),
+    .input_halted      (input_halted),
     .order_event       (order_event),
     .core_len_err      (core_len_err),
     .enh_len_err       (enh_len_err),

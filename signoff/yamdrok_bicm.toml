@@ -81,6 +81,32 @@ what = "unread_input"
 names = ["ddr_bresp", "ddr_rresp", "ddr_rlast"]
 reason = "the DDR master does not check responses, and every read is a single beat"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "gw_rom"
+text = ["default: index"]
+reason = "every RATE from 0 to 11 with every MOD from 0 to 5 has a group order, so only a setting outside the register ranges reaches these defaults"
+
+[[coverage.exclude]]
+module = "gw_rom"
+text = ["default: group"]
+reason = "for every MOD from 0 to 5 the group index counts 0 to 44, the 45 groups of a 16,200-bit codeword"
+
+[[coverage.exclude]]
+module = "ldpc_rom"
+text = ["default: word"]
+reason = "every RATE from 0 to 11 has an address table, so only a RATE outside the register range reaches this default"
+
+[[coverage.exclude]]
+module = "ldpc_rom"
+text = ["default: rate13_word"]
+reason = "the table index stops at the last entry of the selected table, and the 13/15 table is the longest"
+
+[[coverage.exclude]]
+module = "csr"
+text = ["if (!commit_busy) begin"]
+reason = "commit_seen_q takes the new toggle on the clk edge between two ctrl_clk edges, so COMMIT_WAIT never finds COMMIT_BUSY at 1"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
