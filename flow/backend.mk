@@ -3,9 +3,12 @@ CLOCKED = $(BUILD)/4_2_cts.odb
 GROUTED = $(BUILD)/5_1_groute.odb
 ROUTED = $(BUILD)/5_2_route.odb
 FINAL = $(BUILD)/6_final.odb
+SPEF = $(BUILD)/6_final.spef
 GDS = $(BUILD)/6_final.gds
+VIEWS = $(BUILD)/views
+SIGNOFF_OUT ?= $(BUILD)/signoff
 
-.PHONY: scan cts groute route final gds backend scan-shift
+.PHONY: scan cts groute route final gds backend handoff scan-shift reset-sim clock-report final-floorplan signoff
 
 backend: $(GDS) $(REPORTS)/routed.png
 
@@ -39,8 +42,8 @@ $(ROUTED): $(GROUTED) flow/route.tcl $(FLOW)
 # FINAL DATABASE, DEF AND NETLIST
 final: $(FINAL)
 
-$(FINAL): $(ROUTED) flow/final.tcl $(FLOW)
-	$(call stage,6_final,IN=$< OUT=$@ DEF=$(BUILD)/6_final.def NETLIST=$(BUILD)/6_final.v openroad -no_init -exit flow/final.tcl)
+$(FINAL) $(SPEF) &: $(ROUTED) flow/final.tcl $(FLOW)
+	$(call stage,6_final,IN=$< OUT=$(FINAL) DEF=$(BUILD)/6_final.def NETLIST=$(BUILD)/6_final.v SPEF=$(SPEF) openroad -no_init -exit flow/final.tcl)
 	@cat $(REPORTS)/final_summary.txt
 
 # GDS AND PICTURE
@@ -49,6 +52,41 @@ gds: $(GDS)
 $(GDS) $(REPORTS)/routed.png &: $(FINAL) flow/gds.py
 	$(call stage,6_gds,DEF=$(BUILD)/6_final.def OUT=$(GDS) IMAGE=$(REPORTS)/routed.png klayout -zz -r flow/gds.py)
 
-# SCAN SHIFT SIMULATION
+# HAND-OFF VIEWS
+# Abstract LEF, constraints and one Liberty model a corner, beside the GDS, netlist and SPEF.
+handoff: $(GDS) $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP)_slow.lib &: $(FINAL) $(SPEF) flow/views.tcl $(FLOW)
+	@mkdir -p $(VIEWS)
+	$(call stage,views_slow,CORNERS=slow IN=$(FINAL) SPEF=$(SPEF) LIBERTY=$(VIEWS)/$(TOP)_slow.lib LEF=$(VIEWS)/$(TOP).lef SDC_OUT=$(VIEWS)/$(TOP).sdc openroad -no_init -exit flow/views.tcl)
+
+$(VIEWS)/$(TOP)_fast.lib: $(FINAL) $(SPEF) flow/views.tcl $(FLOW)
+	@mkdir -p $(VIEWS)
+	$(call stage,views_fast,CORNERS=fast IN=$(FINAL) SPEF=$(SPEF) LIBERTY=$@ openroad -no_init -exit flow/views.tcl)
+
+# OWN CHECKS ON THE FINAL DATABASE
 scan-shift: $(FINAL)
 	tests/scan_shift.sh $(BUILD)/6_final.v $(REPORTS)/scan_chains.txt
+
+reset-sim:
+	tests/reset_sim.sh
+
+clock-report: $(FINAL) $(SPEF)
+	tests/clock_report.sh $(FINAL) $(SPEF)
+
+final-floorplan: $(FINAL)
+	$(call stage,check_final,IN=$(FINAL) openroad -no_init -exit flow/check_floorplan.tcl)
+	@cat $(REPORTS)/check_floorplan.txt
+
+# SIGN-OFF
+# Every stage from a clean checkout, then the sign-off command in both modes and the project's own scripts.
+# Each step runs whatever the one before gave, and the target fails if any of them failed.
+signoff: handoff
+	@status=0; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log | tail -40 || true; \
+	grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log || status=1; \
+	for step in scan-shift reset-sim reset-tree clock-report final-floorplan; do \
+		if ! $(MAKE) --no-print-directory $$step > $(LOGS)/$$step.log 2>&1; then status=1; echo "$$step FAIL"; else echo "$$step PASS"; fi; \
+		tail -12 $(LOGS)/$$step.log; \
+	done; \
+	exit $$status

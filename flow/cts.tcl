@@ -223,26 +223,12 @@ set ::clock_tree_built 1
 read_constraints $env(SDC)
 estimate_parasitics -placement
 
+# Late arrivals over both loaded corners, so these are the slow corner's.
+source flow/clock_arrival.tcl
+
 proc clock_summary {file} {
-    foreach corner {slow fast} {
-        foreach clock {clk ctrl_clk} {
-            lassign [::clock_arrival::measure $clock] name pins means
-            set latencies {}
-            dict for {pin corners} $pins {
-                lappend latencies [dict get $corners $corner]
-            }
-            set latencies [lsort -real $latencies]
-            set low [sta::time_sta_ui [lindex $latencies 0]]
-            set high [sta::time_sta_ui [lindex $latencies end]]
-            set mean [sta::time_sta_ui [dict get $means $corner]]
-            puts $file [format "%-5s %-8s registers %5d  insertion min %.3f mean %.3f max %.3f ns  skew %.3f ns" \
-                $corner $clock [llength $latencies] $low $mean $high [expr {$high - $low}]]
-        }
-    }
-    foreach iterm $::macro_clock_pins {
-        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        puts $file [format "macro %-32s late %.3f ns  early %.3f ns" [get_full_name $pin] \
-            [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    foreach clock {clk ctrl_clk} {
+        puts $file [::clock_arrival::summary $clock late]
     }
 }
 

@@ -29,9 +29,9 @@ write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgn
 # estimate and not sign-off's.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $reports/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $reports/final.spef
+write_spef $env(SPEF)
+foreach corner $::corners {
+    read_spef -corner $corner $env(SPEF)
 }
 set summary [open $reports/final_summary.txt w]
 timing_summary $summary

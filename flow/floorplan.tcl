@@ -47,9 +47,16 @@ proc snap {value step {offset 0.0}} {
     expr {round(($value - $offset) / $step) * $step + $offset}
 }
 
+# The gap after a macro. A chain's two buffers stand further apart, because its encoder reads one edge of
+# both and writes the other, and that traffic passes between them.
+proc gap_after {wrapper} {
+    upvar macro_gap macro_gap buffer_gap buffer_gap
+    expr {[string match *.u_buf0 $wrapper] ? $buffer_gap : $macro_gap}
+}
+
 # Lay one row from its west end, with every macro's top edge on the same grid line.
 proc place_row {row west top} {
-    upvar macros macros dbu dbu macro_gap gap
+    upvar macros macros dbu dbu macro_gap macro_gap buffer_gap buffer_gap
     set x $west
     foreach {wrapper orient} $row {
         set inst [dict get $macros $wrapper]
@@ -59,17 +66,18 @@ proc place_row {row west top} {
         $inst setOrient $orient
         $inst setLocation [expr {round($x * $dbu)}] [expr {round(($top - $height) * $dbu)}]
         $inst setPlacementStatus FIRM
-        set x [expr {$x + $width + $gap}]
+        set x [expr {$x + $width + [gap_after $wrapper]}]
     }
 }
 
 proc row_width {row} {
-    upvar macros macros dbu dbu macro_gap gap
-    set width [expr {-$gap}]
-    foreach {wrapper orient} $row {
-        set width [expr {$width + [[[dict get $macros $wrapper] getMaster] getWidth] / double($dbu) + $gap}]
+    upvar macros macros dbu dbu macro_gap macro_gap buffer_gap buffer_gap
+    set width 0.0
+    foreach {wrapper orient} [lrange $row 0 end-2] {
+        set width [expr {$width + [[[dict get $macros $wrapper] getMaster] getWidth] / double($dbu) + [gap_after $wrapper]}]
     }
-    return $width
+    set last [dict get $macros [lindex $row end-1]]
+    expr {$width + [[$last getMaster] getWidth] / double($dbu)}
 }
 
 proc row_height {row} {

@@ -1,12 +1,16 @@
 set_thread_count $::env(THREADS)
 
 # TIMING LIBRARIES
-define_corners slow fast
-read_liberty -corner slow $::env(CELL_LIBS)/sky130_fd_sc_hd__$::env(SLOW_CORNER).lib
-read_liberty -corner fast $::env(CELL_LIBS)/sky130_fd_sc_hd__$::env(FAST_CORNER).lib
-foreach name $::env(SRAMS) {
-    read_liberty -corner slow $::env(KIT_COPY)/$name\_$::env(SRAM_CORNER).lib
-    read_liberty -corner fast $::env(KIT_COPY)/$name\_$::env(SRAM_CORNER).lib
+# Both corners unless CORNERS names one. Clock figures are taken with one corner loaded, because with two a
+# latency can mix them.
+set ::corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+set corner_libraries [dict create slow $::env(SLOW_CORNER) fast $::env(FAST_CORNER)]
+define_corners {*}$::corners
+foreach corner $::corners {
+    read_liberty -corner $corner $::env(CELL_LIBS)/sky130_fd_sc_hd__[dict get $corner_libraries $corner].lib
+    foreach name $::env(SRAMS) {
+        read_liberty -corner $corner $::env(KIT_COPY)/$name\_$::env(SRAM_CORNER).lib
+    }
 }
 
 # DESIGN SET-UP
@@ -90,7 +94,7 @@ proc check_supplies {} {
 
 # Setup and hold WNS and TNS at both corners, one line each.
 proc timing_summary {file} {
-    foreach corner {slow fast} {
+    foreach corner $::corners {
         set scene [sta::find_scene $corner]
         foreach {check side} {setup max hold min} {
             puts $file [format "%-5s %-5s WNS %7.3f ns  TNS %9.3f ns" $corner $check \

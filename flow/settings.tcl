@@ -1,7 +1,7 @@
 # OUTLINE
-# Provisional core until the outline is fixed from the placed base netlist.
-set core_width 3150.0
-set core_height 1970.0
+# Fixed at RTL freeze: 42% utilization of the placed base netlist at 1.6:1 (plan, Floorplan).
+set core_width 3225.0
+set core_height 2016.0
 set core_margin 10.0
 set utilisation_band {38.0 46.0}   ;# around the 42% that fixes the outline
 
@@ -22,6 +22,9 @@ set north_row {
 set macro_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 set macro_cell u_macro
 set macro_gap 60.0
+set buffer_gap 120.0           ;# between a chain's two buffers
+set gap_blockage_density 25    ;# percent, in the gaps between macros
+set gap_blockage_reach 20.0    ;# past the row into the bands
 set macro_keepout 60.0
 set south_band 340.0           ;# core encoder and csr below the south row
 set north_band 340.0           ;# enhanced encoder and DDR master above the north row
@@ -78,7 +81,7 @@ set met5_pitch 27.2
 set met5_offset 13.6
 
 # PLACEMENT
-set place_density 0.55
+set place_density 0.40
 set tie_master sky130_fd_sc_hd__conb_1
 set port_buffer sky130_fd_sc_hd__buf_4
 set held_inputs {scan_en test_mode}

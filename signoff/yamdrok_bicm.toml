@@ -112,7 +112,7 @@ reason = "commit_seen_q takes the new toggle on the clk edge between two ctrl_cl
 scheme = "reset"
 from = ["rst_n", "ctrl_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously at its pin and released through its reset synchroniser"
+reason = "each reset pin enters a reset synchroniser on its own clock, whose second, synchronously asserting stage drives the registers"
 
 # POWER
 # Feed points where the met5 straps meet the chip's ring on the west and east edges, as 'make feed-points' prints
