@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan.
 Each worked concrete cases through it and reported only faults that it could show.
-A second review of the plan worked further cases through it (DR-15 to DR-20).
+A second review of the plan worked further cases through it (DR-15 to DR-20), and the floorplan change after the first routing attempts was reviewed the same way (DR-21).
 The table keeps every finding, the fix now in the plan, and the test or run that covers it.
 A cover marked "open" has no test yet.
 
@@ -116,3 +116,8 @@ A cover marked "open" has no test yet.
      - serious
      - The committed settings live in ``clk`` registers that only the reset of both domains clears.
      - bench run ``ctrl_reset``
+   * - DR-21
+     - With 60 um between all macros and logic free to fill the gaps, global route left 8,998 overflow at the gaps' mouths and between a chain's buffers, whose encoder reads port 1 of both on one edge and writes port 0 on the other. Blocking the gaps fully would leave the wrappers' request registers no room beside the side pins.
+     - serious
+     - A chain's buffers stand 120 um apart, the gaps and 20 um past each row are held to 25% density in global placement only, the channel's inner islands are left to repeaters, and the placement density is 0.40. The outline is fixed at 42% with these rules.
+     - global route overflow of the flow's run (``runs/``), floorplan check

@@ -462,23 +462,31 @@ Floorplan
 The outline is a rectangle near 1.6:1, long side east-west.
 Utilization is counted as OpenROAD counts it, standard cells, taps and macros over the core area.
 The eight macros cover 2.09 mm2 (six of 683.1 um by 416.54 um and two of 479.78 um by 397.5 um).
-With about 0.6 mm2 of standard cells after placement and 0.06 mm2 of taps, 42% needs a core of about 6.2 mm2, which at 1.6:1 is 3,150 um by 1,970 um.
-That core is provisional, and the outline is fixed at RTL freeze from the placed base netlist.
+The RTL was frozen at commit ``9435c31``, and the outline was fixed then from the placed base netlist; the floorplan scripts use it from then on.
+A later RTL change needs a reason from a report, the review table or a failing test.
+That netlist, placed with taps, its repair buffers and the macros, covers 2,734,072 um2.
+At 42% this asks for 6,509,700 um2 of core, which at 1.6:1 is 3,227 um by 2,017 um.
+On the placement grid (0.46 um sites, 2.72 um rows) the core is 3,225.06 um by 2,015.52 um (6,500,132 um2, 1.60:1), where the same netlist fills 42.06%.
+With a 10 um margin the die is 3,245.30 um by 2,037.28 um, or 6,611,694 um2.
 
 The macros stand in two rows, with data flowing west to east within a row and toward the middle between the rows.
 
 - The south row holds, from the west, ``u_core.u_buf0``, ``u_core.u_buf1``, ``u_core.u_points`` and ``u_enh.u_points``, all R0, so port 0 faces the south band with the core encoder and ``csr`` and port 1 faces the middle.
-  It is 2,506 um long with 60 um gaps and ends 60 um from the east edge, which leaves a west band of about 584 um for ``pkt_in`` and both outer encoders.
+  It is 2,566 um long and ends 60 um from the east edge, which leaves a west band of 599 um for ``pkt_in`` and both outer encoders.
 - The north row holds ``u_enh.u_buf0`` and ``u_enh.u_buf1`` (MX, port 0 toward the enhanced encoder in the north band), ``u_cti.u_fifo_wr`` (R0) and ``u_cti.u_fifo_rd`` (MX).
-  It is 2,912 um long and centred, 119 um from each edge.
+  It is 2,972 um long and centred, 126 um from each edge.
 - The south and north bands are 340 um high.
-  The middle band between the rows is about 457 um high and holds both readers and mappers, with ``superpos`` and ``cell_out`` at its east end.
+  The middle band between the rows is 501 um high and holds both readers and mappers, with ``superpos`` and ``cell_out`` at its east end.
 - A channel 150 um high runs the full width through the middle band for the capture bus, on met3 under the met4 straps.
   It has no standard-cell rows except repeater islands, 60 um wide at each end for the pin buffers and three of 40 um between, because the rails' vias under each strap would block half of its met3 tracks.
 - A reserve of 320 um by 312.5 um (0.1 mm2) at the south-west corner is kept free of cells by a soft blockage for the framing revision's logic.
 
 Every macro top sits 0.8 um above a multiple of 6.9 um, the grid that routed in the kit.
 Macros stand 60 um apart, and at least 60 um from the core edge on their west and east sides, where their address and select pins are.
+A chain's two buffers stand 120 um apart, because its encoder reads port 1 of both on one edge and writes port 0 on the other, and that traffic passes between them.
+During global placement the gaps between macros, and 20 um of the bands past each row, are held to 25% density, so the wrappers' request registers still sit beside the side pins while most tracks stay free for the wires that pass.
+The channel's inner islands are left to the bus repeaters in global placement for the same reason.
+Placement runs at a target density of 0.40, which spreads the logic into the north and south bands.
 Rows shorter than 14 um beside a macro are removed, since they would get no tap.
 Pins are spread over the part of each edge that faces their logic: ``pkt_`` and ``cap_in_`` west, ``cell_`` and ``cap_out_`` east, ``ddr_`` north over the FIFOs, and ``csr_``, clocks, resets and scan south.
 

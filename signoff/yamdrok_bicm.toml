@@ -191,78 +191,82 @@ sources.VPWR = [
     ["met5", 0.800, 1914.880],
     ["met5", 0.800, 1942.080],
     ["met5", 0.800, 1969.280],
-    ["met5", 3169.520, 38.080],
-    ["met5", 3169.520, 65.280],
-    ["met5", 3169.520, 92.480],
-    ["met5", 3169.520, 119.680],
-    ["met5", 3169.520, 146.880],
-    ["met5", 3169.520, 174.080],
-    ["met5", 3169.520, 201.280],
-    ["met5", 3169.520, 228.480],
-    ["met5", 3169.520, 255.680],
-    ["met5", 3169.520, 282.880],
-    ["met5", 3169.520, 310.080],
-    ["met5", 3169.520, 337.280],
-    ["met5", 3169.520, 364.480],
-    ["met5", 3169.520, 391.680],
-    ["met5", 3169.520, 418.880],
-    ["met5", 3169.520, 446.080],
-    ["met5", 3169.520, 473.280],
-    ["met5", 3169.520, 500.480],
-    ["met5", 3169.520, 527.680],
-    ["met5", 3169.520, 554.880],
-    ["met5", 3169.520, 582.080],
-    ["met5", 3169.520, 609.280],
-    ["met5", 3169.520, 636.480],
-    ["met5", 3169.520, 663.680],
-    ["met5", 3169.520, 690.880],
-    ["met5", 3169.520, 718.080],
-    ["met5", 3169.520, 745.280],
-    ["met5", 3169.520, 772.480],
-    ["met5", 3169.520, 799.680],
-    ["met5", 3169.520, 826.880],
-    ["met5", 3169.520, 854.080],
-    ["met5", 3169.520, 881.280],
-    ["met5", 3169.520, 908.480],
-    ["met5", 3169.520, 935.680],
-    ["met5", 3169.520, 962.880],
-    ["met5", 3169.520, 990.080],
-    ["met5", 3169.520, 1017.280],
-    ["met5", 3169.520, 1044.480],
-    ["met5", 3169.520, 1071.680],
-    ["met5", 3169.520, 1098.880],
-    ["met5", 3169.520, 1126.080],
-    ["met5", 3169.520, 1153.280],
-    ["met5", 3169.520, 1180.480],
-    ["met5", 3169.520, 1207.680],
-    ["met5", 3169.520, 1234.880],
-    ["met5", 3169.520, 1262.080],
-    ["met5", 3169.520, 1289.280],
-    ["met5", 3169.520, 1316.480],
-    ["met5", 3169.520, 1343.680],
-    ["met5", 3169.520, 1370.880],
-    ["met5", 3169.520, 1398.080],
-    ["met5", 3169.520, 1425.280],
-    ["met5", 3169.520, 1452.480],
-    ["met5", 3169.520, 1479.680],
-    ["met5", 3169.520, 1506.880],
-    ["met5", 3169.520, 1534.080],
-    ["met5", 3169.520, 1561.280],
-    ["met5", 3169.520, 1588.480],
-    ["met5", 3169.520, 1615.680],
-    ["met5", 3169.520, 1642.880],
-    ["met5", 3169.520, 1670.080],
-    ["met5", 3169.520, 1697.280],
-    ["met5", 3169.520, 1724.480],
-    ["met5", 3169.520, 1751.680],
-    ["met5", 3169.520, 1778.880],
-    ["met5", 3169.520, 1806.080],
-    ["met5", 3169.520, 1833.280],
-    ["met5", 3169.520, 1860.480],
-    ["met5", 3169.520, 1887.680],
-    ["met5", 3169.520, 1914.880],
-    ["met5", 3169.520, 1942.080],
-    ["met5", 3169.520, 1969.280],
+    ["met5", 0.800, 1996.480],
+    ["met5", 0.800, 2023.680],
+    ["met5", 3244.500, 38.080],
+    ["met5", 3244.500, 65.280],
+    ["met5", 3244.500, 92.480],
+    ["met5", 3244.500, 119.680],
+    ["met5", 3244.500, 146.880],
+    ["met5", 3244.500, 174.080],
+    ["met5", 3244.500, 201.280],
+    ["met5", 3244.500, 228.480],
+    ["met5", 3244.500, 255.680],
+    ["met5", 3244.500, 282.880],
+    ["met5", 3244.500, 310.080],
+    ["met5", 3244.500, 337.280],
+    ["met5", 3244.500, 364.480],
+    ["met5", 3244.500, 391.680],
+    ["met5", 3244.500, 418.880],
+    ["met5", 3244.500, 446.080],
+    ["met5", 3244.500, 473.280],
+    ["met5", 3244.500, 500.480],
+    ["met5", 3244.500, 527.680],
+    ["met5", 3244.500, 554.880],
+    ["met5", 3244.500, 582.080],
+    ["met5", 3244.500, 609.280],
+    ["met5", 3244.500, 636.480],
+    ["met5", 3244.500, 663.680],
+    ["met5", 3244.500, 690.880],
+    ["met5", 3244.500, 718.080],
+    ["met5", 3244.500, 745.280],
+    ["met5", 3244.500, 772.480],
+    ["met5", 3244.500, 799.680],
+    ["met5", 3244.500, 826.880],
+    ["met5", 3244.500, 854.080],
+    ["met5", 3244.500, 881.280],
+    ["met5", 3244.500, 908.480],
+    ["met5", 3244.500, 935.680],
+    ["met5", 3244.500, 962.880],
+    ["met5", 3244.500, 990.080],
+    ["met5", 3244.500, 1017.280],
+    ["met5", 3244.500, 1044.480],
+    ["met5", 3244.500, 1071.680],
+    ["met5", 3244.500, 1098.880],
+    ["met5", 3244.500, 1126.080],
+    ["met5", 3244.500, 1153.280],
+    ["met5", 3244.500, 1180.480],
+    ["met5", 3244.500, 1207.680],
+    ["met5", 3244.500, 1234.880],
+    ["met5", 3244.500, 1262.080],
+    ["met5", 3244.500, 1289.280],
+    ["met5", 3244.500, 1316.480],
+    ["met5", 3244.500, 1343.680],
+    ["met5", 3244.500, 1370.880],
+    ["met5", 3244.500, 1398.080],
+    ["met5", 3244.500, 1425.280],
+    ["met5", 3244.500, 1452.480],
+    ["met5", 3244.500, 1479.680],
+    ["met5", 3244.500, 1506.880],
+    ["met5", 3244.500, 1534.080],
+    ["met5", 3244.500, 1561.280],
+    ["met5", 3244.500, 1588.480],
+    ["met5", 3244.500, 1615.680],
+    ["met5", 3244.500, 1642.880],
+    ["met5", 3244.500, 1670.080],
+    ["met5", 3244.500, 1697.280],
+    ["met5", 3244.500, 1724.480],
+    ["met5", 3244.500, 1751.680],
+    ["met5", 3244.500, 1778.880],
+    ["met5", 3244.500, 1806.080],
+    ["met5", 3244.500, 1833.280],
+    ["met5", 3244.500, 1860.480],
+    ["met5", 3244.500, 1887.680],
+    ["met5", 3244.500, 1914.880],
+    ["met5", 3244.500, 1942.080],
+    ["met5", 3244.500, 1969.280],
+    ["met5", 3244.500, 1996.480],
+    ["met5", 3244.500, 2023.680],
 ]
 sources.VGND = [
     ["met5", 0.800, 24.480],
@@ -337,76 +341,80 @@ sources.VGND = [
     ["met5", 0.800, 1901.280],
     ["met5", 0.800, 1928.480],
     ["met5", 0.800, 1955.680],
-    ["met5", 3169.520, 24.480],
-    ["met5", 3169.520, 51.680],
-    ["met5", 3169.520, 78.880],
-    ["met5", 3169.520, 106.080],
-    ["met5", 3169.520, 133.280],
-    ["met5", 3169.520, 160.480],
-    ["met5", 3169.520, 187.680],
-    ["met5", 3169.520, 214.880],
-    ["met5", 3169.520, 242.080],
-    ["met5", 3169.520, 269.280],
-    ["met5", 3169.520, 296.480],
-    ["met5", 3169.520, 323.680],
-    ["met5", 3169.520, 350.880],
-    ["met5", 3169.520, 378.080],
-    ["met5", 3169.520, 405.280],
-    ["met5", 3169.520, 432.480],
-    ["met5", 3169.520, 459.680],
-    ["met5", 3169.520, 486.880],
-    ["met5", 3169.520, 514.080],
-    ["met5", 3169.520, 541.280],
-    ["met5", 3169.520, 568.480],
-    ["met5", 3169.520, 595.680],
-    ["met5", 3169.520, 622.880],
-    ["met5", 3169.520, 650.080],
-    ["met5", 3169.520, 677.280],
-    ["met5", 3169.520, 704.480],
-    ["met5", 3169.520, 731.680],
-    ["met5", 3169.520, 758.880],
-    ["met5", 3169.520, 786.080],
-    ["met5", 3169.520, 813.280],
-    ["met5", 3169.520, 840.480],
-    ["met5", 3169.520, 867.680],
-    ["met5", 3169.520, 894.880],
-    ["met5", 3169.520, 922.080],
-    ["met5", 3169.520, 949.280],
-    ["met5", 3169.520, 976.480],
-    ["met5", 3169.520, 1003.680],
-    ["met5", 3169.520, 1030.880],
-    ["met5", 3169.520, 1058.080],
-    ["met5", 3169.520, 1085.280],
-    ["met5", 3169.520, 1112.480],
-    ["met5", 3169.520, 1139.680],
-    ["met5", 3169.520, 1166.880],
-    ["met5", 3169.520, 1194.080],
-    ["met5", 3169.520, 1221.280],
-    ["met5", 3169.520, 1248.480],
-    ["met5", 3169.520, 1275.680],
-    ["met5", 3169.520, 1302.880],
-    ["met5", 3169.520, 1330.080],
-    ["met5", 3169.520, 1357.280],
-    ["met5", 3169.520, 1384.480],
-    ["met5", 3169.520, 1411.680],
-    ["met5", 3169.520, 1438.880],
-    ["met5", 3169.520, 1466.080],
-    ["met5", 3169.520, 1493.280],
-    ["met5", 3169.520, 1520.480],
-    ["met5", 3169.520, 1547.680],
-    ["met5", 3169.520, 1574.880],
-    ["met5", 3169.520, 1602.080],
-    ["met5", 3169.520, 1629.280],
-    ["met5", 3169.520, 1656.480],
-    ["met5", 3169.520, 1683.680],
-    ["met5", 3169.520, 1710.880],
-    ["met5", 3169.520, 1738.080],
-    ["met5", 3169.520, 1765.280],
-    ["met5", 3169.520, 1792.480],
-    ["met5", 3169.520, 1819.680],
-    ["met5", 3169.520, 1846.880],
-    ["met5", 3169.520, 1874.080],
-    ["met5", 3169.520, 1901.280],
-    ["met5", 3169.520, 1928.480],
-    ["met5", 3169.520, 1955.680],
+    ["met5", 0.800, 1982.880],
+    ["met5", 0.800, 2010.080],
+    ["met5", 3244.500, 24.480],
+    ["met5", 3244.500, 51.680],
+    ["met5", 3244.500, 78.880],
+    ["met5", 3244.500, 106.080],
+    ["met5", 3244.500, 133.280],
+    ["met5", 3244.500, 160.480],
+    ["met5", 3244.500, 187.680],
+    ["met5", 3244.500, 214.880],
+    ["met5", 3244.500, 242.080],
+    ["met5", 3244.500, 269.280],
+    ["met5", 3244.500, 296.480],
+    ["met5", 3244.500, 323.680],
+    ["met5", 3244.500, 350.880],
+    ["met5", 3244.500, 378.080],
+    ["met5", 3244.500, 405.280],
+    ["met5", 3244.500, 432.480],
+    ["met5", 3244.500, 459.680],
+    ["met5", 3244.500, 486.880],
+    ["met5", 3244.500, 514.080],
+    ["met5", 3244.500, 541.280],
+    ["met5", 3244.500, 568.480],
+    ["met5", 3244.500, 595.680],
+    ["met5", 3244.500, 622.880],
+    ["met5", 3244.500, 650.080],
+    ["met5", 3244.500, 677.280],
+    ["met5", 3244.500, 704.480],
+    ["met5", 3244.500, 731.680],
+    ["met5", 3244.500, 758.880],
+    ["met5", 3244.500, 786.080],
+    ["met5", 3244.500, 813.280],
+    ["met5", 3244.500, 840.480],
+    ["met5", 3244.500, 867.680],
+    ["met5", 3244.500, 894.880],
+    ["met5", 3244.500, 922.080],
+    ["met5", 3244.500, 949.280],
+    ["met5", 3244.500, 976.480],
+    ["met5", 3244.500, 1003.680],
+    ["met5", 3244.500, 1030.880],
+    ["met5", 3244.500, 1058.080],
+    ["met5", 3244.500, 1085.280],
+    ["met5", 3244.500, 1112.480],
+    ["met5", 3244.500, 1139.680],
+    ["met5", 3244.500, 1166.880],
+    ["met5", 3244.500, 1194.080],
+    ["met5", 3244.500, 1221.280],
+    ["met5", 3244.500, 1248.480],
+    ["met5", 3244.500, 1275.680],
+    ["met5", 3244.500, 1302.880],
+    ["met5", 3244.500, 1330.080],
+    ["met5", 3244.500, 1357.280],
+    ["met5", 3244.500, 1384.480],
+    ["met5", 3244.500, 1411.680],
+    ["met5", 3244.500, 1438.880],
+    ["met5", 3244.500, 1466.080],
+    ["met5", 3244.500, 1493.280],
+    ["met5", 3244.500, 1520.480],
+    ["met5", 3244.500, 1547.680],
+    ["met5", 3244.500, 1574.880],
+    ["met5", 3244.500, 1602.080],
+    ["met5", 3244.500, 1629.280],
+    ["met5", 3244.500, 1656.480],
+    ["met5", 3244.500, 1683.680],
+    ["met5", 3244.500, 1710.880],
+    ["met5", 3244.500, 1738.080],
+    ["met5", 3244.500, 1765.280],
+    ["met5", 3244.500, 1792.480],
+    ["met5", 3244.500, 1819.680],
+    ["met5", 3244.500, 1846.880],
+    ["met5", 3244.500, 1874.080],
+    ["met5", 3244.500, 1901.280],
+    ["met5", 3244.500, 1928.480],
+    ["met5", 3244.500, 1955.680],
+    ["met5", 3244.500, 1982.880],
+    ["met5", 3244.500, 2010.080],
 ]
