@@ -47,6 +47,10 @@ proc snap {value step {offset 0.0}} {
     expr {round(($value - $offset) / $step) * $step + $offset}
 }
 
+proc snap_down {value step {offset 0.0}} {
+    expr {floor(($value - $offset) / $step + 1e-9) * $step + $offset}
+}
+
 # The gap after a macro. A chain's two buffers stand further apart, because its encoder reads one edge of
 # both and writes the other, and that traffic passes between them.
 proc gap_after {wrapper} {
@@ -90,7 +94,7 @@ proc row_height {row} {
 }
 
 # The south row ends one keep-out short of the east edge and leaves the west band to the input logic.
-set south_west [snap [expr {$x1 - $macro_keepout - [row_width $south_row]}] $site_width $x0]
+set south_west [snap_down [expr {$x1 - $macro_keepout - [row_width $south_row]}] $site_width $x0]
 set south_top [snap [expr {$y0 + $south_band + [row_height $south_row]}] $macro_grid $macro_grid_offset]
 place_row $south_row $south_west $south_top
 

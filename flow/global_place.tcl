@@ -52,6 +52,42 @@ foreach row [$block getRows] {
     }
 }
 
+# CAPTURE BUS REGISTERS
+# The bus's first register belongs at its west pins and the second at its east pins, with the whole cycle
+# between them for the crossing. Left to the placer, the first stage spread over the full width of the
+# middle band and wired across it. Each stage is held to a region at its end of the channel: the end island
+# and the rows beside it within the pins' span.
+set channel_low ""
+set channel_high ""
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[string match *_island* [$row getName]] && [$box xMin] == [$core xMin]} {
+        set channel_low [expr {$channel_low eq "" ? [$box yMin] : min($channel_low, [$box yMin])}]
+        set channel_high [expr {$channel_high eq "" ? [$box yMax] : max($channel_high, [$box yMax])}]
+    }
+}
+if {$channel_low eq ""} {
+    error "no end island in the channel"
+}
+set margin [expr {round($channel_pin_margin * $dbu)}]
+set width [expr {round($end_island_width * $dbu)}]
+foreach {stage left right} [list west [$core xMin] [expr {[$core xMin] + $width}] east [expr {[$core xMax] - $width}] [$core xMax]] {
+    set region [odb::dbRegion_create $block cap_$stage]
+    odb::dbBox_create $region $left [expr {$channel_low - $margin}] $right [expr {$channel_high + $margin}]
+    set group [odb::dbGroup_create $region cap_$stage]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match u_cap.stage_${stage}_* [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts "capture stage $stage: $members registers held to their end of the channel"
+    if {!$members} {
+        error "no register of capture stage $stage"
+    }
+}
+
 set_placement_padding -masters $tie_master -left 1 -right 1
 global_placement -timing_driven -timing_driven_net_reweight_overflow $reweight_overflow -density $place_density
 

@@ -81,7 +81,7 @@ set met5_pitch 27.2
 set met5_offset 13.6
 
 # PLACEMENT
-set place_density 0.40
+set place_density 0.35
 set tie_master sky130_fd_sc_hd__conb_1
 set port_buffer sky130_fd_sc_hd__buf_4
 set held_inputs {scan_en test_mode}
