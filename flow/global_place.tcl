@@ -55,8 +55,9 @@ foreach row [$block getRows] {
 # CAPTURE BUS REGISTERS
 # The bus's first register belongs at its west pins and the second at its east pins, with the whole cycle
 # between them for the crossing. Left to the placer, the first stage spread over the full width of the
-# middle band and wired across it. Each stage is held to a region at its end of the channel: the end island
-# and the rows beside it within the pins' span.
+# middle band and wired across it, and a region for each stage made the placer diverge. So each stage is
+# placed here, fixed, in the sites nearest its end of the channel: the end island and the rows beside it
+# within the pins' span, each register in the free site next in height order to its pin.
 set channel_low ""
 set channel_high ""
 foreach row [$block getRows] {
@@ -69,23 +70,88 @@ foreach row [$block getRows] {
 if {$channel_low eq ""} {
     error "no end island in the channel"
 }
-set margin [expr {round($channel_pin_margin * $dbu)}]
+set low [expr {$channel_low - round($channel_pin_margin * $dbu)}]
+set high [expr {$channel_high + round($channel_pin_margin * $dbu)}]
 set width [expr {round($end_island_width * $dbu)}]
-foreach {stage left right} [list west [$core xMin] [expr {[$core xMin] + $width}] east [expr {[$core xMax] - $width}] [$core xMax]] {
-    set region [odb::dbRegion_create $block cap_$stage]
-    odb::dbBox_create $region $left [expr {$channel_low - $margin}] $right [expr {$channel_high + $margin}]
-    set group [odb::dbGroup_create $region cap_$stage]
-    set members 0
+
+# Pin height of a register's port: the D input's for the first stage, the output's for the second.
+proc port_height {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    error "[$inst getName]/$pin reaches no port"
+}
+
+foreach {stage pin left right} [list west D [$core xMin] [expr {[$core xMin] + $width}] \
+                                     east Q [expr {[$core xMax] - $width}] [$core xMax]] {
+    set registers {}
     foreach inst [$block getInsts] {
         if {[string match u_cap.stage_${stage}_* [$inst getName]]} {
-            $group addInst $inst
-            incr members
+            lappend registers [list [port_height $inst $pin] $inst]
         }
     }
-    puts "capture stage $stage: $members registers held to their end of the channel"
-    if {!$members} {
+    if {![llength $registers]} {
         error "no register of capture stage $stage"
     }
+    set cell_width [[[lindex $registers 0 1] getMaster] getWidth]
+
+    # Free sites in the span, from the edge inward, avoiding the taps already placed.
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $low && [$box yMin] < $high} {
+                lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set slots {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $low || [$box yMax] > $high || [$box xMax] <= $left || [$box xMin] >= $right} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set origin [lindex [$row getOrigin] 0]
+        set x [expr {max($left, [$box xMin])}]
+        set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
+        while {$x + $cell_width <= min($right, [$box xMax])} {
+            set clear 1
+            foreach other $taken {
+                lassign $other x0 y0 x1 y1
+                if {$x < $x1 && $x0 < $x + $cell_width && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                    set clear 0
+                    set x [expr {$origin + (($x1 - $origin + $site - 1) / $site) * $site}]
+                    break
+                }
+            }
+            if {$clear} {
+                lappend slots [list [$box yMin] $x [$row getOrient]]
+                set x [expr {$x + $cell_width}]
+            }
+        }
+    }
+    if {[llength $slots] < [llength $registers]} {
+        error "capture stage $stage: [llength $registers] registers for [llength $slots] sites"
+    }
+
+    # The slots nearest the middle of the pins' span are used, in height order.
+    set registers [lsort -integer -index 0 $registers]
+    set middle [expr {([lindex $registers 0 0] + [lindex $registers end 0]) / 2}]
+    set slots [lrange [lsort -command [list apply {{middle a b} {
+        expr {abs([lindex $a 0] - $middle) - abs([lindex $b 0] - $middle)}
+    }} $middle] $slots] 0 [expr {[llength $registers] - 1}]]
+    set slots [lsort -integer -index 0 [lsort -integer -index 1 $slots]]
+    foreach register $registers slot $slots {
+        set inst [lindex $register 1]
+        lassign $slot y x orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+    }
+    puts "capture stage $stage: [llength $registers] registers fixed at their end of the channel"
 }
 
 set_placement_padding -masters $tie_master -left 1 -right 1
