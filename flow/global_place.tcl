@@ -95,7 +95,16 @@ foreach {stage pin left right} [list west D [$core xMin] [expr {[$core xMin] + $
     if {![llength $registers]} {
         error "no register of capture stage $stage"
     }
-    set cell_width [[[lindex $registers 0 1] getMaster] getWidth]
+    # Each site is as wide as the strongest drive of the register's cell, since repair may upsize it in place.
+    set base [regsub {_[0-9]+$} [[[lindex $registers 0 1] getMaster] getName] ""]
+    set cell_width 0
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[regexp "^${base}_\\d+\$" [$master getName]]} {
+                set cell_width [expr {max($cell_width, [$master getWidth])}]
+            }
+        }
+    }
 
     # Free sites in the span, from the edge inward, avoiding the taps already placed.
     set taken {}

@@ -88,5 +88,36 @@ One row for each run that decided something. Times are wall-clock on 8 threads.
      - 44%
      - ``backend-first.rst``
 
+   * - trial-1
+     - ``9435c31`` RTL with the floorplan of ``bb7f07e`` and 60 um buffer gaps, in a scratch copy
+     - detailed placement, global route of 10 iterations without a tree
+     - -0.896
+     - -2.399
+     - +0.088
+     - 3,485
+     - 
+     - 42%, 2,733,787 um2
+     - ``floorplan-freeze.rst``
+   * - trial-2
+     - the same with 120 um buffer gaps
+     - the same
+     - -0.174
+     - -0.317
+     - +0.083
+     - 955
+     - 
+     - 42%, 2,734,072 um2
+     - ``floorplan-freeze.rst``
+   * - release-1
+     - ``bb7f07e`` (islands kept for repeaters), ``make signoff`` in a clean clone, stopped in the tree stage
+     - detailed placement, global route of 10 iterations without a tree
+     - -0.360
+     - -1.153
+     - +0.106
+     - 2,076
+     - 
+     - 42%, 2,737,717 um2
+     - ``floorplan-freeze.rst``
+
 WNS and TNS are at ``ss_100C_1v60`` with ideal clocks, 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns, which is the fast corner in every row.
 No run has reached detailed routing, so the DRC column is empty. The clock tree rows use estimated parasitics.
