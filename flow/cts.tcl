@@ -82,7 +82,7 @@ foreach clock {clk ctrl_clk} {
         -buffer_name ${clock}_root -net_name ${clock}_root
 }
 
-detailed_placement
+legalize
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -248,7 +248,7 @@ repair_timing -hold -hold_margin 0.10 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 set_placement_padding -masters $tie_master -left 1 -right 1
-detailed_placement
+legalize
 optimize_mirroring
 global_connect
 check_placement -verbose

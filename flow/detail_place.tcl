@@ -6,7 +6,7 @@ setup_design
 read_constraints $env(SDC)
 
 set_placement_padding -masters $tie_master -left 1 -right 1
-detailed_placement
+legalize
 optimize_mirroring
 global_connect
 check_placement -verbose

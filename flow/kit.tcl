@@ -103,3 +103,20 @@ proc timing_summary {file} {
         }
     }
 }
+
+# Detailed placement that keeps out of the reserve. The detailed placer ignores a soft blockage, so the reserve
+# is made hard while it runs. Hard for good, it would cut the rows and leave the reserve's taps outside them.
+proc legalize {} {
+    set block [ord::get_db_block]
+    set holes {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            set box [$blockage getBBox]
+            lappend holes [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    detailed_placement
+    foreach hole $holes {
+        odb::dbBlockage_destroy $hole
+    }
+}

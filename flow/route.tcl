@@ -46,7 +46,7 @@ if {$env(ROUTE_STEP) eq "global"} {
     repair_timing -hold -hold_margin 0.05 -verbose
     set_case_analysis 0 [get_ports scan_en]
     global_route -start_incremental
-    detailed_placement
+    legalize
     global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 
     # ANTENNAS

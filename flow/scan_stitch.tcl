@@ -256,7 +256,7 @@ repair_design
 
 # LEGALISATION
 set_placement_padding -masters $tie_master -left 1 -right 1
-detailed_placement
+legalize
 optimize_mirroring
 global_connect
 check_placement -verbose
