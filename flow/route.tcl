@@ -13,8 +13,9 @@ if {$env(ROUTE_STEP) eq "global"} {
     # LAYER ADJUSTMENTS
     # Capacity kept back for the detailed router, most on met1 and met2 for pin access. Average use is only
     # about a fifth of each layer, and the overflow sits in a few hot spots, which reserves of 0.5 and 0.4
-    # on met1 and met2 made four times worse than these.
-    set layer_adjustments {met1 0.30 met2 0.25 met3 0.15 met4 0.10 met5 0.10}
+    # on met1 and met2 made four times worse than these. The last 99 overflow were 83 on met3, which carries
+    # no pins, so its reserve is 0.10.
+    set layer_adjustments {met1 0.30 met2 0.25 met3 0.10 met4 0.10 met5 0.10}
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
