@@ -181,6 +181,28 @@ foreach name [dict keys $sides] {
 verdict pins [expr {![llength $misplaced]}] [expr {[llength $misplaced] ? "[llength $misplaced]: [join [lrange $misplaced 0 4] {; }]" : \
     "[dict size $sides] ports, each on its edge"}]
 
+# CAPTURE BUS
+# The first stage at the west end of the channel and the second at the east end, within the end islands' width.
+set far {}
+set stages 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[string match u_cap.stage_west_* $name]} {
+        incr stages
+        if {[um [$box xMax]] > $x0 + $end_island_width + 0.005} {
+            lappend far $name
+        }
+    } elseif {[string match u_cap.stage_east_* $name]} {
+        incr stages
+        if {[um [$box xMin]] < $x1 - $end_island_width - 0.005} {
+            lappend far $name
+        }
+    }
+}
+verdict capture [expr {$stages > 0 && ![llength $far]}] [expr {[llength $far] ? "[llength $far] of $stages stage registers away from their edge, first [lindex $far 0]" : \
+    "$stages stage registers within $end_island_width um of their edge"}]
+
 # LAYERS
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer met5] getRoutingLevel]
