@@ -22,10 +22,10 @@ if {$env(ROUTE_STEP) eq "global"} {
     set_placement_padding -masters $tie_master -left 1 -right 1
 
     # GLOBAL ROUTE
-    # Congestion is judged here, and any overflow stops the stage. The extra iterations are capped at 30,
-    # because each took up to three minutes here once past 20.
+    # Congestion is judged here, and any overflow stops the stage. On the fixed outline 30 extra iterations
+    # took under eight minutes in all and left 25 overflow in one hot spot, so 60 are allowed.
     pin_access
-    tee -variable routing [list global_route -congestion_iterations 30 \
+    tee -variable routing [list global_route -congestion_iterations 60 \
         -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose]
     set out [open $reports/groute_usage.txt w]
     puts $out [string range $routing [string last "congestion report" $routing] end]
