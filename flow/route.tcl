@@ -43,7 +43,10 @@ if {$env(ROUTE_STEP) eq "global"} {
     estimate_parasitics -global_routing
     unset_case_analysis [get_ports scan_en]
     repair_design
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+    # Setup repair on the global routes is bounded: on the fixed outline it ran 330 iterations in 15 minutes
+    # on the table lookups of u_tables without bringing WNS above -0.65 ns. What it leaves is judged on the
+    # extracted routes and mended in the ECO stage.
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 100 -verbose
     repair_timing -hold -hold_margin 0.05 -verbose
     set_case_analysis 0 [get_ports scan_en]
     global_route -start_incremental
