@@ -38,20 +38,11 @@ if {$env(ROUTE_STEP) eq "global"} {
         error "global route leaves $overflow overflow, see $reports/congestion.rpt"
     }
 
-    # TIMING REPAIR
-    # Setup and hold again on the estimated wires, with the shift links timed as for the tree.
-    estimate_parasitics -global_routing
-    unset_case_analysis [get_ports scan_en]
-    repair_design
-    # Setup repair on the global routes is bounded: on the fixed outline it ran 330 iterations in 15 minutes
-    # on the table lookups of u_tables without bringing WNS above -0.65 ns. What it leaves is judged on the
-    # extracted routes and mended in the ECO stage.
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 100 -verbose
-    repair_timing -hold -hold_margin 0.05 -verbose
-    set_case_analysis 0 [get_ports scan_en]
-    global_route -start_incremental
-    legalize
-    global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+    # TIMING
+    # No repair here. On the fixed outline repair on the global routes took 45 minutes (498 slew and 77
+    # capacitance misses, 330 setup iterations that left WNS at -1.56 ns on the table lookups, 445 hold
+    # buffers), and the incremental route after it stopped on congestion (GRT-0116). Timing is judged on the
+    # extracted routes and mended by ECO on the routed database.
 
     # ANTENNAS
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
@@ -63,7 +54,7 @@ if {$env(ROUTE_STEP) eq "global"} {
 
     estimate_parasitics -global_routing
     set summary [open $reports/groute_summary.txt w]
-    puts $summary "overflow $overflow before repair"
+    puts $summary "overflow $overflow"
     timing_summary $summary
     close $summary
     tee -append -file $reports/groute_summary.txt report_design_area

@@ -1,0 +1,77 @@
+First run through every stage
+=============================
+
+``make signoff THREADS=8`` in a clean clone, started on ``f1d13ae`` and continued on each later commit in the same build folder, so that each stage was rebuilt from the first one whose inputs had changed.
+The record gives the failures on the way, in order, and the figures of the stages that passed.
+
+Placement
+---------
+
+The capture stages as regions made global placement diverge:
+
+.. code-block:: text
+
+   [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+With the registers placed by script, repair upsized them in place and they overlapped (``[WARNING DPL-0005] Overlap check failed (48)``), so the sites were widened to the strongest drive of the cell.
+The placement that followed (commit ``33d9e9a``) met the floorplan rules but one encoder register was legalised into the framing reserve, which the floorplan check in CI caught; every stage now legalises with the reserve made hard (``ec47223``), and the whole layout was rebuilt on that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, slow (ns)
+     - TNS (ns)
+     - Hold WNS, fast (ns)
+     - Area
+   * - detailed placement
+     - -0.599
+     - -1.063
+     - +0.068
+     - 2,736,525 um2, 42%
+   * - scan stitching
+     - -0.613
+     - -1.238
+     - +0.068
+     - 2,739,872 um2
+   * - clock tree, after repair
+     - +0.082
+     - 0
+     - +0.088
+     - 
+
+The worst placed paths are the table lookups in ``u_tables`` (``ldpc_lookup_index`` to ``ldpc_result_addr``, ``gw_lookup_mod`` to ``gw_result_group``).
+A global route of 10 iterations on the placed database left 190 overflow, against 2,076 before the capture registers were fixed.
+
+Scan and clock tree
+-------------------
+
+Eight chains: chains 0 to 6 on ``clk`` with 1,366 or so registers each, chain 7 on ``ctrl_clk`` with 198.
+The tree step reports late arrivals over both corners loaded (the slow corner's):
+
+.. code-block:: text
+
+   late  clk      registers  9561  insertion min 3.636 mean 4.200 max 4.378 ns  skew 0.742 ns
+   late  ctrl_clk registers   198  insertion min 4.295 mean 4.359 max 4.434 ns  skew 0.139 ns
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Overflow
+   * - ``ec47223``
+     - reserves 0.30, 0.25, 0.15, 0.10, 0.10 on met1 to met5, 30 extra iterations
+     - 99, 83 of it on met3 in 12 gcells at the mouth of the core buffers' gap
+   * - ``cae94ba``
+     - 0.10 on met3
+     - 25, in one gcell at the same mouth
+   * - ``d4c9d2b``
+     - up to 60 extra iterations
+     - 0 after 33 iterations (5 minutes 41 seconds)
+
+On the global routes, setup repair ran 330 iterations in 15 minutes on the table lookups without bringing WNS above -0.65 ns, and was stopped.
+It is bounded to 100 iterations from ``bc6ecc3``, and what it leaves is judged on the extracted routes.
