@@ -449,6 +449,24 @@ Every run drives the capture bus with random words and asserts its two-cycle lat
 The DDR model starts with non-zero contents in every run, so a zero cell of the first lap that were read from DDR would fail the cell check.
 Every run has a watchdog, and the runs take under 40 s together.
 
+Besides the sign-off command, the project's own scripts check what it does not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+   * - ``tests/reset_tree.sh``
+     - every asynchronous clear or set in the RTL comes from a synchronously asserting reset synchroniser (DR-17)
+   * - ``tests/reset_sim.sh``
+     - in Icarus with four-state values, no control output is unknown after each reset, and the capture bus keeps its latency
+   * - ``tests/scan_shift.sh``
+     - a pattern flushed through all eight chains of the final netlist
+   * - ``tests/clock_report.sh``
+     - insertion delay and skew of both clocks on the final database, one corner a session
+   * - ``flow/check_floorplan.tcl``
+     - utilization, macro rows, orientation and keep-outs, the channel, the reserve, the capture-bus registers, pin edges, layers and scan flops
+
 Known gaps of the bench:
 
 - The last reason for a locked bank (the codeword before the one being mapped, until the next codeword's first cell reaches the mapper) has no test of its own.

@@ -74,4 +74,26 @@ Global route
      - 0 after 33 iterations (5 minutes 41 seconds)
 
 On the global routes, setup repair ran 330 iterations in 15 minutes on the table lookups without bringing WNS above -0.65 ns, and was stopped.
-It is bounded to 100 iterations from ``bc6ecc3``, and what it leaves is judged on the extracted routes.
+Bounded to 100 iterations (``bc6ecc3``), the repair took 45 minutes in all and still failed the stage:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 498 slew violations.
+   [INFO RSZ-0038] Inserted 420 buffers in 497 nets.
+       final |       9 |     119 |       41 |      3 |    16 |    +0.0% |   -1.564 |     -184.7 |      -12.9 |     33 | u_tables.gw_result_group\[4\]_reg/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 411 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 445 hold buffers.
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The setup WNS on the global routes started at -2.976 ns, against +0.082 ns on the placement estimate after the tree, on the same table lookups.
+The incremental route after the 900 or so new buffers left overflow, and the stage stopped before writing its database.
+From ``41c5c90`` the stage repairs no timing: the route is judged for overflow, antennas are repaired, and timing is to be judged on the extracted routes and mended by ECO on the routed database.
+That run reached 0 overflow again after 33 iterations (5 minutes 52 seconds, 5,457,672 um of wire).
+Antenna repair then found 1,717 violations and inserted 2,826 diodes in its first round, 1,342 in the second and 536 in the third, each round rerouting the nets it touched, which took about ten minutes a round.
+
+What was not reached
+--------------------
+
+At the time of this record the antenna rounds were still running, so no detailed route, final database, GDS or sign-off run of this placement exists yet.
+Every check that needs them stays in ``signoff/pending``.

@@ -119,5 +119,36 @@ One row for each run that decided something. Times are wall-clock on 8 threads.
      - 42%, 2,737,717 um2
      - ``floorplan-freeze.rst``
 
+   * - release-2
+     - ``ec47223`` to ``41c5c90``, ``make signoff`` in a clean clone
+     - detailed placement
+     - -0.599
+     - -1.063
+     - +0.068
+     - 190 (10 iterations, no tree)
+     - 
+     - 42%, 2,736,525 um2
+     - ``release-2.rst``
+   * - release-2
+     - the same
+     - clock tree with repair (estimated parasitics)
+     - +0.082
+     - 0
+     - +0.088
+     - 
+     - 
+     - 
+     - ``release-2.rst``
+   * - release-2
+     - ``d4c9d2b`` and ``41c5c90``
+     - global route, 60 extra iterations allowed
+     - -2.976 on the global routes, before repair
+     - 
+     - 
+     - 0 after 33 iterations
+     - 
+     - 
+     - ``release-2.rst``
+
 WNS and TNS are at ``ss_100C_1v60`` with ideal clocks, 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns, which is the fast corner in every row.
 No run has reached detailed routing, so the DRC column is empty. The clock tree rows use estimated parasitics.

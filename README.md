@@ -6,48 +6,58 @@ The block `yamdrok_bicm` is one flat sky130hd level with eight SRAM macros, cloc
 
 ![Placed layout](doc/placed.png)
 
-The base revision after placement (CI run on commit `bbe9ed6`, `make ci` then `make image`): the south macro row holds the core layer's codeword buffers and both point tables, the north row the enhanced layer's buffers and the interleaver's FIFOs, the hatched band across the middle is the capture-bus channel, and the hatched square at the south-west is the reserve for the framing revision.
+The base revision after detailed placement on the fixed outline (release-2, commit `ec47223`, `make image`): the south macro row holds the core layer's codeword buffers and both point tables, the north row the enhanced layer's buffers and the interleaver's FIFOs, the hatched band across the middle is the capture-bus channel with the bus registers fixed at its two ends, and the hatched square at the south-west is the reserve for the framing revision.
+No routed picture exists yet.
 
 ## Targets and results
 
-Figures come from runs on this machine. "CI run" is `.ci/run` from a clean clone of commit `bbe9ed6`, with signoff 1.6d.
+Figures come from runs on this machine with signoff 1.6d. "CI run" is `.ci/run` from a clean clone; "release-2" is `make signoff THREADS=8` in a clean clone (`runs/release-2.rst`).
 
 | Target | Goal | Measured | Run | Status |
 |---|---|---|---|---|
-| Bench on RTL | 11 runs pass | 11 of 11 pass | CI run, `signoff --only lock,design,bench,mutants` | met |
+| Bench on RTL | every run passes | 11 of 11 pass | CI run on `ec47223` | met |
 | Throughput (`bench_cycles_per_cell`) | 9.0 or fewer | 2.896 | CI run, bench run `workload` | met |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | CI run | met |
-| Coverage (lines, branches) | 90%, 90% | 92.45%, 90.87% | `signoff --only coverage` on commit `bbe9ed6` (same RTL and bench) | met, not yet in CI |
-| Logic cells after synthesis | about 36,000 (estimate) | 42,584 at `PARITY_SLICE` 16 | CI run, `make synth` | 18% over the estimate |
-| Placed setup WNS, ss_100C_1v60, 5% OCV, 0.36 ns | -0.60 ns or better at this stage | -0.417 ns (TNS -0.567 ns) | CI run, `make place` | met for placement |
-| Placed hold WNS, worst of ss_100C_1v60 and ff_n40C_1v95 | 0 or better | +0.096 ns (at ff; +0.424 ns at ss) | CI run | met for placement |
-| Utilization | 42% at RTL freeze | 44.0% on the provisional core | CI run | outline not yet frozen |
-| Floorplan check | all items | 9 of 9 pass | CI run, `make check-floorplan` | met |
-| Early sign-off (constraints, taps) | PARTIAL with no failure | 4 of 4 pass in both modes | CI run, `make early` | met |
-| Clock tree, routing, DRC, LVS, IR drop, power, slack after extraction | sign-off | not reached | | open |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | CI run on `ec47223` | met |
+| Coverage (lines, branches) | 90%, 90% | 93.05%, 91.67% (five reasoned exclusions) | CI run on `ec47223`, in CI from `9435c31` | met |
+| Reset structure (`make reset-tree`) | every clear from a synchronously asserting stage | pass (fails with 231 flops on `c27a7f9`) | CI run | met |
+| Logic cells after synthesis | about 36,000 (estimate) | 42,663 at `PARITY_SLICE` 16 | CI run, `make synth` | 18% over the estimate |
+| Utilization at RTL freeze | 42% | 42.06% of a 3,225.06 x 2,015.52 um core | trial-2 (`runs/floorplan-freeze.rst`) | met, outline fixed |
+| Die area | | 3,245.30 x 2,037.28 um = 6,611,694 um2 | the same | |
+| Placed setup WNS, ss_100C_1v60, 5% OCV, 0.36 ns | met after routing and ECO | -0.599 ns (TNS -1.063 ns) | CI run on `ec47223` | open |
+| Placed hold WNS, worst corner | 0 or better | +0.068 ns (ff_n40C_1v95) | CI run | met for placement |
+| Floorplan check | all items | 10 of 10 pass | CI run | met |
+| Early sign-off (constraints, taps) | PARTIAL with no failure | pass in both modes | CI run | met |
+| Clock tree, after repair, estimated wires | setup and hold met | setup +0.082 ns, hold +0.088 ns | release-2, `make cts` | met before routing |
+| Clock insertion and skew, slow | | clk 3.64 to 4.38 ns, skew 0.742 ns; ctrl_clk 4.30 to 4.43 ns | release-2, tree stage report | no final-database figure yet |
+| Global route overflow | 0 | 0 after 33 iterations | release-2 | met |
+| Detailed route, DRC, LVS, antennas, IR drop, power, extracted slack | sign-off | not reached | | open |
+| Whole sign-off run in both modes | SIGNOFF PASS | not run | | open |
 
 ## Closed and open
 
-The design is not signed off. No whole `signoff run` has been made yet, and the flow in CI stops after detailed placement.
+The design is not signed off.
 
 Closed:
 
-- The specification (`doc/plan.rst`, `doc/interface.rst`), the review table and the bit-exact model, with its own checks.
-- The Murphi models of the DDR delay-line protocol (`make model`), which pass and fail when a rule is dropped.
-- The whole RTL at full size, which passes all eleven bench runs against the model's cells.
-- `PARITY_SLICE` set to 16 after the first synthesis (`runs/first-synthesis.rst`).
-- Placement on the designed floorplan with placed WNS of -0.417 ns (`runs/placement.rst`).
-- The four-state reset run in Icarus (`tests/reset_sim.sh`), which passes.
+- The specification (`doc/plan.rst`, `doc/interface.rst`), the review table with every finding covered (DR-01 to DR-21), and the bit-exact model with its own checks.
+- The Murphi models of the DDR delay-line protocol (`make model`).
+- The whole RTL at full size, frozen at `9435c31`: resets asserted and released on their own clocks, the input halt and `RESTART` after `rst_n` alone, settings kept through either reset alone.
+- The bench: all eleven runs pass against the model's cells, with mutants and coverage over their bars, all in CI.
+- The outline, fixed from the placed base netlist at 42% (`doc/plan.rst`, Floorplan; `runs/floorplan-freeze.rst`).
+- Placement, scan stitching (8 chains) and the clock tree on the fixed outline, and a global route with no overflow (`runs/release-2.rst`).
+- The four-state reset run in Icarus (`tests/reset_sim.sh`) and the reset structure check (`tests/reset_tree.sh`).
 
 Open (each with its row in `signoff/pending`):
 
+- Detailed routing, the final database and netlist, GDS, the hand-off views and the whole sign-off run. The scripts exist (`flow/backend.mk`, `make signoff`), but release-2 had reached only the antenna rounds of the global-route stage when this was written.
+- Timing on the routed design. The table lookups in `u_tables` set the worst paths at every stage: -0.599 ns placed, +0.082 ns after the tree on estimated wires, and -2.976 ns on the global routes. Repair on the global routes did not converge and is left to an ECO stage on the extracted routes, which is not written yet.
+- The clock figures of the final database (`tests/clock_report.sh`), the scan shift through the final netlist (`tests/scan_shift.sh`) and the floorplan check on the final database.
 - The LDPC address tables and group-wise orders of ATSC A/322, sections 6.3 and 6.4, could not be had here. The ROM holds stand-in tables of the same shape from `model/gen_tables.py`, so the block is not an A/322 encoder until the real tables are typed in. No RTL changes when they are.
 - The constellation labelling is the plan's own rule. The point values come from the loaded tables.
-- Scan stitching, clock tree, routing, GDS and the whole sign-off run. Their scripts (`flow/backend.mk` and the stage scripts it names) were run by hand up to a clock tree that meets setup and hold on estimated parasitics and a global route that leaves 8,998 overflow (`runs/backend-first.rst`), and are not part of `make ci`. The scan-shift simulation passes on the clock-tree netlist and has not run on a final netlist.
-- The outline is provisional until RTL freeze.
 - The logic cell count is 18% above the plan's estimate, mostly in the stand-in table ROMs, `superpos` and `cti`.
 - One mutant survives: an inverted bit in a ROM default that no table index reaches.
-- The placer crowds the middle band and leaves the north and south bands mostly empty, which is the first suspect for the global-route overflow seen in the first routing attempts.
+- The framing revision is not built. Its input rule is in the plan (DR-15).
+- Known gaps of the bench are listed in the plan, section Runs.
 
 ## Building and testing
 
@@ -55,13 +65,18 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the flow through placement, the early constraint check on the placed database, and the floorplan check.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks, the flow through placement, the reset structure check, the early constraint check on the placed database, and the floorplan check.
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | the flow's stages, one database each under `build/` |
+| `make synth`, `make floorplan`, `make place` | the flow's front stages, one database each under `build/` |
+| `make scan`, `make cts`, `make groute`, `make route`, `make final`, `make gds` | scan stitching, clock tree, global and detailed routing, fill and the final database, GDS |
+| `make handoff` | GDS, netlist, SPEF, abstract LEF, SDC and a Liberty model for each corner |
+| `make signoff` | every stage, then `signoff run` in both modes and the project's own scripts |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make reset-tree` | every asynchronous clear of the RTL comes from a reset synchroniser's synchronously asserting stage |
+| `make scan-shift`, `make reset-sim`, `make clock-report`, `make final-floorplan` | the own scripts on the final netlist and database |
 | `make model` | runs the Murphi models of the DDR delay-line protocol (needs Debian's `rumur`) |
 | `python3 model/check_model.py` | the reference model's own checks |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` |
