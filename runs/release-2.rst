@@ -92,8 +92,23 @@ From ``41c5c90`` the stage repairs no timing: the route is judged for overflow, 
 That run reached 0 overflow again after 33 iterations (5 minutes 52 seconds, 5,457,672 um of wire).
 Antenna repair then found 1,717 violations and inserted 2,826 diodes in its first round, 1,342 in the second and 536 in the third, each round rerouting the nets it touched, which took about ten minutes a round.
 
+Two more antenna rounds inserted 303 and 118 diodes, and 8 nets (9 pins) still broke the rule at the end, so the stage grew the cell area to 2,779,431 um2 (43%).
+Without repair, the timing on the global routes is far worse than the placement estimate:
+
+.. code-block:: text
+
+   slow  setup WNS -10.313 ns  TNS  -940.969 ns
+   slow  hold  WNS  -0.617 ns  TNS   -19.845 ns
+   fast  hold  WNS  -0.445 ns  TNS   -49.333 ns
+
+        4    0.691   10.893    8.132   17.649 v _44676_/Y (sky130_fd_sc_hd__nand2_1)
+
+The worst path is again a table lookup, but its delay comes from one net: a ``nand2_1`` drives 0.691 pF with a 10.9 ns slew, which only a route of millimetres gives.
+The congestion iterations reroute nets around the hot spots, and repair_design on the placement never saw those lengths.
+So the ECO stage must start with repair_design (498 slew and 77 capacitance misses on the global routes of the run before), then setup and hold, on the extracted routes.
+
 What was not reached
 --------------------
 
-At the time of this record the antenna rounds were still running, so no detailed route, final database, GDS or sign-off run of this placement exists yet.
+Detailed routing started at 12:16 on these global routes, so no final database, GDS or sign-off run of this placement existed when this record was written.
 Every check that needs them stays in ``signoff/pending``.
