@@ -107,8 +107,30 @@ The worst path is again a table lookup, but its delay comes from one net: a ``na
 The congestion iterations reroute nets around the hot spots, and repair_design on the placement never saw those lengths.
 So the ECO stage must start with repair_design (498 slew and 77 capacitance misses on the global routes of the run before), then setup and hold, on the extracted routes.
 
+Detailed route
+--------------
+
+Detailed routing on these global routes (8 threads) did not converge and was stopped after its third pass, at 28 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 60722 violations.
+       Completing 100% with 49439 violations.
+       Completing 100% with 45934 violations.
+   [INFO DRT-0199]   Number of violations = 45940.
+   Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4   via4   met5
+   Metal Spacing        0   5634      0   1790      0   1178      0    159      0     13
+   Short                0  28914     12   5506      0   2110      1    490      0     25
+   Total wire length on LAYER met1 = 1758990 um.
+   Total wire length on LAYER met2 = 1353634 um.
+
+Most violations are shorts on met1, which carries 39% of the wire (1.76 m of 4.48 m).
+The global route's reserve of 0.30 on met1 left it as a main routing layer, and in the placed rows met1 also holds the rails and most cell pins.
+The next route keeps back far more of met1 and met2 (0.6 and 0.45 served a sky130hd block of this kind) and is judged at global route for overflow before the detailed route starts again.
+
 What was not reached
 --------------------
 
-Detailed routing started at 12:16 on these global routes, so no final database, GDS or sign-off run of this placement existed when this record was written.
+No final database, GDS, hand-off view or sign-off run of this placement exists, so the whole sign-off run in both modes, the final-database own scripts and the ECO stage are still to come.
 Every check that needs them stays in ``signoff/pending``.

@@ -150,5 +150,16 @@ One row for each run that decided something. Times are wall-clock on 8 threads.
      - 
      - ``release-2.rst``
 
+   * - release-2
+     - ``41c5c90``
+     - global route without repair, five antenna rounds, then detailed route stopped after three passes
+     - -10.313 on the global routes
+     - -940.97
+     - -0.617 (ss), -0.445 (ff)
+     - 0
+     - 45,940 after the third pass
+     - 43%, 2,779,431 um2
+     - ``release-2.rst``
+
 WNS and TNS are at ``ss_100C_1v60`` with ideal clocks, 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns, which is the fast corner in every row.
-No run has reached detailed routing, so the DRC column is empty. The clock tree rows use estimated parasitics.
+The DRC column counts the detailed router's own violations. The clock tree rows use estimated parasitics.

@@ -30,7 +30,10 @@ Figures come from runs on this machine with signoff 1.6d. "CI run" is `.ci/run` 
 | Clock tree, after repair, estimated wires | setup and hold met | setup +0.082 ns, hold +0.088 ns | release-2, `make cts` | met before routing |
 | Clock insertion and skew, slow | | clk 3.64 to 4.38 ns, skew 0.742 ns; ctrl_clk 4.30 to 4.43 ns | release-2, tree stage report | no final-database figure yet |
 | Global route overflow | 0 | 0 after 33 iterations | release-2 | met |
-| Detailed route, DRC, LVS, antennas, IR drop, power, extracted slack | sign-off | not reached | | open |
+| Setup and hold on the global routes, no repair | met after ECO | setup -10.313 ns, hold -0.617 ns (ss), -0.445 ns (ff) | release-2 | open |
+| Antennas after five global-route rounds | none | 8 nets (5,125 diodes inserted) | release-2 | open |
+| Detailed route | no violation | 45,940 after three passes (28,914 met1 shorts), stopped | release-2 | open |
+| DRC, LVS, IR drop, power, extracted slack | sign-off | not reached | | open |
 | Whole sign-off run in both modes | SIGNOFF PASS | not run | | open |
 
 ## Closed and open
@@ -49,8 +52,8 @@ Closed:
 
 Open (each with its row in `signoff/pending`):
 
-- Detailed routing, the final database and netlist, GDS, the hand-off views and the whole sign-off run. The scripts exist (`flow/backend.mk`, `make signoff`), but release-2 had reached only the antenna rounds of the global-route stage when this was written.
-- Timing on the routed design. The table lookups in `u_tables` set the worst paths at every stage: -0.599 ns placed, +0.082 ns after the tree on estimated wires, and -2.976 ns on the global routes. Repair on the global routes did not converge and is left to an ECO stage on the extracted routes, which is not written yet.
+- Detailed routing, the final database and netlist, GDS, the hand-off views and the whole sign-off run. The scripts exist (`flow/backend.mk`, `make signoff`). Release-2's detailed route did not converge (45,940 violations after three passes, most of them met1 shorts, with met1 carrying 39% of the wire) and was stopped; the next route keeps back more of met1 and met2 in global routing.
+- Timing on the routed design. The table lookups in `u_tables` set the worst paths at every stage: -0.599 ns placed, +0.082 ns after the tree on estimated wires, and -10.313 ns on the unrepaired global routes, where nets rerouted around hot spots reach 0.7 pF. Repair on the global routes did not converge and its buffers broke the congestion gate, so slew, capacitance, setup and hold are left to an ECO stage on the extracted routes, which is not written yet.
 - The clock figures of the final database (`tests/clock_report.sh`), the scan shift through the final netlist (`tests/scan_shift.sh`) and the floorplan check on the final database.
 - The LDPC address tables and group-wise orders of ATSC A/322, sections 6.3 and 6.4, could not be had here. The ROM holds stand-in tables of the same shape from `model/gen_tables.py`, so the block is not an A/322 encoder until the real tables are typed in. No RTL changes when they are.
 - The constellation labelling is the plan's own rule. The point values come from the loaded tables.
