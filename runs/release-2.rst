@@ -127,7 +127,9 @@ Detailed routing on these global routes (8 threads) did not converge and was sto
 
 Most violations are shorts on met1, which carries 39% of the wire (1.76 m of 4.48 m).
 The global route's reserve of 0.30 on met1 left it as a main routing layer, and in the placed rows met1 also holds the rails and most cell pins.
-The next route keeps back far more of met1 and met2 (0.6 and 0.45 served a sky130hd block of this kind) and is judged at global route for overflow before the detailed route starts again.
+A first trial of larger reserves, 0.60 on met1 and 0.45 on met2 (met3 to met5 as before), was run by hand on the tree database with up to 30 extra iterations.
+It was stopped after 14 minutes, in its 23rd extra iteration, with the iterations slowed to about three minutes each, so it gave no overflow figure; this suggests that so large a met1 reserve is more than this floorplan can carry.
+The next route is judged at global route with a met1 reserve between the two, before the detailed route starts again.
 
 What was not reached
 --------------------
