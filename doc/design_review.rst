@@ -75,7 +75,7 @@ A cover marked "open" has no test yet.
      - Cell rows under the met4 straps block half of the channel's met3 tracks, leaving 110 against 129 capture-bus wires.
      - moderate
      - The channel has no standard-cell rows except short repeater islands.
-     - floorplan check; global route overflow in the channel is open until routing
+     - floorplan check; global route with no overflow (release-2 in ``runs/``); detailed route not yet clean
    * - DR-13
      - The encoder formula undercounted fill and accumulation, and a 24-bit slice takes 24 cycles a row.
      - minor

@@ -41,8 +41,8 @@ if {$env(ROUTE_STEP) eq "global"} {
     # TIMING
     # No repair here. On the fixed outline repair on the global routes took 45 minutes (498 slew and 77
     # capacitance misses, 330 setup iterations that left WNS at -1.56 ns on the table lookups, 445 hold
-    # buffers), and the incremental route after it stopped on congestion (GRT-0116). Timing is judged on the
-    # extracted routes and mended by ECO on the routed database.
+    # buffers), and the incremental route after it stopped on congestion (GRT-0116). Timing is left to be
+    # judged on the extracted routes.
 
     # ANTENNAS
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30

@@ -11,7 +11,7 @@ No routed picture exists yet.
 
 ## Targets and results
 
-Figures come from runs on this machine with signoff 1.6d. "CI run" is `.ci/run` from a clean clone; "release-2" is `make signoff THREADS=8` in a clean clone (`runs/release-2.rst`).
+Figures come from runs on this machine with signoff 1.6d. "CI run" is `.ci/run` from a clean clone of `41c5c90` unless another commit is named (its placement and front checks equal those of `ec47223`); "release-2" is `make signoff THREADS=8` in a clean clone, continued across commits in one build folder, with the commit of each stage named (`runs/release-2.rst`).
 
 | Target | Goal | Measured | Run | Status |
 |---|---|---|---|---|
@@ -21,18 +21,18 @@ Figures come from runs on this machine with signoff 1.6d. "CI run" is `.ci/run` 
 | Coverage (lines, branches) | 90%, 90% | 93.05%, 91.67% (five reasoned exclusions) | CI run on `ec47223`, in CI from `9435c31` | met |
 | Reset structure (`make reset-tree`) | every clear from a synchronously asserting stage | pass (fails with 231 flops on `c27a7f9`) | CI run | met |
 | Logic cells after synthesis | about 36,000 (estimate) | 42,663 at `PARITY_SLICE` 16 | CI run, `make synth` | 18% over the estimate |
-| Utilization at RTL freeze | 42% | 42.06% of a 3,225.06 x 2,015.52 um core | trial-2 (`runs/floorplan-freeze.rst`) | met, outline fixed |
+| Utilization at RTL freeze | 42% | 42.06% of a 3,225.06 x 2,015.52 um core | trial-2, netlist of `9435c31` on the floorplan of `bb7f07e` (`runs/floorplan-freeze.rst`) | met, outline fixed |
 | Die area | | 3,245.30 x 2,037.28 um = 6,611,694 um2 | the same | |
 | Placed setup WNS, ss_100C_1v60, 5% OCV, 0.36 ns | met after routing and ECO | -0.599 ns (TNS -1.063 ns) | CI run on `ec47223` | open |
 | Placed hold WNS, worst corner | 0 or better | +0.068 ns (ff_n40C_1v95) | CI run | met for placement |
 | Floorplan check | all items | 10 of 10 pass | CI run | met |
 | Early sign-off (constraints, taps) | PARTIAL with no failure | pass in both modes | CI run | met |
-| Clock tree, after repair, estimated wires | setup and hold met | setup +0.082 ns, hold +0.088 ns | release-2, `make cts` | met before routing |
-| Clock insertion and skew, slow | | clk 3.64 to 4.38 ns, skew 0.742 ns; ctrl_clk 4.30 to 4.43 ns | release-2, tree stage report | no final-database figure yet |
-| Global route overflow | 0 | 0 after 33 iterations | release-2 | met |
-| Setup and hold on the global routes, no repair | met after ECO | setup -10.313 ns, hold -0.617 ns (ss), -0.445 ns (ff) | release-2 | open |
-| Antennas after five global-route rounds | none | 8 nets (5,125 diodes inserted) | release-2 | open |
-| Detailed route | no violation | 45,940 after three passes (28,914 met1 shorts), stopped | release-2 | open |
+| Clock tree, after repair, estimated wires | setup and hold met | setup +0.082 ns, hold +0.088 ns | release-2 on `ec47223`, tree stage | met before routing |
+| Clock insertion and skew, slow | | clk 3.64 to 4.38 ns, skew 0.742 ns; ctrl_clk 4.30 to 4.43 ns | release-2 on `ec47223`, tree stage report | no final-database figure yet |
+| Global route overflow | 0 | 0 after 33 iterations | release-2 on `d4c9d2b`, again on `41c5c90` | met |
+| Setup and hold on the global routes, no repair | met after ECO | setup -10.313 ns, hold -0.617 ns (ss), -0.445 ns (ff) | release-2 on `41c5c90` | open |
+| Antennas after five global-route rounds | none | 8 nets (5,125 diodes inserted) | release-2 on `41c5c90` | open |
+| Detailed route | no violation | 45,940 after three passes (28,914 met1 shorts), stopped | release-2 on `41c5c90` | open |
 | DRC, LVS, IR drop, power, extracted slack | sign-off | not reached | | open |
 | Whole sign-off run in both modes | SIGNOFF PASS | not run | | open |
 
@@ -42,7 +42,7 @@ The design is not signed off.
 
 Closed:
 
-- The specification (`doc/plan.rst`, `doc/interface.rst`), the review table with every finding covered (DR-01 to DR-21), and the bit-exact model with its own checks.
+- The specification (`doc/plan.rst`, `doc/interface.rst`), the review table (DR-01 to DR-21), each finding with its fix and its test or run, where DR-15's run waits for the framing revision, and the bit-exact model with its own checks.
 - The Murphi models of the DDR delay-line protocol (`make model`).
 - The whole RTL at full size, frozen at `9435c31`: resets asserted and released on their own clocks, the input halt and `RESTART` after `rst_n` alone, settings kept through either reset alone.
 - The bench: all eleven runs pass against the model's cells, with mutants and coverage over their bars, all in CI.
