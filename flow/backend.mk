@@ -2,13 +2,14 @@ SCANNED = $(BUILD)/4_1_scan.odb
 CLOCKED = $(BUILD)/4_2_cts.odb
 GROUTED = $(BUILD)/5_1_groute.odb
 ROUTED = $(BUILD)/5_2_route.odb
+REPAIRED = $(BUILD)/5_3_eco.odb
 FINAL = $(BUILD)/6_final.odb
 SPEF = $(BUILD)/6_final.spef
 GDS = $(BUILD)/6_final.gds
 VIEWS = $(BUILD)/views
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
-.PHONY: scan cts groute route final gds backend handoff scan-shift reset-sim clock-report final-floorplan signoff
+.PHONY: scan cts groute route eco final gds backend handoff scan-shift reset-sim clock-report final-floorplan signoff
 
 backend: $(GDS) $(REPORTS)/routed.png
 
@@ -39,10 +40,17 @@ $(ROUTED): $(GROUTED) flow/route.tcl $(FLOW)
 	$(call stage,5_2_route,ROUTE_STEP=detailed IN=$< OUT=$@ openroad -no_init -exit flow/route.tcl)
 	@grep -c "^violation type" $(REPORTS)/route_drc.rpt || true
 
+# ECO ON THE ROUTED DATABASE
+eco: $(REPAIRED)
+
+$(REPAIRED): $(ROUTED) flow/eco.tcl $(FLOW)
+	$(call stage,5_3_eco,IN=$< OUT=$@ openroad -no_init -exit flow/eco.tcl)
+	@cat $(REPORTS)/eco_summary.txt
+
 # FINAL DATABASE, DEF AND NETLIST
 final: $(FINAL)
 
-$(FINAL) $(SPEF) &: $(ROUTED) flow/final.tcl $(FLOW)
+$(FINAL) $(SPEF) &: $(REPAIRED) flow/final.tcl $(FLOW)
 	$(call stage,6_final,IN=$< OUT=$(FINAL) DEF=$(BUILD)/6_final.def NETLIST=$(BUILD)/6_final.v SPEF=$(SPEF) openroad -no_init -exit flow/final.tcl)
 	@cat $(REPORTS)/final_summary.txt
 

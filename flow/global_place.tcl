@@ -163,8 +163,11 @@ foreach {stage pin left right} [list west D [$core xMin] [expr {[$core xMin] + $
     puts "capture stage $stage: [llength $registers] registers fixed at their end of the channel"
 }
 
+# Routability-driven as well: the readers' multiplexers above the south row packed to 0.35 even at a lower
+# target, and detailed routing failed there on met1 shorts. Inflating the congested cells spreads them.
 set_placement_padding -masters $tie_master -left 1 -right 1
-global_placement -timing_driven -timing_driven_net_reweight_overflow $reweight_overflow -density $place_density
+global_placement -timing_driven -routability_driven -timing_driven_net_reweight_overflow $reweight_overflow \
+    -density $place_density
 
 foreach blockage $gap_blockages {
     odb::dbBlockage_destroy $blockage

@@ -11,11 +11,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 if {$env(ROUTE_STEP) eq "global"} {
     # LAYER ADJUSTMENTS
-    # Capacity kept back for the detailed router, most on met1 and met2 for pin access. Average use is only
-    # about a fifth of each layer, and the overflow sits in a few hot spots, which reserves of 0.5 and 0.4
-    # on met1 and met2 made four times worse than these. The last 99 overflow were 83 on met3, which carries
-    # no pins, so its reserve is 0.10.
-    set layer_adjustments {met1 0.30 met2 0.25 met3 0.10 met4 0.10 met5 0.10}
+    # Capacity kept back for the detailed router, most on met1 and met2 for pin access. With 0.30 and 0.25
+    # there, met1 carried 39% of the wire and the detailed route stalled on met1 shorts. With the logic spread
+    # by routability-driven placement, 0.45 and 0.35 reach no overflow in 14 iterations.
+    set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10 met5 0.10}
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
@@ -45,7 +44,7 @@ if {$env(ROUTE_STEP) eq "global"} {
     # judged on the extracted routes.
 
     # ANTENNAS
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
     check_placement -verbose
     global_connect
     check_antennas -report_file $reports/groute_antennas.txt
@@ -62,9 +61,10 @@ if {$env(ROUTE_STEP) eq "global"} {
     report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/groute_hold.txt
 } else {
     # DETAILED ROUTE
-    # Eight threads, pinned here whatever the environment says.
+    # Eight threads, pinned here whatever the environment says. The passes are bounded, and whatever the
+    # router leaves goes on to the ECO stage and to sign-off's routing check.
     set_thread_count 8
-    detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
+    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detailed_route_passes \
         -drc_report_iter_step 5 -verbose 1
     write_db $env(OUT)
 }

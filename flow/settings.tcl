@@ -81,7 +81,7 @@ set met5_pitch 27.2
 set met5_offset 13.6
 
 # PLACEMENT
-set place_density 0.35
+set place_density 0.25
 set tie_master sky130_fd_sc_hd__conb_1
 set port_buffer sky130_fd_sc_hd__buf_4
 set held_inputs {scan_en test_mode}
@@ -95,3 +95,8 @@ set unstitched_pins {*/SCD */SCE}   ;# until the chains are stitched
 set min_routing_layer met1
 set max_routing_layer met5
 set min_clock_layer met3
+set detailed_route_passes 10   ;# bound on the router's passes, so a layout that does not converge still ends
+
+# ECO
+set eco_setup_passes 5
+set eco_hold_margin 0.05

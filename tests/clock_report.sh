@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 build=build/yamdrok_bicm-base
 export DB=${1:-$build/6_final.odb}
-export SPEF=${2:-$build/reports/final.spef}
+export SPEF=${2:-$build/6_final.spef}
 export SDC=constraints/func.sdc
 out=build/clock_report
 mkdir -p $out
