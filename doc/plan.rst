@@ -504,7 +504,9 @@ Macros stand 60 um apart, and at least 60 um from the core edge on their west an
 A chain's two buffers stand 120 um apart, because its encoder reads port 1 of both on one edge and writes port 0 on the other, and that traffic passes between them.
 During global placement the gaps between macros, and 20 um of the bands past each row, are held to 25% density, so the wrappers' request registers still sit beside the side pins while most tracks stay free for the wires that pass.
 The channel's inner islands are left to the bus repeaters in global placement for the same reason.
-Placement runs at a target density of 0.40, which spreads the logic into the north and south bands.
+Placement is timing- and routability-driven at a target density of 0.25, which spreads the logic into the north and south bands.
+The readers' multiplexers above the south row are the densest wiring of the block, and at 0.35 without the routability pass they packed so tightly that the detailed route stalled there on met1 shorts.
+Global routing keeps back 45% of met1 and 35% of met2 for pin access, and 10% of met3 to met5.
 Rows shorter than 14 um beside a macro are removed, since they would get no tap.
 Pins are spread over the part of each edge that faces their logic: ``pkt_`` and ``cap_in_`` west, ``cell_`` and ``cap_out_`` east, ``ddr_`` north over the FIFOs, and ``csr_``, clocks, resets and scan south.
 

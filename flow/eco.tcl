@@ -42,8 +42,11 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Slew and capacitance first, then setup and hold, with scan_en free so that the shift paths get hold
-# repair too. Setup passes are bounded, since the table lookups can take hours for little gain.
-global_route -start_incremental
+# repair too. Setup passes are bounded, since the table lookups can take hours for little gain. The
+# incremental global route is bounded as well: on a layout with many router markers its maze passes ran
+# for over half an hour, and what congestion it leaves is the detailed router's to clear.
+set eco_route_iterations 10
+global_route -start_incremental -congestion_iterations $eco_route_iterations -allow_congestion
 unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $eco_setup_passes -verbose
@@ -103,12 +106,29 @@ dict for {name net} $touched {
 }
 puts "eco: [llength $changed] new or changed cells, [dict size $touched] nets rerouted ($destroyed had wires)"
 puts $summary "[llength $changed] new or changed cells, [dict size $touched] nets rerouted"
-global_route -end_incremental
+global_route -end_incremental -congestion_iterations $eco_route_iterations -allow_congestion
 
-# ANTENNAS AND DETAILED ROUTE
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
-legalize
-global_connect
+# Guides that the incremental route left over capacity are handed on as plain guides, since the detailed
+# router refuses congested ones (DRT-0352). What it cannot clear stays in its markers for sign-off.
+set congested {}
+foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+        if {[$guide isCongested]} {
+            lappend congested $net $guide
+        }
+    }
+}
+foreach {net guide} $congested {
+    set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+    $copy setIsJumper [$guide isJumper]
+    odb::dbGuide_destroy $guide
+}
+puts "eco: [expr {[llength $congested] / 2}] congested guides handed on"
+
+# DETAILED ROUTE
+# Antennas are not repaired here: on a routed database the repair legalises every cell again, which would
+# move wired cells. check_antennas in the final stage reports what the rerouted nets break.
 set_thread_count 8
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detailed_route_passes -verbose 1
 check_placement -verbose

@@ -1,0 +1,69 @@
+Routing the fixed outline
+=========================
+
+Release-2's detailed route stopped at 45,940 violations after three passes, most of them met1 shorts.
+This record gives where those violations were, the placement and reserve trials that followed, a trial of every later stage on a partly routed database, and release-3, the next ``make signoff`` in a clean clone.
+
+Where release-2's route failed
+------------------------------
+
+One detailed-route pass (8 threads) on release-2's global routes, with its marker report binned in 100 um squares, put 8,399 of the 27,535 reported markers in the 100 um high strip between the south row's top edge (766.7 um) and the channel (941 um), over ``u_core.u_buf0`` and ``u_core.u_buf1``.
+A single square there held up to 1,041 markers.
+That strip holds the core reader (399 of its registers and about 6,400 gates between x = 600 and 2,100 um), whose multiplexers take the 32-bit read ports on the macros' north edges.
+Its cells stood at 0.30 to 0.41 of the area, taps included, against 0.15 over the whole free core, and its select nets fan out to 100 to 150 pins through ``buf_12`` and ``buf_16`` placement buffers.
+The global router had cleared its overflow there by detours, which is also where the 0.7 pF nets of release-2's timing came from.
+
+Placement and reserve trials
+----------------------------
+
+Both trials ran from release-2's I/O database through the tree in scratch copies, then a global route and one detailed-route pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Placement
+     - Reserves, met1 and met2
+     - Setup WNS after the tree (ns)
+     - Global route
+     - Wire
+     - Markers after one pass
+   * - release-2
+     - timing-driven, density 0.35
+     - 0.30, 0.25
+     - +0.082
+     - 0 overflow after 33 iterations, 5 min 52 s
+     - 5,457,672 um
+     - 68,004, up to 1,041 in one 100 um square
+   * - trial-3a
+     - timing-driven, density 0.25
+     - 0.45, 0.35
+     - +0.072
+     - 31 overflow after 60 iterations, 28 min, at the same strip
+     - 6,240,070 um
+     - stopped
+   * - trial-3b
+     - timing- and routability-driven, density 0.25
+     - 0.45, 0.35
+     - -0.377
+     - 0 overflow after 14 iterations, 2 min 15 s
+     - 7,182,417 um
+     - 37,144, at most 238 in one 100 um square
+
+The routability pass inflated the congested cells by up to 4.3% in four rounds and brought the strip to 0.15 to 0.30.
+Trial-3b's markers are spread over the die, which the router's later passes normally clear, where release-2's were packed into one strip.
+Its setup after the tree is 0.45 ns worse, on the same table lookups.
+From ``3048422`` the flow uses trial-3b's settings.
+
+Later stages on a partly routed database
+----------------------------------------
+
+Before any route converged, the stages after the detailed route were run on the database of the diagnostic pass above, to find their faults early.
+It is not a layout that could be signed off, and none of its figures are results of the block.
+
+- ``flow/final.tcl`` (fill, database, DEF, netlist, extraction) took 5 minutes, and ``flow/gds.py`` wrote the GDS in 27 seconds.
+- ``tests/scan_shift.sh`` flushed all 8 chains of the routed netlist in 2 minutes, and failed with ``--break 3`` as it should.
+- ``tests/clock_report.sh`` failed at first on its default SPEF path, which now points at the SPEF that the final stage writes.
+- A partial sign-off run on 2 cores took 47 minutes in the decks alone, so the release runs use more cores.
+  Structure, equivalence, crossings, placement, macros, grid, power and IR drop had nothing to fail but their pending rows, which were therefore removed.
+- ``flow/eco.tcl`` cleared the slew and capacitance misses (859 and 118) with 771 resized cells and 67 buffers, which brought setup from -11.18 to -5.10 ns on that layout.
