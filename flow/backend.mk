@@ -91,7 +91,7 @@ final-floorplan: $(FINAL)
 # Each step runs whatever the one before gave, and the target fails if any of them failed.
 signoff: handoff
 	@status=0; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log | tail -40 || true; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log | tail -40 || true; \
 	grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log || status=1; \
 	for step in scan-shift reset-sim reset-tree clock-report final-floorplan; do \
 		if ! $(MAKE) --no-print-directory $$step > $(LOGS)/$$step.log 2>&1; then status=1; echo "$$step FAIL"; else echo "$$step PASS"; fi; \

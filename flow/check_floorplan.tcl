@@ -32,10 +32,13 @@ set y0 [um [$core yMin]]
 set y1 [um [$core yMax]]
 
 # UTILISATION
-# Counted as OpenROAD counts it: cells, taps and macros over the core.
+# Counted as OpenROAD counts it: cells, taps and macros over the core, without filler.
 set used 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilisation [expr {100.0 * $used / (($x1 - $x0) * ($y1 - $y0))}]
@@ -131,7 +134,7 @@ foreach inst [$block getInsts] {
             lappend intruders [$inst getName]
         }
     }
-    if {[$master getType] ne "CORE_WELLTAP" && [overlaps $box $reserve_left $reserve_bottom $reserve_right $reserve_top]} {
+    if {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && [overlaps $box $reserve_left $reserve_bottom $reserve_right $reserve_top]} {
         lappend in_reserve [$inst getName]
     }
 }

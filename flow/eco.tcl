@@ -54,12 +54,25 @@ repair_timing -hold -hold_margin $eco_hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALISATION
-# Cells that the repair left alone are locked, so only new and resized cells move.
+# Cells that the repair left alone are locked, so only new and resized cells move. Antenna repair at the
+# global route legalises its diodes without the reserve, so any cell found in the reserve moves out too.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set reserve_left [expr {[$core xMin] + round($reserve_inset * $dbu)}]
+set reserve_bottom [expr {[$core yMin] + round($reserve_inset * $dbu)}]
+set reserve_right [expr {$reserve_left + round($reserve_width * $dbu)}]
+set reserve_top [expr {$reserve_bottom + round($reserve_height * $dbu)}]
+proc in_reserve {inst} {
+    upvar reserve_left left reserve_bottom bottom reserve_right right reserve_top top
+    set box [$inst getBBox]
+    expr {[[$inst getMaster] getType] ni {CORE_WELLTAP CORE_SPACER} && [$box xMin] < $right && $left < [$box xMax] \
+        && [$box yMin] < $top && $bottom < [$box yMax]}
+}
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst] && ![in_reserve $inst]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
