@@ -41,6 +41,7 @@ $(ROUTED): $(GROUTED) flow/route.tcl $(FLOW)
 	@grep -c "^violation type" $(REPORTS)/route_drc.rpt || true
 
 # ECO ON THE ROUTED DATABASE
+# Not in the chain yet: its detailed route stops with DRT-1010 on wires that the router itself wrote.
 eco: $(REPAIRED)
 
 $(REPAIRED): $(ROUTED) flow/eco.tcl $(FLOW)
@@ -50,7 +51,7 @@ $(REPAIRED): $(ROUTED) flow/eco.tcl $(FLOW)
 # FINAL DATABASE, DEF AND NETLIST
 final: $(FINAL)
 
-$(FINAL) $(SPEF) &: $(REPAIRED) flow/final.tcl $(FLOW)
+$(FINAL) $(SPEF) &: $(ROUTED) flow/final.tcl $(FLOW)
 	$(call stage,6_final,IN=$< OUT=$(FINAL) DEF=$(BUILD)/6_final.def NETLIST=$(BUILD)/6_final.v SPEF=$(SPEF) openroad -no_init -exit flow/final.tcl)
 	@cat $(REPORTS)/final_summary.txt
 

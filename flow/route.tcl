@@ -38,22 +38,66 @@ if {$env(ROUTE_STEP) eq "global"} {
     }
 
     # TIMING
-    # No repair here. On the fixed outline repair on the global routes took 45 minutes (498 slew and 77
-    # capacitance misses, 330 setup iterations that left WNS at -1.56 ns on the table lookups, 445 hold
-    # buffers), and the incremental route after it stopped on congestion (GRT-0116). Timing is left to be
-    # judged on the extracted routes.
+    # Repair on the global routes in this session, whose routes the incremental route reuses. The detailed
+    # router cannot yet take back its own routes for an ECO (DRT-1010 on 64 nets of a routed database), so
+    # this is the last repair before the detailed route. Setup passes are bounded because the table lookups
+    # gain little from more. The incremental route is bounded as well, and what congestion it leaves goes to
+    # the detailed router.
+    set summary [open $reports/groute_summary.txt w]
+    puts $summary "overflow $overflow"
+    estimate_parasitics -global_routing
+    puts $summary "before repair"
+    timing_summary $summary
+    flush $summary
+    global_route -start_incremental -congestion_iterations 10 -allow_congestion
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $eco_setup_passes -verbose
+    repair_timing -hold -hold_margin $eco_hold_margin -verbose
+    set_case_analysis 0 [get_ports scan_en]
+    legalize
+    global_route -end_incremental -congestion_iterations 10 -allow_congestion
 
     # ANTENNAS
+    # The repair legalises its diodes itself and ignores the soft reserve, so the reserve is hard meanwhile.
+    set block [ord::get_db_block]
+    set holes {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            set box [$blockage getBBox]
+            lappend holes [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
+    foreach hole $holes {
+        odb::dbBlockage_destroy $hole
+    }
     check_placement -verbose
     global_connect
     check_antennas -report_file $reports/groute_antennas.txt
 
+    # Guides that the incremental routes left over capacity are handed on as plain guides, since the
+    # detailed router refuses congested ones (DRT-0352). What it cannot clear stays in its markers.
+    set congested {}
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            if {[$guide isCongested]} {
+                lappend congested $net $guide
+            }
+        }
+    }
+    foreach {net guide} $congested {
+        set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+        $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+        $copy setIsJumper [$guide isJumper]
+        odb::dbGuide_destroy $guide
+    }
+    puts $summary "[expr {[llength $congested] / 2}] congested guides handed on"
+
     write_db $env(OUT)
 
     estimate_parasitics -global_routing
-    set summary [open $reports/groute_summary.txt w]
-    puts $summary "overflow $overflow"
+    puts $summary "after repair"
     timing_summary $summary
     close $summary
     tee -append -file $reports/groute_summary.txt report_design_area
@@ -62,7 +106,7 @@ if {$env(ROUTE_STEP) eq "global"} {
 } else {
     # DETAILED ROUTE
     # Eight threads, pinned here whatever the environment says. The passes are bounded, and whatever the
-    # router leaves goes on to the ECO stage and to sign-off's routing check.
+    # router leaves goes to sign-off's routing check.
     set_thread_count 8
     detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detailed_route_passes \
         -drc_report_iter_step 5 -verbose 1
