@@ -67,3 +67,22 @@ It is not a layout that could be signed off, and none of its figures are results
 - A partial sign-off run on 2 cores took 47 minutes in the decks alone, so the release runs use more cores.
   Structure, equivalence, crossings, placement, macros, grid, power and IR drop had nothing to fail but their pending rows, which were therefore removed.
 - ``flow/eco.tcl`` cleared the slew and capacitance misses (859 and 118) with 771 resized cells and 67 buffers, which brought setup from -11.18 to -5.10 ns on that layout.
+- ``flow/eco.tcl`` then stopped in its detailed route, after the bounded incremental route, on wires that the router had written itself:
+
+  .. code-block:: text
+
+     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(222.49, 1683.87) end=(223.1, 1688.1), layer met4 on net u_enh.u_buf0.p0_addr_q\[1\]
+     Error: eco.tcl, 133 DRT-1010
+
+  The DEF of that net has only orthogonal segments (``met4 ( 222490 1683870 0 ) ( * 1688100 )`` and then ``met4 ( 222490 1688100 ) ( 223100 * )``), so the router misreads its own routes, on 64 nets of this layout.
+  An earlier try had also stopped on ``DRT-0352`` (congested guides) and shown that antenna repair on detailed routes legalises every cell again.
+  The ECO stage is therefore out of the make chain, and the timing repair moved into the global-route session (``581e25a``), where the incremental route reuses the session's routes.
+
+Release-3
+---------
+
+``make signoff THREADS=8`` in a clean clone of ``3048422``, continued on ``0d8dc4e`` and ``581e25a`` in the same build folder.
+Its placement, scan and tree equal trial-3b's.
+On ``3048422`` the global route reached no overflow after 14 iterations (1 minute 56 seconds), three antenna rounds left 60 nets over the rule, and the unrepaired global routes gave setup -7.727 ns at ss and hold -0.177 ns at ff.
+The detailed route's first pass on those routes took 5 minutes and left 45,733 markers (18,207 met1 shorts, 7,390 met3 shorts).
+That route was stopped when the timing repair moved into the global-route stage, which rebuilt the stage and everything after it.
