@@ -39,3 +39,25 @@ Capture bus
 -----------
 
 The capture bus passes exactly two registers in the block, with no reset and no clock gate, so its latency is two ``clk`` cycles through any reset.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the GDS, the netlist, the SPEF, an abstract LEF, the SDC and one Liberty timing model for each of the slow (``ss_100C_1v60``) and fast (``ff_n40C_1v95``) corners, each written in a session with only its corner loaded.
+The supply pins are on met5, and the block uses met1 to met5 for signals.
+In release-3 the clocks reach the registers with these delays from the pins, which the chip's tree must allow for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss_100C_1v60, mean (min to max)
+     - ff_n40C_1v95, mean (min to max)
+   * - ``clk``
+     - 5.23 ns (4.60 to 5.85)
+     - 2.16 ns (1.91 to 2.48)
+   * - ``ctrl_clk``
+     - 4.49 ns (4.44 to 4.59)
+     - 1.66 ns (1.64 to 1.69)
+
+Release-3 does not meet setup, hold, antenna or slew limits yet, so its views serve floorplanning at the top and not timing sign-off.

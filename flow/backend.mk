@@ -8,6 +8,7 @@ SPEF = $(BUILD)/6_final.spef
 GDS = $(BUILD)/6_final.gds
 VIEWS = $(BUILD)/views
 SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_FLAGS ?=   # --record renews runs/signoff.csv
 
 .PHONY: scan cts groute route eco final gds backend handoff scan-shift reset-sim clock-report final-floorplan signoff
 
@@ -92,7 +93,7 @@ final-floorplan: $(FINAL)
 # Each step runs whatever the one before gave, and the target fails if any of them failed.
 signoff: handoff
 	@status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log | tail -40 || true; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log | tail -40 || true; \
 	grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log || status=1; \
 	for step in scan-shift reset-sim reset-tree clock-report final-floorplan; do \
 		if ! $(MAKE) --no-print-directory $$step > $(LOGS)/$$step.log 2>&1; then status=1; echo "$$step FAIL"; else echo "$$step PASS"; fi; \

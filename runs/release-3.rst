@@ -86,3 +86,105 @@ Its placement, scan and tree equal trial-3b's.
 On ``3048422`` the global route reached no overflow after 14 iterations (1 minute 56 seconds), three antenna rounds left 60 nets over the rule, and the unrepaired global routes gave setup -7.727 ns at ss and hold -0.177 ns at ff.
 The detailed route's first pass on those routes took 5 minutes and left 45,733 markers (18,207 met1 shorts, 7,390 met3 shorts).
 That route was stopped when the timing repair moved into the global-route stage, which rebuilt the stage and everything after it.
+
+From ``581e25a`` the global-route stage repairs timing before the antenna rounds:
+
+.. code-block:: text
+
+   before repair
+   slow  setup WNS  -7.638 ns  TNS  -354.942 ns
+   fast  hold  WNS  -0.169 ns  TNS    -3.465 ns
+   [INFO RSZ-0034] Found 199 slew violations.
+   [INFO RSZ-0038] Inserted 147 buffers in 202 nets.
+       final |       1 |     138 |       29 |      0 |    46 |    +0.0% |   -1.143 |     -181.7 |       -6.6 |     17 | u_tables.gw_result_group\[4\]_reg/D
+   [INFO RSZ-0032] Inserted 90 hold buffers.
+   0 congested guides handed on
+   after repair
+   slow  setup WNS  -1.580 ns  TNS    -9.891 ns
+   fast  hold  WNS  -0.065 ns  TNS    -0.221 ns
+
+The three antenna rounds inserted 4,201, 1,290 and 605 diodes and left 45 nets over the rule.
+The stage took 12 minutes.
+The detailed route then converged:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 43997.
+   [INFO DRT-0199]   Number of violations = 19097.
+   [INFO DRT-0199]   Number of violations = 16273.
+   [INFO DRT-0199]   Number of violations = 1185.
+   [INFO DRT-0199]   Number of violations = 60.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 6012179 um.
+
+Eight passes took 22 minutes on 8 threads.
+The final stage (fill, database, DEF, netlist, SPEF) took 3 minutes and the GDS 21 seconds.
+The first views stage stopped on ``write_timing_model -corner`` (STA-0562), which this OpenROAD spells ``-scene`` (``05b3842``); both views then took a minute and a half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, ss (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Area
+   * - detailed placement
+     - -3.273
+     - -12.302
+     - +0.068
+     - 2,787,079 um2, 43%
+   * - clock tree, after repair
+     - -0.377
+     - -0.796
+     - +0.096
+     - 
+   * - global route, after repair
+     - -1.580
+     - -9.891
+     - -0.065 (ff)
+     - 2,853,018 um2, 44%
+   * - final, flow's extraction
+     - -2.202
+     - -13.199
+     - -0.180 (ff)
+     - 2,853,018 um2
+   * - sign-off
+     - -2.573
+     - -23.45
+     - -0.054 (ff), -0.045 (tt)
+     - 
+
+The routability-driven placement costs the placed database 2.7 ns of setup against release-2, most of which the tree stage's repair wins back.
+The worst path at every stage is the group-wise order lookup, here in the flow's final report:
+
+.. code-block:: text
+
+   Startpoint: u_tables.gw_lookup_mod[1]_reg
+                            5.026    5.026   clock network delay (propagated)
+       2    0.217    0.906    1.524    6.550 ^ u_tables.gw_lookup_mod[1]_reg/Q (sky130_fd_sc_hd__sdfrtp_4)
+       1    0.144    1.359    1.197   14.780 v _44666_/Y (sky130_fd_sc_hd__o2111ai_4)
+       1    0.002    0.158    0.177   17.928 v _44912_/Y (sky130_fd_sc_hd__o211ai_1)
+                            4.201   16.257   clock network delay (propagated)
+                                    -2.202   slack (VIOLATED)
+
+About 12.9 ns of logic in 20 levels lies between the two registers, and the capture register's clock arrives 0.8 ns before the launch register's.
+No placement or repair closes that at 12.056 ns: the lookup needs a pipeline stage in ``u_tables``.
+
+Own scripts on the final database
+---------------------------------
+
+.. code-block:: text
+
+   slow  clk      registers  9561  insertion min 4.602 mean 5.230 max 5.848 ns  skew 1.245 ns
+   slow  ctrl_clk registers   198  insertion min 4.435 mean 4.486 max 4.588 ns  skew 0.154 ns
+   fast  clk      registers  9561  insertion min 1.906 mean 2.155 max 2.477 ns  skew 0.571 ns
+   fast  ctrl_clk registers   198  insertion min 1.639 mean 1.663 max 1.693 ns  skew 0.054 ns
+   CLOCK REPORT PASS
+
+The clk skew at ss is 1.245 ns on the extracted routes, against 0.667 ns on the tree stage's estimate.
+``tests/scan_shift.sh`` flushed all 8 chains of the final netlist, and with ``--break 3`` failed (``chain 3: 126 of 259 bits wrong``).
+The floorplan check passes 10 of 10 on the final database, with the reserve free (43.9% utilization without filler).

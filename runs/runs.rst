@@ -161,5 +161,38 @@ One row for each run that decided something. Times are wall-clock on 8 threads.
      - 43%, 2,779,431 um2
      - ``release-2.rst``
 
-WNS and TNS are at ``ss_100C_1v60`` with ideal clocks, 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns, which is the fast corner in every row.
+   * - trial-3a, trial-3b
+     - ``41c5c90`` with density 0.25 (and routability-driven placement in 3b) and reserves of 0.45 and 0.35 on met1 and met2, in scratch copies
+     - clock tree, global route, one detailed-route pass
+     - +0.072 and -0.377 after the tree
+     - 
+     - +0.093 and +0.096
+     - 31 after 60 iterations; 0 after 14
+     - stopped; 37,144 after one pass
+     - 43%
+     - ``release-3.rst``
+
+   * - release-3
+     - ``3048422`` to ``05b3842``, ``make signoff`` in a clean clone
+     - global route with repair, detailed route, final database, GDS, views
+     - -1.580 on the global routes, -2.202 in the flow's final report
+     - -13.199
+     - -0.180 (ff)
+     - 0 after 14 iterations
+     - 0 after 8 passes
+     - 44%, 2,853,018 um2
+     - ``release-3.rst``
+   * - release-3 sign-off
+     - ``05b3842``
+     - whole sign-off run in both modes
+     - -2.573
+     - -23.45
+     - -0.054 (ff)
+     - 
+     - routing and LVS pass
+     - 43.9% without filler
+     - ``release-3.rst``
+
+WNS and TNS are at ``ss_100C_1v60`` with 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, with ideal clocks before the tree and propagated ones after, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns unless a corner is named.
+Sign-off rows also time ``tt_025C_1v80``.
 The DRC column counts the detailed router's own violations. The clock tree rows use estimated parasitics.

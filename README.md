@@ -4,37 +4,41 @@ Yamdrok-BICM is the ATSC 3.0 bit-interleaved coded modulation and layered-divisi
 It codes two layers of baseband packets (BCH or CRC-32, then a 16,200-bit LDPC code at twelve rates), interleaves and maps them to cells from QPSK to 4096NUC, superposes the enhanced layer on the core layer, and time-interleaves the cells through delay lines in the exciter's DDR.
 The block `yamdrok_bicm` is one flat sky130hd level with eight SRAM macros, clocked at 82.944 MHz.
 
-![Placed layout](doc/placed.png)
+![Routed layout](doc/routed.png)
 
-The base revision after detailed placement on the fixed outline (release-2, commit `ec47223`, `make image`): the south macro row holds the core layer's codeword buffers and both point tables, the north row the enhanced layer's buffers and the interleaver's FIFOs, the hatched band across the middle is the capture-bus channel with the bus registers fixed at its two ends, and the hatched square at the south-west is the reserve for the framing revision.
-No routed picture exists yet.
+The base revision after detailed routing (release-3, commit `581e25a`, picture from `flow/gds.py`): met2 in magenta and met3 in cyan over the eight SRAMs, the south row holding the core layer's codeword buffers and both point tables, the north row the enhanced layer's buffers and the interleaver's FIFOs, with the capture-bus channel across the middle.
+`doc/placed.png` shows the same run after detailed placement (`make image`), with the channel and the framing reserve at the south-west hatched.
 
 ## Targets and results
 
-Figures come from runs on this machine with signoff 1.6d. "CI run" is `.ci/run` from a clean clone of `41c5c90` unless another commit is named (its placement and front checks equal those of `ec47223`); "release-2" is `make signoff THREADS=8` in a clean clone, continued across commits in one build folder, with the commit of each stage named (`runs/release-2.rst`).
+Figures come from runs on this machine with signoff 1.6d. "CI run" is `.ci/run` from a clean clone of `0d8dc4e`, whose placement equals release-3's; "release-3" is `make signoff THREADS=8` in a clean clone, started on `3048422` and continued across commits in one build folder, with the commit of each stage named (`runs/release-3.rst`).
 
 | Target | Goal | Measured | Run | Status |
 |---|---|---|---|---|
-| Bench on RTL | every run passes | 11 of 11 pass | CI run on `ec47223` | met |
+| Bench on RTL | every run passes | 11 of 11 pass | release-3 sign-off run | met |
 | Throughput (`bench_cycles_per_cell`) | 9.0 or fewer | 2.896 | CI run, bench run `workload` | met |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | CI run on `ec47223` | met |
-| Coverage (lines, branches) | 90%, 90% | 93.05%, 91.67% (five reasoned exclusions) | CI run on `ec47223`, in CI from `9435c31` | met |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | release-3 sign-off run | met |
+| Coverage (lines, branches) | 90%, 90% | 93.05%, 91.67% (five reasoned exclusions) | CI run on `ec47223`, passing in CI and release-3 since | met |
 | Reset structure (`make reset-tree`) | every clear from a synchronously asserting stage | pass (fails with 231 flops on `c27a7f9`) | CI run | met |
-| Logic cells after synthesis | about 36,000 (estimate) | 42,663 at `PARITY_SLICE` 16 | CI run, `make synth` | 18% over the estimate |
+| Logic cells after synthesis | about 36,000 (estimate) | 42,663 at `PARITY_SLICE` 16 | `make synth` | 18% over the estimate |
 | Utilization at RTL freeze | 42% | 42.06% of a 3,225.06 x 2,015.52 um core | trial-2, netlist of `9435c31` on the floorplan of `bb7f07e` (`runs/floorplan-freeze.rst`) | met, outline fixed |
 | Die area | | 3,245.30 x 2,037.28 um = 6,611,694 um2 | the same | |
-| Placed setup WNS, ss_100C_1v60, 5% OCV, 0.36 ns | met after routing and ECO | -0.599 ns (TNS -1.063 ns) | CI run on `ec47223` | open |
-| Placed hold WNS, worst corner | 0 or better | +0.068 ns (ff_n40C_1v95) | CI run | met for placement |
-| Floorplan check | all items | 10 of 10 pass | CI run | met |
-| Early sign-off (constraints, taps) | PARTIAL with no failure | pass in both modes | CI run | met |
-| Clock tree, after repair, estimated wires | setup and hold met | setup +0.082 ns, hold +0.088 ns | release-2 on `ec47223`, tree stage | met before routing |
-| Clock insertion and skew, slow | | clk 3.64 to 4.38 ns, skew 0.742 ns; ctrl_clk 4.30 to 4.43 ns | release-2 on `ec47223`, tree stage report | no final-database figure yet |
-| Global route overflow | 0 | 0 after 33 iterations | release-2 on `d4c9d2b`, again on `41c5c90` | met |
-| Setup and hold on the global routes, no repair | met after ECO | setup -10.313 ns, hold -0.617 ns (ss), -0.445 ns (ff) | release-2 on `41c5c90` | open |
-| Antennas after five global-route rounds | none | 8 nets (5,125 diodes inserted) | release-2 on `41c5c90` | open |
-| Detailed route | no violation | 45,940 after three passes (28,914 met1 shorts), stopped | release-2 on `41c5c90` | open |
-| DRC, LVS, IR drop, power, extracted slack | sign-off | not reached | | open |
-| Whole sign-off run in both modes | SIGNOFF PASS | not run | | open |
+| Utilization, final database | | 43.9% (cells, taps and macros, no filler) | release-3, `make final-floorplan` | |
+| Floorplan check, placed and final | all items | 10 of 10 pass on both | CI run; release-3 | met |
+| Global route overflow | 0 | 0 after 14 iterations | release-3 on `581e25a` | met |
+| Detailed route | no violation | 0 after 8 passes (22 minutes), 6,012,179 um of wire | release-3 on `581e25a` | met |
+| Sign-off routing and LVS | pass | pass | release-3 sign-off run | met |
+| Antennas | none | 392 nets over the rule | release-3 sign-off run | open |
+| Setup WNS, ss_100C_1v60, extracted | 0 or better | -2.573 ns, 55 endpoints, TNS -23.45 ns | release-3 sign-off run | open |
+| Hold WNS, extracted | 0 or better | -0.054 ns at ff_n40C_1v95 (16 endpoints), -0.045 ns at tt; met at ss | release-3 sign-off run | open |
+| Removal, extracted | 0 or better | -0.160 ns at ss (4 endpoints) | release-3 sign-off run | open |
+| Slew and capacitance | Liberty's and the SDC's limits | 1,650 pins over the 1.5 ns slew and 170 over capacitance at ss | release-3 sign-off run | open |
+| Clock insertion and skew, final database (`make clock-report`) | | clk 4.60 to 5.85 ns, skew 1.245 ns at ss; 1.91 to 2.48 ns, skew 0.571 ns at ff. ctrl_clk 4.44 to 4.59 ns at ss, 1.64 to 1.69 ns at ff | release-3 | reported |
+| Clock slew and port skew | sign-off | 19 clock pins over 150 ps at tt, 1 port register 0.589 ns from the mean at ss | release-3 sign-off run | open |
+| Power and IR drop | at most 3% static drop | DRCFIGURE | release-3 sign-off run | met |
+| DRC | none | DRCFIGURE | release-3 sign-off run | DRCSTATUS |
+| Scan shift through the final netlist (`make scan-shift`) | every chain | 8 of 8 chains flushed; fails with chain 3 broken | release-3 | met |
+| Whole sign-off run in both modes | SIGNOFF PASS | VERDICT | release-3 | open |
 
 ## Closed and open
 
@@ -47,14 +51,16 @@ Closed:
 - The whole RTL at full size, frozen at `9435c31`: resets asserted and released on their own clocks, the input halt and `RESTART` after `rst_n` alone, settings kept through either reset alone.
 - The bench: all eleven runs pass against the model's cells, with mutants and coverage over their bars, all in CI.
 - The outline, fixed from the placed base netlist at 42% (`doc/plan.rst`, Floorplan; `runs/floorplan-freeze.rst`).
-- Placement, scan stitching (8 chains) and the clock tree on the fixed outline, and a global route with no overflow (`runs/release-2.rst`).
-- The four-state reset run in Icarus (`tests/reset_sim.sh`) and the reset structure check (`tests/reset_tree.sh`).
+- The first full pass of the base design: placement, scan (8 chains), clock trees, a global route without overflow, a detailed route without violations, fill, the final database, netlist and SPEF, the GDS, and the hand-off views (`runs/release-3.rst`).
+- In sign-off, the netlist checks (gate simulation, equivalence, RTL match, structure, crossings), placement, macros, grid, routing, LVS, power and IR drop, and the constraint checks pass.
+- The own scripts on the final database: scan shift, clock report and floorplan check, and the four-state reset run in Icarus (`tests/reset_sim.sh`) and the reset structure check (`tests/reset_tree.sh`).
 
 Open (each with its row in `signoff/pending`):
 
-- Detailed routing, the final database and netlist, GDS, the hand-off views and the whole sign-off run. The scripts exist (`flow/backend.mk`, `make signoff`). Release-2's detailed route did not converge (45,940 violations after three passes, most of them met1 shorts, with met1 carrying 39% of the wire) and was stopped; the next route keeps back more of met1 and met2 in global routing.
-- Timing on the routed design. The table lookups in `u_tables` set the worst paths at every stage: -0.599 ns placed, +0.082 ns after the tree on estimated wires, and -10.313 ns on the unrepaired global routes, where nets rerouted around hot spots reach 0.7 pF. Repair on the global routes did not converge and its buffers broke the congestion gate, so slew, capacitance, setup and hold are left to an ECO stage on the extracted routes, which is not written yet.
-- The clock figures of the final database (`tests/clock_report.sh`), the scan shift through the final netlist (`tests/scan_shift.sh`) and the floorplan check on the final database.
+- Timing. The group-wise order lookup in `u_tables` (`gw_lookup_mod` to `gw_result_group`) is the worst path at every stage and misses setup by 2.573 ns at ss on the extracted routes: about 12.9 ns of logic in 20 levels, with its capture clock 0.8 ns early. It needs a pipeline stage in the RTL, which the freeze allows with this report as its reason. Hold and removal misses of up to 0.16 ns sit on `csr` registers and the `rst_both` synchroniser.
+- Antennas. The global-route repair leaves 45 nets over the rule, and the detailed routes 392. A repair after the detailed route is not in the flow yet.
+- Slew and capacitance at ss on 1,650 and 170 pins, the worst on antenna diodes of long nets, and clock slew over 150 ps at tt on 19 register clock pins.
+- ECO on the routed database. `flow/eco.tcl` exists but stops in the detailed router with DRT-1010 on wires that the router wrote itself, so it is out of the make chain, and the timing repair runs on the global routes.
 - The LDPC address tables and group-wise orders of ATSC A/322, sections 6.3 and 6.4, could not be had here. The ROM holds stand-in tables of the same shape from `model/gen_tables.py`, so the block is not an A/322 encoder until the real tables are typed in. No RTL changes when they are.
 - The constellation labelling is the plan's own rule. The point values come from the loaded tables.
 - The logic cell count is 18% above the plan's estimate, mostly in the stand-in table ROMs, `superpos` and `cti`.
