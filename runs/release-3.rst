@@ -188,3 +188,50 @@ Own scripts on the final database
 The clk skew at ss is 1.245 ns on the extracted routes, against 0.667 ns on the tree stage's estimate.
 ``tests/scan_shift.sh`` flushed all 8 chains of the final netlist, and with ``--break 3`` failed (``chain 3: 126 of 259 bits wrong``).
 The floorplan check passes 10 of 10 on the final database, with the reserve free (43.9% utilization without filler).
+
+Sign-off
+--------
+
+The first whole run (``-j 8``, 40 minutes, most of it in DRC) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL yamdrok_bicm-base (not signed off): 21 passed; failed: routing, drc, lvs; open: antenna, slack, clocks, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Routing, DRC and LVS failed only because their pending rows had nothing left to cover (``nothing fails under the pending row``), so those rows were removed.
+The other figures of that run:
+
+.. code-block:: text
+
+   fail nets: 392 nets break an antenna rule: _00240_ on met3 at u_enh.u_reader.pre_data[2][54]_reg/DE (ratio 482.87, at most 400.00), ...
+   fail setup/func/ss_100C_1v60: -2.5734 ns (at least 0), u_tables.gw_lookup_mod[1]_reg/Q to u_tables.gw_result_group[4]_reg/D; 55 of 25846 endpoints miss, by 23.45 ns in all
+   fail removal/func/ss_100C_1v60: -0.16023 ns (at least 0), u_rst_both_sync.sync_q[1]_reg/Q to u_csr.core_cfg_q[6]_reg/RESET_B; 4 of 1366 endpoints miss, by 0.5505 ns in all
+   fail hold/func/ff_n40C_1v95: -0.054147 ns (at least 0), u_csr.staged_base_q[8]_reg/Q to u_csr.base_q[8]_reg/D; 16 of 25842 endpoints miss, by 0.4032 ns in all
+   fail slew/func/ss_100C_1v60: 1650 pins over; worst ANTENNA_1058/DIODE 2.177 ns (at most 1.5), ANTENNA_4469/DIODE 2.177 ns (at most 1.5)
+   fail capacitance/func/ss_100C_1v60: 170 pins over; worst _38860_/X 273.2 fF (at most 186.8), place7335/X 426.5 fF (at most 353.4)
+   fail port_skew/func/ss_100C_1v60/clk: 0.58904 ns (at most 0.5), u_pkt_in.restart_armed_reg/CLK at 4.564, mean 5.153; 1 of 589 port registers over
+   fail slew/func/tt_025C_1v80: 539.38 ps (at most 150), u_tables.gw_result_group[1]_reg/CLK; 19 of 9759 pins over
+   figures: ... cell_area_um2=6.9918e+05 wire_length_um=6.0122e+06 power_mw=165.33 period_ns=12.056 setup_slack_ns=-2.5734 hold_slack_ns=-0.16023 ...
+
+The IR-drop check fed both nets at the 148 met5 strap ends of ``power.sources`` on each edge, and its worst static drop was 0.47%.
+``make signoff`` then ran the own scripts on the same database, and scan shift, the four-state reset run, the reset structure check, the clock report and the floorplan check all passed.
+
+What follows
+------------
+
+- The group-wise order lookup in ``u_tables`` gets a pipeline stage, with this record as the RTL change's reason; no flow setting recovers 2.6 ns of a 12.056 ns period.
+- Antennas are repaired after the detailed route as well, which needs a second detailed route on the routed database and so a way past DRT-1010.
+- The ECO stage comes back into the chain once the router takes back its own routes, for repair_design and hold on the extracted routes (the electrical misses and the 0.16 ns of removal and hold).
+- The clock slew at the ``gw_result_group`` registers comes from one leaf: its buffer ``clkbuf_7_66__f_clk_regs`` was legalised to y = 342.7 um, below ``u_core.u_buf1``, while its registers sit above the macro, so the leaf net spans 587 um around it.
+  The tree is built straight across the macros and legalised after, so the next tree stage must keep each leaf buffer on its sinks' side of a macro.
+
+With those rows removed (``7b14823``), ``make signoff SIGNOFF_FLAGS=--record`` ran the command again on the same build, in 40 minutes, and wrote its figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 772 s
+   PASS  lvs          11 of 11 items passed, 1435 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN yamdrok_bicm-base (not signed off): 24 passed; open: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock check found nothing to compare where the clone stood; in the project's own checkout ``signoff run --only lock`` passes on the same commit.

@@ -196,3 +196,4 @@ One row for each run that decided something. Times are wall-clock on 8 threads.
 WNS and TNS are at ``ss_100C_1v60`` with 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, with ideal clocks before the tree and propagated ones after, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns unless a corner is named.
 Sign-off rows also time ``tt_025C_1v80``.
 The DRC column counts the detailed router's own violations. The clock tree rows use estimated parasitics.
+``runs/signoff.csv`` holds the figures of the last recorded sign-off run, written by ``signoff run --record`` (``make signoff SIGNOFF_FLAGS=--record``), which the record check compares later runs with.

@@ -15,7 +15,7 @@ Figures come from runs on this machine with signoff 1.6d. "CI run" is `.ci/run` 
 
 | Target | Goal | Measured | Run | Status |
 |---|---|---|---|---|
-| Bench on RTL | every run passes | 11 of 11 pass | release-3 sign-off run | met |
+| Bench on RTL | every run passes | 11 of 11 pass | release-3 sign-off runs | met |
 | Throughput (`bench_cycles_per_cell`) | 9.0 or fewer | 2.896 | CI run, bench run `workload` | met |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | release-3 sign-off run | met |
 | Coverage (lines, branches) | 90%, 90% | 93.05%, 91.67% (five reasoned exclusions) | CI run on `ec47223`, passing in CI and release-3 since | met |
@@ -27,7 +27,7 @@ Figures come from runs on this machine with signoff 1.6d. "CI run" is `.ci/run` 
 | Floorplan check, placed and final | all items | 10 of 10 pass on both | CI run; release-3 | met |
 | Global route overflow | 0 | 0 after 14 iterations | release-3 on `581e25a` | met |
 | Detailed route | no violation | 0 after 8 passes (22 minutes), 6,012,179 um of wire | release-3 on `581e25a` | met |
-| Sign-off routing and LVS | pass | pass | release-3 sign-off run | met |
+| Sign-off routing, DRC (the kit's deck on the GDS) and LVS | pass | pass | release-3 sign-off run | met |
 | Antennas | none | 392 nets over the rule | release-3 sign-off run | open |
 | Setup WNS, ss_100C_1v60, extracted | 0 or better | -2.573 ns, 55 endpoints, TNS -23.45 ns | release-3 sign-off run | open |
 | Hold WNS, extracted | 0 or better | -0.054 ns at ff_n40C_1v95 (16 endpoints), -0.045 ns at tt; met at ss | release-3 sign-off run | open |
@@ -35,10 +35,9 @@ Figures come from runs on this machine with signoff 1.6d. "CI run" is `.ci/run` 
 | Slew and capacitance | Liberty's and the SDC's limits | 1,650 pins over the 1.5 ns slew and 170 over capacitance at ss | release-3 sign-off run | open |
 | Clock insertion and skew, final database (`make clock-report`) | | clk 4.60 to 5.85 ns, skew 1.245 ns at ss; 1.91 to 2.48 ns, skew 0.571 ns at ff. ctrl_clk 4.44 to 4.59 ns at ss, 1.64 to 1.69 ns at ff | release-3 | reported |
 | Clock slew and port skew | sign-off | 19 clock pins over 150 ps at tt, 1 port register 0.589 ns from the mean at ss | release-3 sign-off run | open |
-| Power and IR drop | at most 3% static drop | DRCFIGURE | release-3 sign-off run | met |
-| DRC | none | DRCFIGURE | release-3 sign-off run | DRCSTATUS |
+| Power and IR drop | at most 3% static drop | 165.33 mW on the bench workload, 0.47% worst static drop | release-3 sign-off run | met |
 | Scan shift through the final netlist (`make scan-shift`) | every chain | 8 of 8 chains flushed; fails with chain 3 broken | release-3 | met |
-| Whole sign-off run in both modes | SIGNOFF PASS | VERDICT | release-3 | open |
+| Whole sign-off run in both modes | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; antenna, slack, clocks and electrical open | release-3 on `7b14823`, `make signoff SIGNOFF_FLAGS=--record` | open |
 
 ## Closed and open
 
@@ -52,7 +51,7 @@ Closed:
 - The bench: all eleven runs pass against the model's cells, with mutants and coverage over their bars, all in CI.
 - The outline, fixed from the placed base netlist at 42% (`doc/plan.rst`, Floorplan; `runs/floorplan-freeze.rst`).
 - The first full pass of the base design: placement, scan (8 chains), clock trees, a global route without overflow, a detailed route without violations, fill, the final database, netlist and SPEF, the GDS, and the hand-off views (`runs/release-3.rst`).
-- In sign-off, the netlist checks (gate simulation, equivalence, RTL match, structure, crossings), placement, macros, grid, routing, LVS, power and IR drop, and the constraint checks pass.
+- In sign-off, the netlist checks (gate simulation, equivalence, RTL match, structure, crossings), placement, macros, grid, routing, DRC, LVS, power and IR drop, and the constraint checks pass.
 - The own scripts on the final database: scan shift, clock report and floorplan check, and the four-state reset run in Icarus (`tests/reset_sim.sh`) and the reset structure check (`tests/reset_tree.sh`).
 
 Open (each with its row in `signoff/pending`):
@@ -82,7 +81,7 @@ Other targets:
 | `make synth`, `make floorplan`, `make place` | the flow's front stages, one database each under `build/` |
 | `make scan`, `make cts`, `make groute`, `make route`, `make final`, `make gds` | scan stitching, clock tree, global and detailed routing, fill and the final database, GDS |
 | `make handoff` | GDS, netlist, SPEF, abstract LEF, SDC and a Liberty model for each corner |
-| `make signoff` | every stage, then `signoff run` in both modes and the project's own scripts |
+| `make signoff` | every stage, then `signoff run` in both modes and the project's own scripts; it fails unless the verdict is `SIGNOFF PASS` and every script passes. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make reset-tree` | every asynchronous clear of the RTL comes from a reset synchroniser's synchronously asserting stage |
 | `make scan-shift`, `make reset-sim`, `make clock-report`, `make final-floorplan` | the own scripts on the final netlist and database |
