@@ -75,7 +75,7 @@ A cover marked "open" has no test yet.
      - Cell rows under the met4 straps block half of the channel's met3 tracks, leaving 110 against 129 capture-bus wires.
      - moderate
      - The channel has no standard-cell rows except short repeater islands.
-     - floorplan check; global route with no overflow (release-2 in ``runs/``); detailed route not yet clean
+     - floorplan check; global route with no overflow and detailed route with no violation, and sign-off's routing and DRC checks passed (release-3 in ``runs/``)
    * - DR-13
      - The encoder formula undercounted fill and accumulation, and a 24-bit slice takes 24 cycles a row.
      - minor
