@@ -42,7 +42,7 @@ $(ROUTED): $(GROUTED) flow/route.tcl $(FLOW)
 	@grep -c "^violation type" $(REPORTS)/route_drc.rpt || true
 
 # ECO ON THE ROUTED DATABASE
-# Not in the chain yet: its detailed route stops with DRT-1010 on wires that the router itself wrote.
+# Not in the chain yet: tried on a partly routed database, its detailed route stopped with DRT-1010.
 eco: $(REPAIRED)
 
 $(REPAIRED): $(ROUTED) flow/eco.tcl $(FLOW)

@@ -38,9 +38,9 @@ if {$env(ROUTE_STEP) eq "global"} {
     }
 
     # TIMING
-    # Repair on the global routes in this session, whose routes the incremental route reuses. The detailed
-    # router cannot yet take back its own routes for an ECO (DRT-1010 on 64 nets of a routed database), so
-    # this is the last repair before the detailed route. Setup passes are bounded because the table lookups
+    # Repair on the global routes in this session, whose routes the incremental route reuses. The ECO stage
+    # on the routed database stopped in the detailed router with DRT-1010 when tried, so this is the last
+    # repair before the detailed route. Setup passes are bounded because the table lookups
     # gain little from more. The incremental route is bounded as well, and what congestion it leaves goes to
     # the detailed router.
     set summary [open $reports/groute_summary.txt w]

@@ -81,7 +81,8 @@ It is not a layout that could be signed off, and none of its figures are results
 Release-3
 ---------
 
-``make signoff THREADS=8`` in a clean clone of ``3048422``, continued on ``0d8dc4e`` and ``581e25a`` in the same build folder.
+``make signoff THREADS=8`` in a clean clone of ``3048422``, continued on ``0d8dc4e``, ``581e25a``, ``05b3842`` and ``7b14823`` in the same build folder.
+Later commits change the flow's scripts only in a comment of ``flow/route.tcl``.
 Its placement, scan and tree equal trial-3b's.
 On ``3048422`` the global route reached no overflow after 14 iterations (1 minute 56 seconds), three antenna rounds left 60 nets over the rule, and the unrepaired global routes gave setup -7.727 ns at ss and hold -0.177 ns at ff.
 The detailed route's first pass on those routes took 5 minutes and left 45,733 markers (18,207 met1 shorts, 7,390 met3 shorts).
@@ -220,8 +221,10 @@ What follows
 ------------
 
 - The group-wise order lookup in ``u_tables`` gets a pipeline stage, with this record as the RTL change's reason; no flow setting recovers 2.6 ns of a 12.056 ns period.
-- Antennas are repaired after the detailed route as well, which needs a second detailed route on the routed database and so a way past DRT-1010.
-- The ECO stage comes back into the chain once the router takes back its own routes, for repair_design and hold on the extracted routes (the electrical misses and the 0.16 ns of removal and hold).
+- Antennas are repaired after the detailed route as well. A trial by hand on release-3's routed database (``repair_antennas`` with one iteration, then ``detailed_route``, 8 threads) took 8 minutes: the repair found 668 violations and inserted 2,529 diodes, the router went from 12,932 markers to none in five passes, and ``check_antennas`` fell from 392 nets to 65.
+  The router read that database back without DRT-1010, so the fault of the ECO trial came with the partly routed layout or with that ECO's edits.
+  The repair legalises every cell again, so the trial's placement and reserve still have to be checked before it goes into the flow.
+- The ECO stage gets a new trial on release-3's routed database, for repair_design and hold on the extracted routes (the electrical misses and the 0.16 ns of removal and hold).
 - The clock slew at the ``gw_result_group`` registers comes from one leaf: its buffer ``clkbuf_7_66__f_clk_regs`` was legalised to y = 342.7 um, below ``u_core.u_buf1``, while its registers sit above the macro, so the leaf net spans 587 um around it.
   The tree is built straight across the macros and legalised after, so the next tree stage must keep each leaf buffer on its sinks' side of a macro.
 

@@ -57,9 +57,9 @@ Closed:
 Open (each with its row in `signoff/pending`):
 
 - Timing. The group-wise order lookup in `u_tables` (`gw_lookup_mod` to `gw_result_group`) is the worst path at every stage and misses setup by 2.573 ns at ss on the extracted routes: about 12.9 ns of logic in 20 levels, with its capture clock 0.8 ns early. It needs a pipeline stage in the RTL, which the freeze allows with this report as its reason. Hold and removal misses of up to 0.16 ns sit on `csr` registers and the `rst_both` synchroniser.
-- Antennas. The global-route repair leaves 45 nets over the rule, and the detailed routes 392. A repair after the detailed route is not in the flow yet.
+- Antennas. The global-route repair leaves 45 nets over the rule, and the detailed routes 392. A repair after the detailed route is not in the flow yet; one round of it by hand on release-3's database brought 392 nets to 65 with a clean reroute in 8 minutes (`runs/release-3.rst`).
 - Slew and capacitance at ss on 1,650 and 170 pins, the worst on antenna diodes of long nets, and clock slew over 150 ps at tt on 19 register clock pins.
-- ECO on the routed database. `flow/eco.tcl` exists but stops in the detailed router with DRT-1010 on wires that the router wrote itself, so it is out of the make chain, and the timing repair runs on the global routes.
+- ECO on the routed database. `flow/eco.tcl` exists but stopped in the detailed router with DRT-1010 when tried on a partly routed database, so it is out of the make chain, and the timing repair runs on the global routes.
 - The LDPC address tables and group-wise orders of ATSC A/322, sections 6.3 and 6.4, could not be had here. The ROM holds stand-in tables of the same shape from `model/gen_tables.py`, so the block is not an A/322 encoder until the real tables are typed in. No RTL changes when they are.
 - The constellation labelling is the plan's own rule. The point values come from the loaded tables.
 - The logic cell count is 18% above the plan's estimate, mostly in the stand-in table ROMs, `superpos` and `cti`.
