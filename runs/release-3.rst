@@ -82,7 +82,7 @@ Release-3
 ---------
 
 ``make signoff THREADS=8`` in a clean clone of ``3048422``, continued on ``0d8dc4e``, ``581e25a``, ``05b3842`` and ``7b14823`` in the same build folder.
-Later commits change the flow's scripts only in a comment of ``flow/route.tcl``.
+Later commits change the flow's scripts only in comments of ``flow/route.tcl`` and ``flow/backend.mk``.
 Its placement, scan and tree equal trial-3b's.
 On ``3048422`` the global route reached no overflow after 14 iterations (1 minute 56 seconds), three antenna rounds left 60 nets over the rule, and the unrepaired global routes gave setup -7.727 ns at ss and hold -0.177 ns at ff.
 The detailed route's first pass on those routes took 5 minutes and left 45,733 markers (18,207 met1 shorts, 7,390 met3 shorts).
