@@ -45,12 +45,11 @@ foreach inst [$block getInsts] {
 # repair too. Setup passes are bounded, since the table lookups can take hours for little gain. The
 # incremental global route is bounded as well: on a layout with many router markers its maze passes ran
 # for over half an hour, and what congestion it leaves is the detailed router's to clear.
-set eco_route_iterations 10
-global_route -start_incremental -congestion_iterations $eco_route_iterations -allow_congestion
+global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
 unset_case_analysis [get_ports scan_en]
 repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $eco_setup_passes -verbose
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $repair_setup_passes -verbose
+repair_timing -hold -hold_margin $repair_hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALISATION
@@ -119,25 +118,9 @@ dict for {name net} $touched {
 }
 puts "eco: [llength $changed] new or changed cells, [dict size $touched] nets rerouted ($destroyed had wires)"
 puts $summary "[llength $changed] new or changed cells, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_iterations $eco_route_iterations -allow_congestion
+global_route -end_incremental -congestion_iterations $repair_route_iterations -allow_congestion
 
-# Guides that the incremental route left over capacity are handed on as plain guides, since the detailed
-# router refuses congested ones (DRT-0352). What it cannot clear stays in its markers for sign-off.
-set congested {}
-foreach net [$block getNets] {
-    foreach guide [$net getGuides] {
-        if {[$guide isCongested]} {
-            lappend congested $net $guide
-        }
-    }
-}
-foreach {net guide} $congested {
-    set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
-    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-    $copy setIsJumper [$guide isJumper]
-    odb::dbGuide_destroy $guide
-}
-puts "eco: [expr {[llength $congested] / 2}] congested guides handed on"
+puts "eco: [hand_on_congested_guides] congested guides handed on"
 
 # DETAILED ROUTE
 # Antennas are not repaired here: on a routed database the repair legalises every cell again, which would

@@ -104,9 +104,9 @@ proc timing_summary {file} {
     }
 }
 
-# Detailed placement that keeps out of the reserve. The detailed placer ignores a soft blockage, so the reserve
-# is made hard while it runs. Hard for good, it would cut the rows and leave the reserve's taps outside them.
-proc legalize {} {
+# Runs a command with the reserve made hard. The detailed placer, and antenna repair when it places its
+# diodes, ignore a soft blockage. Hard for good, the reserve would cut the rows and leave its taps outside them.
+proc with_hard_reserve {command} {
     set block [ord::get_db_block]
     set holes {}
     foreach blockage [$block getBlockages] {
@@ -115,8 +115,34 @@ proc legalize {} {
             lappend holes [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    detailed_placement
+    catch {uplevel 1 $command} result options
     foreach hole $holes {
         odb::dbBlockage_destroy $hole
     }
+    return -options $options $result
+}
+
+# Detailed placement that keeps out of the reserve.
+proc legalize {} {
+    with_hard_reserve detailed_placement
+}
+
+# Guides that an incremental route left over capacity become plain guides, since the detailed router refuses
+# congested ones (DRT-0352). What it cannot clear stays in its markers for sign-off. Returns their number.
+proc hand_on_congested_guides {} {
+    set congested {}
+    foreach net [[ord::get_db_block] getNets] {
+        foreach guide [$net getGuides] {
+            if {[$guide isCongested]} {
+                lappend congested $net $guide
+            }
+        }
+    }
+    foreach {net guide} $congested {
+        set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+        $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+        $copy setIsJumper [$guide isJumper]
+        odb::dbGuide_destroy $guide
+    }
+    return [expr {[llength $congested] / 2}]
 }

@@ -40,59 +40,30 @@ if {$env(ROUTE_STEP) eq "global"} {
     # TIMING
     # Repair on the global routes in this session, whose routes the incremental route reuses. The ECO stage
     # on the routed database stopped in the detailed router with DRT-1010 when tried, so this is the last
-    # repair before the detailed route. Setup passes are bounded because the table lookups
-    # gain little from more. The incremental route is bounded as well, and what congestion it leaves goes to
-    # the detailed router.
+    # repair before the detailed route. Setup passes are bounded because the table lookups gain little from
+    # more. The incremental route is bounded as well, and what congestion it leaves goes to the detailed router.
     set summary [open $reports/groute_summary.txt w]
     puts $summary "overflow $overflow"
     estimate_parasitics -global_routing
     puts $summary "before repair"
     timing_summary $summary
     flush $summary
-    global_route -start_incremental -congestion_iterations 10 -allow_congestion
+    global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
     unset_case_analysis [get_ports scan_en]
     repair_design
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $eco_setup_passes -verbose
-    repair_timing -hold -hold_margin $eco_hold_margin -verbose
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $repair_setup_passes -verbose
+    repair_timing -hold -hold_margin $repair_hold_margin -verbose
     set_case_analysis 0 [get_ports scan_en]
     legalize
-    global_route -end_incremental -congestion_iterations 10 -allow_congestion
+    global_route -end_incremental -congestion_iterations $repair_route_iterations -allow_congestion
 
     # ANTENNAS
-    # The repair legalises its diodes itself and ignores the soft reserve, so the reserve is hard meanwhile.
-    set block [ord::get_db_block]
-    set holes {}
-    foreach blockage [$block getBlockages] {
-        if {[$blockage isSoft]} {
-            set box [$blockage getBBox]
-            lappend holes [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
-    foreach hole $holes {
-        odb::dbBlockage_destroy $hole
-    }
+    with_hard_reserve {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30}
     check_placement -verbose
     global_connect
     check_antennas -report_file $reports/groute_antennas.txt
 
-    # Guides that the incremental routes left over capacity are handed on as plain guides, since the
-    # detailed router refuses congested ones (DRT-0352). What it cannot clear stays in its markers.
-    set congested {}
-    foreach net [$block getNets] {
-        foreach guide [$net getGuides] {
-            if {[$guide isCongested]} {
-                lappend congested $net $guide
-            }
-        }
-    }
-    foreach {net guide} $congested {
-        set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
-        $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-        $copy setIsJumper [$guide isJumper]
-        odb::dbGuide_destroy $guide
-    }
-    puts $summary "[expr {[llength $congested] / 2}] congested guides handed on"
+    puts $summary "[hand_on_congested_guides] congested guides handed on"
 
     write_db $env(OUT)
 

@@ -97,6 +97,7 @@ set max_routing_layer met5
 set min_clock_layer met3
 set detailed_route_passes 10   ;# bound on the router's passes, so a layout that does not converge still ends
 
-# ECO
-set eco_setup_passes 5
-set eco_hold_margin 0.05
+# REPAIR ON THE GLOBAL ROUTES AND IN THE ECO
+set repair_setup_passes 5
+set repair_hold_margin 0.05
+set repair_route_iterations 10   ;# congestion iterations of each incremental route

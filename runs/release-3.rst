@@ -82,7 +82,8 @@ Release-3
 ---------
 
 ``make signoff THREADS=8`` in a clean clone of ``3048422``, continued on ``0d8dc4e``, ``581e25a``, ``05b3842`` and ``7b14823`` in the same build folder.
-Later commits change the flow's scripts only in comments of ``flow/route.tcl`` and ``flow/backend.mk``.
+Later commits change the flow's scripts in comments of ``flow/route.tcl`` and ``flow/backend.mk``, and in one restructuring after the run: the reserve handling around antenna repair and the hand-off of congested guides became the procs ``with_hard_reserve`` and ``hand_on_congested_guides`` in ``flow/kit.tcl``, shared with ``legalize`` and the ECO script, and the repair settings lost their ``eco_`` prefix.
+The commands and values are the same, but a build on that commit has been run only through placement, by CI; the procs were tried on release-3's global-route database, and the global-route stage has not run with them.
 Its placement, scan and tree equal trial-3b's.
 On ``3048422`` the global route reached no overflow after 14 iterations (1 minute 56 seconds), three antenna rounds left 60 nets over the rule, and the unrepaired global routes gave setup -7.727 ns at ss and hold -0.177 ns at ff.
 The detailed route's first pass on those routes took 5 minutes and left 45,733 markers (18,207 met1 shorts, 7,390 met3 shorts).

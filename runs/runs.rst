@@ -161,6 +161,26 @@ One row for each run that decided something. Times are wall-clock on 8 threads.
      - 43%, 2,779,431 um2
      - ``release-2.rst``
 
+   * - diag-1
+     - release-2's global routes (``41c5c90``), one detailed-route pass by hand, marker report binned in 100 um squares
+     - detailed route, one pass
+     - 
+     - 
+     - 
+     - 0
+     - 68,004; 8,399 of the 27,535 reported markers in the strip above the south row
+     - 43%
+     - ``release-3.rst``
+   * - later-1
+     - diag-1's database through ``flow/final.tcl``, ``flow/gds.py``, the own scripts, a partial sign-off run and two ECO trials, scripts of ``3048422`` to ``302dfb2``
+     - final database and GDS of a partly routed layout; the ECO trials stopped (DRT-0352, then DRT-1010)
+     - -11.182 in the flow's final report
+     - -1066.6
+     - -1.117 (ss)
+     - 
+     - not a result of the block
+     - 43%
+     - ``release-3.rst``
    * - trial-3a, trial-3b
      - ``41c5c90`` with density 0.25 (and routability-driven placement in 3b) and reserves of 0.45 and 0.35 on met1 and met2, in scratch copies
      - clock tree, global route, one detailed-route pass
@@ -191,6 +211,17 @@ One row for each run that decided something. Times are wall-clock on 8 threads.
      - 
      - routing and LVS pass
      - 43.9% without filler
+     - ``release-3.rst``
+
+   * - antenna-1
+     - release-3's routed database, one ``repair_antennas`` round and ``detailed_route`` by hand, not committed as a stage
+     - post-route antenna repair trial
+     - 
+     - 
+     - 
+     - 
+     - 0 after five passes; antennas 392 to 65 nets
+     - 
      - ``release-3.rst``
 
 WNS and TNS are at ``ss_100C_1v60`` with 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, with ideal clocks before the tree and propagated ones after, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns unless a corner is named.
