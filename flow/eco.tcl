@@ -53,8 +53,8 @@ repair_timing -hold -hold_margin $repair_hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALISATION
-# Cells that the repair left alone are locked, so only new and resized cells move. Antenna repair at the
-# global route legalises its diodes without the reserve, so any cell found in the reserve moves out too.
+# Cells that the repair left alone are locked, so only new and resized cells move. Any cell found in the
+# reserve moves out too, as release-2's antenna diodes did before that repair kept the reserve hard.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set reserve_left [expr {[$core xMin] + round($reserve_inset * $dbu)}]
