@@ -9,7 +9,17 @@ read_constraints $env(SDC)
 set started [clock seconds]
 set block [ord::get_db_block]
 set reports $env(REPORTS)
-set spef [file rootname $env(OUT)].spef
+
+# Extracts the named database in a session of its own, one SPEF a corner, and reads them.
+proc read_extracted {database} {
+    foreach corner $::corners {
+        set spef [file rootname $::env(OUT)]_$corner.spef
+        exec env IN=$database SPEF=$spef RULES=[dict get $::extraction_rules $corner] \
+            openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+        read_spef -corner $corner $spef
+        file delete $spef
+    }
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_placement_padding -masters $tie_master -left 1 -right 1
 
@@ -136,19 +146,21 @@ proc with_cells_locked {free command} {
 # Detailed route of what has no wires, around what has. Returns the router's markers.
 #
 # The router stops (DRT-1231) on a wired pin that has no access point inside the routing cell (6.9 um) where
-# its wire reaches it. On release-3's layout the access points recomputed after the repair differed for whole
-# master pins (the SCE of sedfxtp_1, buffer and clock buffer outputs), and clearing the nets of each stop, or
-# every net on its master pin, gave another stop in every retry. So after the first stop every signal wire is
-# destroyed and the route runs again from the guides.
+# its wire reaches it, also on nets that the repair did not touch. The nets of the stopped pins lose their
+# wires and the route runs again, a bounded number of times. On release-3's layout every retry stopped on
+# other pins, so after the last one every signal wire is destroyed and the route runs from the guides.
 proc route_rest {name} {
     set report $::reports/eco_$name
     set unrouted 0
     foreach net [[ord::get_db_block] getNets] {
         incr unrouted [expr {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getTermCount] > 1}]
     }
-    set begun [clock seconds]
-    if {[catch {tee -file $report.log [list detailed_route -output_drc $report.rpt \
-            -droute_end_iter $::detailed_route_passes -verbose 1]} message]} {
+    for {set try 0} {1} {incr try} {
+        set begun [clock seconds]
+        if {![catch {tee -file $report.log [list detailed_route -output_drc $report.rpt \
+                -droute_end_iter $::detailed_route_passes -verbose 1]} message]} {
+            break
+        }
         set file [open $report.log]
         set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
         close $file
@@ -156,18 +168,36 @@ proc route_rest {name} {
             error $message
         }
         set nets {}
-        foreach net [[ord::get_db_block] getNets] {
-            if {![$net isSpecial]} {
-                lappend nets [$net getName]
+        if {$try < $::eco_access_retries} {
+            foreach {- pin} $pins {
+                set pin [string map {\\ ""} $pin]
+                set slash [string last / $pin]
+                set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+                if {$inst eq "NULL"} {
+                    error "DRT-1231 names $pin, which is not in the database"
+                }
+                set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+                if {$net ne "NULL"} {
+                    lappend nets [$net getName]
+                }
+            }
+        } else {
+            foreach net [[ord::get_db_block] getNets] {
+                if {![$net isSpecial]} {
+                    lappend nets [$net getName]
+                }
             }
         }
-        set destroyed [destroy_wires $nets]
-        note [format "%s: DRT-1231 on %s after %d s, every wire destroyed (%d nets)" $name [lindex $pins 1] \
-            [expr {[clock seconds] - $begun}] $destroyed]
-        set unrouted [expr {$unrouted + $destroyed}]
-        set begun [clock seconds]
-        tee -file $report.log [list detailed_route -output_drc $report.rpt \
-            -droute_end_iter $::detailed_route_passes -verbose 1]
+        set destroyed [destroy_wires [lsort -unique $nets]]
+        note [format "%s: DRT-1231 on %d pins, first %s, after %d s; %d nets lose their wires" $name \
+            [expr {[llength $pins] / 2}] [lindex $pins 1] [expr {[clock seconds] - $begun}] $destroyed]
+        incr unrouted $destroyed
+        if {$try >= $::eco_access_retries} {
+            set begun [clock seconds]
+            tee -file $report.log [list detailed_route -output_drc $report.rpt \
+                -droute_end_iter $::detailed_route_passes -verbose 1]
+            break
+        }
     }
     set file [open $report.rpt]
     set markers [regexp -all -line {^violation type} [read $file]]
@@ -181,10 +211,7 @@ proc route_rest {name} {
 # Extraction rewrites every wire of the database in path order, and the detailed router then reads a turn
 # onto a point with an extension as one diagonal segment (DRT-1010, 481 nets of release-3's routed database).
 # The routes are therefore extracted in a session of their own, and this session keeps the router's wires.
-exec env IN=$env(IN) SPEF=$spef openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
-foreach corner $::corners {
-    read_spef -corner $corner $spef
-}
+read_extracted $env(IN)
 set summary [open $reports/eco_summary.txt w]
 write_figures "before, extracted"
 set initial [layout_state]
@@ -265,12 +292,8 @@ check_placement -verbose
 write_db $env(OUT)
 
 # REPORTS
-exec env IN=$env(OUT) SPEF=$spef openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
-foreach corner $::corners {
-    read_spef -corner $corner $spef
-}
+read_extracted $env(OUT)
 write_figures "after, extracted"
-file delete $spef
 lassign [layout_changes $initial] counts touched
 note "in all: [dict get $counts added] cells added, [dict get $counts resized] resized,\
     [dict get $counts removed] removed, [dict get $counts moved] moved; [llength $touched] nets touched"

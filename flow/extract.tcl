@@ -1,7 +1,7 @@
 read_db $env(IN)
 
 # PARASITICS
-# The kit's extraction rules, one set for both corners.
+# One corner's rules from the kit, given by the caller.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $env(RULES)
 write_spef $env(SPEF)

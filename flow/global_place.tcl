@@ -169,6 +169,75 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 global_placement -timing_driven -routability_driven -timing_driven_net_reweight_overflow $reweight_overflow \
     -density $place_density
 
+# UNIT ANCHORS
+# A unit whose cells the placer splits across a macro row wires its paths around the macros, which the placement
+# estimate counts at their straight span: release-4's enhanced outer encoder crossed the north row three times
+# in one path and missed setup by 1.66 ns at ss. Its registers are therefore laid out again in their band,
+# in the order that the first placement gave them, and held there while the placement runs a second time, so
+# that their logic follows. They are free again for legalisation and repair. A region for the unit made the
+# placer diverge, as it had for the capture bus.
+proc macro_box {name} {
+    set inst [[ord::get_db_block] findInst $name.$::macro_cell]
+    if {$inst eq "NULL"} {
+        error "no macro $name.$::macro_cell"
+    }
+    set box [$inst getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set halo [expr {round($macro_halo * $dbu)}]
+set margin [expr {round(10.0 * $dbu)}]
+lassign [macro_box [lindex $south_row 0]] south_x0 - - south_y1
+lassign [macro_box [lindex $north_row 0]] north_x0 - - north_y1
+lassign [macro_box [lindex $north_row 2]] - - north_x1 -
+set reserve_top [expr {[$core yMin] + round(($reserve_inset + $reserve_height) * $dbu)}]
+set bands [dict create \
+    west  [list [expr {[$core xMin] + $margin}] [expr {$reserve_top + $margin}] \
+               [expr {$south_x0 - $halo - $margin}] [expr {$south_y1 - $margin}]] \
+    north [list [expr {$north_x0 + $margin}] [expr {$north_y1 + $halo + $margin}] \
+               [expr {$north_x1 - $margin}] [expr {[$core yMax] - $margin}]]]
+
+set anchors {}
+foreach {unit band} $placement_anchors {
+    lassign [dict get $bands $band] x0 y0 x1 y1
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[string match $unit.* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            lassign [$inst getLocation] x y
+            lappend registers [list $x $y $inst]
+        }
+    }
+    if {![llength $registers]} {
+        error "no placed cell of $unit"
+    }
+
+    # A grid with the band's aspect, filled row by row in the first placement's height order, and each row in
+    # its order across.
+    set count [llength $registers]
+    set rows [expr {max(1, round(sqrt($count * double($y1 - $y0) / ($x1 - $x0))))}]
+    set columns [expr {int(ceil(double($count) / $rows))}]
+    set registers [lsort -integer -index 1 $registers]
+    for {set row 0} {$row < $rows} {incr row} {
+        set line [lsort -integer -index 0 [lrange $registers [expr {$row * $columns}] \
+            [expr {($row + 1) * $columns - 1}]]]
+        set y [expr {$y0 + round(($row + 0.5) * ($y1 - $y0) / $rows)}]
+        set column 0
+        foreach register $line {
+            set x [expr {$x0 + round(($column + 0.5) * ($x1 - $x0) / [llength $line])}]
+            set inst [lindex $register 2]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            lappend anchors $inst
+            incr column
+        }
+    }
+    puts "$unit: $count registers held in the $band band, $rows rows"
+}
+global_placement -timing_driven -routability_driven -timing_driven_net_reweight_overflow $reweight_overflow \
+    -density $place_density
+foreach inst $anchors {
+    $inst setPlacementStatus PLACED
+}
+
 foreach blockage $gap_blockages {
     odb::dbBlockage_destroy $blockage
 }

@@ -51,7 +51,7 @@ if {$env(ROUTE_STEP) eq "global"} {
     global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
     unset_case_analysis [get_ports scan_en]
     repair_electrical
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $repair_setup_passes -verbose
+    repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -max_passes $repair_setup_passes -verbose
     repair_timing -hold -hold_margin $repair_hold_margin -verbose
     set_case_analysis 0 [get_ports scan_en]
     legalize

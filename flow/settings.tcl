@@ -87,14 +87,23 @@ set port_buffer sky130_fd_sc_hd__buf_4
 set held_inputs {scan_en test_mode}
 set reweight_overflow 64          ;# one timing-driven pass, to keep the run short
 
+# Units whose registers are held in their band for a second global placement, and the band: the west band
+# beside the south row, or the north band over the enhanced buffers' write ports.
+set placement_anchors {
+    u_enh.u_outer  west
+    u_enh.u_ldpc   north
+}
+
 # ELECTRICAL REPAIR
 # Release-3 left 1,650 pins on 199 nets over the 1.5 ns slew limit at ss after extraction. 33 of the nets
 # spanned over 1 mm, up to 2.4 mm, and most of the rest had small drivers that the estimate had passed.
 # Nets are bounded in length from placement on, and every repair keeps a margin under the limits for the
 # extraction that follows its estimate, and for sign-off's, which reads about 11% above the kit's rules.
 set max_wire_length 800.0   ;# um
-set repair_slew_margin 20   ;# percent
-set repair_cap_margin 20    ;# percent
+# Release-4 still left 257 pins over the slew limit at ss, up to 1.98 ns, on nets whose diodes went in after
+# routing, and 16 over capacitance, up to 32% over: the margins leave room for both.
+set repair_slew_margin 50   ;# percent
+set repair_cap_margin 40    ;# percent
 
 # CONSTRAINTS
 set asynchronous_inputs {rst_n ctrl_rst_n}
@@ -108,9 +117,17 @@ set detailed_route_passes 10   ;# bound on the router's passes, so a layout that
 
 # REPAIR ON THE GLOBAL ROUTES AND IN THE ECO
 set repair_setup_passes 5
+set repair_setup_margin 0.3    ;# ns, release-4 lost 0.32 ns from the global routes to extraction
 set repair_hold_margin 0.05
 set repair_route_iterations 10   ;# congestion iterations of each incremental route
 
 # ECO ON THE ROUTED DATABASE
+# The routes are extracted with the kit's rules for each corner's process: release-4's routes read -1.290 ns
+# of setup at ss with the flow's single set of rules and -1.663 ns at sign-off, which uses the kit's maximum
+# rules at ss.
+set extraction_rules [dict create \
+    slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
 set eco_antenna_rounds 3    ;# antenna repairs, each followed by a detailed route
 set eco_timing_repair 0     ;# see flow/eco.tcl
+set eco_access_retries 3    ;# routes again after DRT-1231 with the stopped nets cleared
