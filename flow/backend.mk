@@ -6,11 +6,10 @@ REPAIRED = $(BUILD)/5_3_eco.odb
 FINAL = $(BUILD)/6_final.odb
 SPEF = $(BUILD)/6_final.spef
 GDS = $(BUILD)/6_final.gds
-VIEWS = $(BUILD)/views
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_FLAGS ?=   # --record renews runs/signoff.csv
 
-.PHONY: scan cts groute route eco final gds backend handoff scan-shift reset-sim clock-report final-floorplan signoff
+.PHONY: scan cts groute route eco final gds backend handoff handoff-all scan-shift reset-sim clock-report final-floorplan signoff
 
 backend: $(GDS) $(REPORTS)/routed.png
 
@@ -62,16 +61,60 @@ $(GDS) $(REPORTS)/routed.png &: $(FINAL) flow/gds.py
 	$(call stage,6_gds,DEF=$(BUILD)/6_final.def OUT=$(GDS) IMAGE=$(REPORTS)/routed.png klayout -zz -r flow/gds.py)
 
 # HAND-OFF VIEWS
-# Abstract LEF, constraints and one Liberty model a corner, beside the GDS, netlist and SPEF.
-handoff: $(GDS) $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
+HANDOFF = $(BUILD)/handoff
+HANDOFF_CORNERS = $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
+HANDOFF_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_supplies.v $(TOP).spef $(TOP)_func.sdc $(TOP)_shift.sdc \
+	$(HANDOFF_CORNERS:%=$(TOP)_%.lib)
+REVISIONS = base framing
 
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP)_slow.lib &: $(FINAL) $(SPEF) flow/views.tcl $(FLOW)
-	@mkdir -p $(VIEWS)
-	$(call stage,views_slow,CORNERS=slow IN=$(FINAL) SPEF=$(SPEF) LIBERTY=$(VIEWS)/$(TOP)_slow.lib LEF=$(VIEWS)/$(TOP).lef SDC_OUT=$(VIEWS)/$(TOP).sdc openroad -no_init -exit flow/views.tcl)
+handoff: $(HANDOFF)/manifest.txt
 
-$(VIEWS)/$(TOP)_fast.lib: $(FINAL) $(SPEF) flow/views.tcl $(FLOW)
-	@mkdir -p $(VIEWS)
-	$(call stage,views_fast,CORNERS=fast IN=$(FINAL) SPEF=$(SPEF) LIBERTY=$@ openroad -no_init -exit flow/views.tcl)
+$(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	@cd $(HANDOFF) && { printf '%-36s %12s\n' file bytes; stat -c '%-36n %12s' $(HANDOFF_FILES); } > $(@F)
+	@cat $@
+
+$(HANDOFF)/$(TOP).gds: $(GDS)
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# The kit has one set of extraction rules, so this one SPEF serves every corner.
+$(HANDOFF)/$(TOP).spef: $(FINAL) flow/extract.tcl
+	@mkdir -p $(HANDOFF)
+	$(call stage,handoff_extract,IN=$< SPEF=$@ openroad -threads $(THREADS) -no_init -exit flow/extract.tcl)
+
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_supplies.v &: $(FINAL) flow/handoff_layout.tcl
+	@mkdir -p $(HANDOFF)
+	$(call stage,handoff_layout,IN=$< LEF=$(HANDOFF)/$(TOP).lef NETLIST=$(HANDOFF)/$(TOP).v \
+		SUPPLY_NETLIST=$(HANDOFF)/$(TOP)_supplies.v openroad -threads $(THREADS) -no_init -exit flow/handoff_layout.tcl)
+
+# One SDC a mode, written out so that it reads without the sign-off command's helper.
+$(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(FINAL) $(HANDOFF)/$(TOP).spef flow/handoff_sdc.tcl $(FLOW) $(KIT_COPY)/views.done
+	$(call stage,handoff_sdc_$*,CORNERS=slow IN=$(FINAL) SPEF=$(HANDOFF)/$(TOP).spef SDC=$< SDC_OUT=$@ \
+		openroad -no_init -exit flow/handoff_sdc.tcl)
+
+# Functional-mode models, one session a corner with only its Liberty loaded: with several corners in one session
+# the fast model takes the slow clock-to-output. The writer would count an input's driving cell into every arc,
+# the clock's too, so the models are written from a copy of the SDC without it.
+$(BUILD)/timing_model.sdc: $(SDC)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/$(TOP)_$(SLOW_CORNER).lib: CORNER = slow
+$(HANDOFF)/$(TOP)_$(TYPICAL_CORNER).lib: CORNER = typical
+$(HANDOFF)/$(TOP)_$(FAST_CORNER).lib: CORNER = fast
+
+$(HANDOFF)/$(TOP)_%.lib: $(FINAL) $(HANDOFF)/$(TOP).spef $(BUILD)/timing_model.sdc flow/handoff_model.tcl $(FLOW) \
+		$(KIT_COPY)/views.done
+	$(call stage,handoff_model_$*,CORNERS=$(CORNER) IN=$(FINAL) SPEF=$(HANDOFF)/$(TOP).spef SDC=$(BUILD)/timing_model.sdc \
+		LIBRARY=$(TOP)_$* LIBERTY=$@ openroad -no_init -exit flow/handoff_model.tcl)
+
+# Both revisions. The framing revision is built on the base's final database, into its own folder.
+handoff-all:
+	@for revision in $(REVISIONS); do \
+		if [ ! -f build/$(TOP)-$$revision/6_final.odb ]; then \
+			echo "$$revision: no final database in build/$(TOP)-$$revision"; exit 1; \
+		fi; \
+		$(MAKE) --no-print-directory handoff VARIANT=$$revision || exit 1; \
+	done
 
 # OWN CHECKS ON THE FINAL DATABASE
 scan-shift: $(FINAL)

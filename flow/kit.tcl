@@ -1,10 +1,10 @@
 set_thread_count $::env(THREADS)
 
 # TIMING LIBRARIES
-# Both corners unless CORNERS names one. Clock figures are taken with one corner loaded, because with two a
-# latency can mix them.
+# Slow and fast unless CORNERS names others; the typical corner serves the hand-off models. Clock figures are
+# taken with one corner loaded, because with two a latency can mix them.
 set ::corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
-set corner_libraries [dict create slow $::env(SLOW_CORNER) fast $::env(FAST_CORNER)]
+set corner_libraries [dict create slow $::env(SLOW_CORNER) typical $::env(TYPICAL_CORNER) fast $::env(FAST_CORNER)]
 define_corners {*}$::corners
 foreach corner $::corners {
     read_liberty -corner $corner $::env(CELL_LIBS)/sky130_fd_sc_hd__[dict get $corner_libraries $corner].lib

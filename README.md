@@ -79,7 +79,8 @@ Other targets:
 |---|---|
 | `make synth`, `make floorplan`, `make place` | the flow's front stages, one database each under `build/` |
 | `make scan`, `make cts`, `make groute`, `make route`, `make eco`, `make final`, `make gds` | scan stitching, clock tree, global and detailed routing, the ECO stage on the routed database, fill and the final database, GDS |
-| `make handoff` | GDS, netlist, SPEF, abstract LEF, SDC and a Liberty model for each corner |
+| `make handoff` | GDS, abstract LEF, netlists with and without supplies, SPEF, an SDC for each mode and a Liberty model for each of ss, tt and ff, with a manifest, in `build/yamdrok_bicm-VARIANT/handoff` |
+| `make handoff-all` | the same for both revisions |
 | `make signoff` | every stage, then `signoff run` in both modes and the project's own scripts; it fails unless the verdict is `SIGNOFF PASS` and every script passes. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make reset-tree` | every asynchronous clear of the RTL comes from a reset synchroniser's synchronously asserting stage |
