@@ -43,8 +43,111 @@ The capture bus passes exactly two registers in the block, with no reset and no 
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the netlist, the SPEF, an abstract LEF, the SDC and one Liberty timing model for each of the slow (``ss_100C_1v60``) and fast (``ff_n40C_1v95``) corners, each written in a session with only its corner loaded.
-The supply pins are on met5, and the block uses met1 to met5 for signals.
+``make handoff`` writes the views of one revision into ``build/yamdrok_bicm-VARIANT/handoff/``, with ``VARIANT`` set to ``base`` (the default) or ``framing``, and ``make handoff-all`` writes both.
+Both revisions give the same set of files.
+The framing revision keeps the base's outline and every pin, so the top can take either.
+Software tells them apart by ``ID``, which reads ``0x5942_4943`` in the base and ``0x5942_4946`` in the framing revision.
+The rest of that revision is in the plan, section "Framing revision".
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``yamdrok_bicm.gds``
+     - the final layout
+   * - ``yamdrok_bicm.lef``
+     - abstract from the final database: outline, pins, and every layer that the block uses obstructed over the whole outline
+   * - ``yamdrok_bicm.v``
+     - netlist without supply pins, the same as the flow's final netlist
+   * - ``yamdrok_bicm_supplies.v``
+     - the same netlist with ``VPWR`` and ``VGND`` on every cell and macro
+   * - ``yamdrok_bicm.spef``
+     - parasitics from the kit's extraction rules
+   * - ``yamdrok_bicm_func.sdc``, ``yamdrok_bicm_shift.sdc``
+     - the constraints of each mode
+   * - ``yamdrok_bicm_ss_100C_1v60.lib``, ``yamdrok_bicm_tt_025C_1v80.lib``, ``yamdrok_bicm_ff_n40C_1v95.lib``
+     - timing models in functional mode
+   * - ``manifest.txt``
+     - every file with its size in bytes
+
+Filler and tap cells hold no devices and are left out of both netlists.
+The supply pins are on met5, the signal pins on met2 (north and south) and met3 (west and east), and the block uses met1 to met5.
+The abstract carries no antenna figures, so an antenna check at the top sees no gate behind the block's inputs.
+The top's flow should give those pins a gate area, as this flow does for the SRAMs (0.06 um2 on every input).
+
+The kit has one set of extraction rules, so the one SPEF serves ss, tt and ff alike.
+
+The SDCs are the block's own constraints, read with the extracted parasitics and written out again by OpenSTA's ``write_sdc``.
+They keep the clocks, uncertainties, case analysis, derates, port budgets, loads, driving cells and the bound on the reset pins.
+Each port budget refers to the clock pin of one register, by name, so the files read without the sign-off command's helper, together with the netlist of the same revision.
+That register is the one nearest the clock's mean arrival at ss.
+
+Each timing model is written in an OpenROAD session of its own, with only that corner's cell Liberty and the SPEF loaded, because with several corners in one session the fast model takes the slow clock-to-output.
+The SRAMs have a typical view only (``TT_1p8V_25C``), so all three models time them from it, with the SDC's derate of 10% on their cells.
+Figures that rest on the SRAM paths are therefore estimates.
+The models are written from the functional SDC without its ``set_driving_cell``, so their inputs, the clocks included, have an ideal driver and the top's own drivers add to them.
+
+We ran the target twice on 2 threads, on a copy of release-4's final database (commit ``fe39769``), and it gave these files both times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+   * - ``yamdrok_bicm.gds``
+     - 144,200,216
+   * - ``yamdrok_bicm.lef``
+     - 130,735
+   * - ``yamdrok_bicm.v``
+     - 8,148,816
+   * - ``yamdrok_bicm_supplies.v``
+     - 12,010,018
+   * - ``yamdrok_bicm.spef``
+     - 86,512,310
+   * - ``yamdrok_bicm_func.sdc``
+     - 293,045
+   * - ``yamdrok_bicm_shift.sdc``
+     - 293,606
+   * - ``yamdrok_bicm_ss_100C_1v60.lib``
+     - 539,108
+   * - ``yamdrok_bicm_tt_025C_1v80.lib``
+     - 539,110
+   * - ``yamdrok_bicm_ff_n40C_1v95.lib``
+     - 539,111
+
+.. list-table:: Step times on 2 threads, first and second run
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+   * - LEF and both netlists
+     - 19, 16
+   * - extraction
+     - 31, 25
+   * - SDC, func
+     - 30, 32
+   * - SDC, shift
+     - 27, 35
+   * - model, ss_100C_1v60
+     - 34, 40
+   * - model, tt_025C_1v80
+     - 35, 36
+   * - model, ff_n40C_1v95
+     - 43, 38
+   * - whole target, with the GDS copy
+     - 219, 222
+
+Each view was read back as follows:
+
+- The LEF and each model were read in a fresh OpenROAD session with the kit's technology LEF, under a wrapper that instantiates the block and links against the model. The abstract is 3,245.3 by 2,037.28 um with 700 pins (698 signal pins, ``VPWR`` and ``VGND``). Clock-to-output of ``cell_tdata[0]`` at the smallest load is 5.510 ns at ss, 3.118 ns at tt and 2.121 ns at ff.
+- The SDCs were read by OpenSTA with the ss cell Liberty, the SRAM views, the plain netlist and the SPEF, without a warning. They gave the same worst slacks as the block's own SDCs in the same session: in func, setup -1.292 ns (TNS -4.860 ns) and hold +0.290 ns, and in shift, setup +15.889 ns and hold +0.290 ns. Slacks through eleven sample ports, at least one on each interface, agreed within 1 ps.
+- Both netlists passed yosys ``hierarchy -check`` against the kit's cell blackboxes (with supply pins for the second) and the SRAMs' Verilog, with 58,506 cells each. The plain netlist is byte for byte the flow's ``6_final.v``, the GDS the flow's ``6_final.gds``, and the SPEF release-4's ``6_final.spef`` but for its date.
+- A model of the ff corner written with the SDC's ``set_driving_cell`` had its clock insertion and the clock-to-output of ``cell_tdata[0]`` 40 ps longer (2.161 ns in place of 2.121 ns) and the hold constraint at ``pkt_tdata[0]`` 23 ps larger, which is the reason the models are written without it.
+
+Not run: the framing revision, whose final database does not exist yet, so ``make handoff-all`` stops after the base's views with a message naming the missing database.
+No top-level placement, timing or LVS has been run with these views, and the LEF's pins were not compared with the GDS.
+
 In release-4 the clocks reach the registers with these delays from the pins, which the chip's tree must allow for:
 
 .. list-table::

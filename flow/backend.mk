@@ -92,9 +92,9 @@ $(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(FINAL) $(HANDOFF)/$(TOP).spef flow/
 	$(call stage,handoff_sdc_$*,CORNERS=slow IN=$(FINAL) SPEF=$(HANDOFF)/$(TOP).spef SDC=$< SDC_OUT=$@ \
 		openroad -no_init -exit flow/handoff_sdc.tcl)
 
-# Functional-mode models, one session a corner with only its Liberty loaded: with several corners in one session
-# the fast model takes the slow clock-to-output. The writer would count an input's driving cell into every arc,
-# the clock's too, so the models are written from a copy of the SDC without it.
+# Functional-mode models, one session a corner with only its Liberty loaded, because with several corners in one
+# session the fast model takes the slow clock-to-output. The writer counts the clock port's driving cell into the
+# clock insertion (40 ps at ff), which would hide hold at the top, so the models read a copy of the SDC without it.
 $(BUILD)/timing_model.sdc: $(SDC)
 	grep -v '^set_driving_cell' $< > $@
 
