@@ -76,7 +76,7 @@ The supply pins are on met5, the signal pins on met2 (north and south) and met3 
 The abstract carries no antenna figures, so an antenna check at the top sees no gate behind the block's inputs.
 The top's flow should give those pins a gate area, as this flow does for the SRAMs (0.06 um2 on every input).
 
-The kit has one set of extraction rules, so the one SPEF serves ss, tt and ff alike.
+Each corner has its own SPEF, extracted with the kit's rules for that process corner (maximum at ss, nominal at tt, minimum at ff).
 
 The SDCs are the block's own constraints, read with the extracted parasitics and written out again by OpenSTA's ``write_sdc``.
 They keep the clocks, uncertainties, case analysis, derates, port budgets, loads, driving cells and the bound on the reset pins.

@@ -63,8 +63,9 @@ $(GDS) $(REPORTS)/routed.png &: $(FINAL) flow/gds.py
 # HAND-OFF VIEWS
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
-HANDOFF_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_supplies.v $(TOP).spef $(TOP)_func.sdc $(TOP)_shift.sdc \
-	$(HANDOFF_CORNERS:%=$(TOP)_%.lib)
+HANDOFF_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_supplies.v $(TOP)_func.sdc $(TOP)_shift.sdc \
+	$(HANDOFF_CORNERS:%=$(TOP)_%.spef) $(HANDOFF_CORNERS:%=$(TOP)_%.lib)
+RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 REVISIONS = base framing
 
 handoff: $(HANDOFF)/manifest.txt
@@ -77,10 +78,14 @@ $(HANDOFF)/$(TOP).gds: $(GDS)
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-# The kit has one set of extraction rules, so this one SPEF serves every corner.
-$(HANDOFF)/$(TOP).spef: $(FINAL) flow/extract.tcl
+# One SPEF a corner, from the kit's extraction rules for that corner's process.
+$(HANDOFF)/$(TOP)_$(SLOW_CORNER).spef: RULES = $(RCX_RULES).max.calibre
+$(HANDOFF)/$(TOP)_$(TYPICAL_CORNER).spef: RULES = $(RCX_RULES).nom.calibre
+$(HANDOFF)/$(TOP)_$(FAST_CORNER).spef: RULES = $(RCX_RULES).min.calibre
+
+$(HANDOFF)/$(TOP)_%.spef: $(FINAL) flow/extract.tcl
 	@mkdir -p $(HANDOFF)
-	$(call stage,handoff_extract,IN=$< SPEF=$@ openroad -threads $(THREADS) -no_init -exit flow/extract.tcl)
+	$(call stage,handoff_extract_$*,IN=$< SPEF=$@ RULES=$(RULES) openroad -threads $(THREADS) -no_init -exit flow/extract.tcl)
 
 $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_supplies.v &: $(FINAL) flow/handoff_layout.tcl
 	@mkdir -p $(HANDOFF)
@@ -88,8 +93,9 @@ $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_supplies.v &: $(FINA
 		SUPPLY_NETLIST=$(HANDOFF)/$(TOP)_supplies.v openroad -threads $(THREADS) -no_init -exit flow/handoff_layout.tcl)
 
 # One SDC a mode, written out so that it reads without the sign-off command's helper.
-$(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(FINAL) $(HANDOFF)/$(TOP).spef flow/handoff_sdc.tcl $(FLOW) $(KIT_COPY)/views.done
-	$(call stage,handoff_sdc_$*,CORNERS=slow IN=$(FINAL) SPEF=$(HANDOFF)/$(TOP).spef SDC=$< SDC_OUT=$@ \
+$(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(FINAL) $(HANDOFF)/$(TOP)_$(SLOW_CORNER).spef flow/handoff_sdc.tcl $(FLOW) \
+		$(KIT_COPY)/views.done
+	$(call stage,handoff_sdc_$*,CORNERS=slow IN=$(FINAL) SPEF=$(HANDOFF)/$(TOP)_$(SLOW_CORNER).spef SDC=$< SDC_OUT=$@ \
 		openroad -no_init -exit flow/handoff_sdc.tcl)
 
 # Functional-mode models, one session a corner with only its Liberty loaded, because with several corners in one
@@ -102,9 +108,9 @@ $(HANDOFF)/$(TOP)_$(SLOW_CORNER).lib: CORNER = slow
 $(HANDOFF)/$(TOP)_$(TYPICAL_CORNER).lib: CORNER = typical
 $(HANDOFF)/$(TOP)_$(FAST_CORNER).lib: CORNER = fast
 
-$(HANDOFF)/$(TOP)_%.lib: $(FINAL) $(HANDOFF)/$(TOP).spef $(BUILD)/timing_model.sdc flow/handoff_model.tcl $(FLOW) \
+$(HANDOFF)/$(TOP)_%.lib: $(FINAL) $(HANDOFF)/$(TOP)_%.spef $(BUILD)/timing_model.sdc flow/handoff_model.tcl $(FLOW) \
 		$(KIT_COPY)/views.done
-	$(call stage,handoff_model_$*,CORNERS=$(CORNER) IN=$(FINAL) SPEF=$(HANDOFF)/$(TOP).spef SDC=$(BUILD)/timing_model.sdc \
+	$(call stage,handoff_model_$*,CORNERS=$(CORNER) IN=$(FINAL) SPEF=$(HANDOFF)/$(TOP)_$*.spef SDC=$(BUILD)/timing_model.sdc \
 		LIBRARY=$(TOP)_$* LIBERTY=$@ openroad -no_init -exit flow/handoff_model.tcl)
 
 # Both revisions. The framing revision is built on the base's final database, into its own folder.

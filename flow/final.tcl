@@ -25,13 +25,16 @@ write_def $env(DEF)
 write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1} $env(NETLIST)
 
 # REPORTS
-# Parasitics from the kit's extraction rules, one set for both corners, so the figures are the flow's
-# estimate and not sign-off's.
+# Parasitics from the kit's rules for each corner's process. The slow corner's SPEF is kept.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $env(SPEF)
 foreach corner $::corners {
-    read_spef -corner $corner $env(SPEF)
+    set spef [expr {$corner eq "slow" ? $env(SPEF) : "[file rootname $env(SPEF)]_$corner.spef"}]
+    extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
+    write_spef $spef
+    read_spef -corner $corner $spef
+    if {$corner ne "slow"} {
+        file delete $spef
+    }
 }
 set summary [open $reports/final_summary.txt w]
 timing_summary $summary
