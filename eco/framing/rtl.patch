@@ -158,10 +158,10 @@ index e91ee02..17ca185 100644
  
 diff --git a/rtl/framer.sv b/rtl/framer.sv
 new file mode 100644
-index 0000000..3ea7f2b
+index 0000000..46498db
 --- /dev/null
 +++ b/rtl/framer.sv
-@@ -0,0 +1,475 @@
+@@ -0,0 +1,470 @@
 +// Baseband packet framer of one layer: ALP bytes in, header, pointer and padding ahead of them.
 +module framer
 +  import bicm_pkg::*;
@@ -199,14 +199,18 @@ index 0000000..3ea7f2b
 +  logic [12:0] request_bytes;     // D
 +  logic        request_due;       // the request applies to the next header
 +
-+  logic [10:0] header_left;       // header and padding bytes still to pack
-+  logic [31:0] header_word;       // first header bytes, zeros follow
++  logic        forming;           // header decided, its form follows in this cycle
++  logic        form_request;      // a request applies to it
++  logic [16:0] form_remainder;    // its r
++  logic [10:0] header_left;       // padding bytes still to pack
++  logic        padding;           // header_left is not zero
 +  logic [10:0] payload_left;      // ALP bytes still to pack into the packet
 +  logic        next_buffer;       // buffer that the next header claims
 +  logic        first_pending;     // next word out starts a packet
 +
-+  logic [55:0] stage_data;        // bytes being packed, first byte in bits 55:48
-+  logic [2:0]  stage_count;
++  logic [63:0] ring;              // byte slots, slot 0 in bits 63:56
++  logic        read_half;         // slots 4 to 7 hold the next word out
++  logic [3:0]  stage_count;       // bytes in the ring
 +  logic [23:0] carry_data;        // bytes of a word past the end of its packet
 +  logic [1:0]  carry_count;
 +
@@ -325,16 +329,18 @@ index 0000000..3ea7f2b
 +  assign alp_after = word_final ? 17'd0 : (at_start ? start_rest : alp_continue - 17'd4);
 +
 +  // HEADER DECISION
-+  // The header of the next packet is made once the last one is packed and out, a buffer is free,
-+  // the packet has its first input and the bytes left of the ALP packet in progress are known. An
-+  // open length is completed from the offered word a cycle before, without taking the word.
++  // The header of the next packet is decided once the last one is packed and out, a buffer is
++  // free, the packet has its first input and the bytes left of the ALP packet in progress are
++  // known. An open length is completed from the offered word a cycle before, without taking the
++  // word. The decision latches the settings, r and the request, and the form follows a cycle
++  // later from those registers.
 +  logic        complete;
 +  logic        header_input;
 +  logic        header_ready;
 +  logic        header_now;
 +  logic [16:0] remainder;         // r
 +
-+  assign complete = header_left == '0 && payload_left == '0;
++  assign complete = !padding && payload_left == '0 && !forming;
 +  assign header_input = carry_count != '0 || request_due || (in_valid && !word_request);
 +  assign header_ready = complete && stage_count == '0 && header_input && !length_open;
 +  assign header_now = header_ready && buffer_free[next_buffer];
@@ -354,83 +360,75 @@ index 0000000..3ea7f2b
 +    return length;
 +  endfunction
 +
-+  // Without a request, or with D of B - 1 or more, the packet is full and has no padding. The
-+  // compares of r against B and D run side by side, and the form only picks among them.
-+  logic [10:0] packet_bytes;      // B
++  // Without a request, or with D of B - 1 or more, the packet is full and has no padding. With a
++  // request, the padding n = B - 2 - D and everything that hangs on it come from the one difference
++  // B - 4 - D, which is n - 2. The compares of r against B and D run side by side.
 +  logic [10:0] packet_less_1;
 +  logic [10:0] packet_less_2;
-+  logic        request_full;      // D of B - 1 or more
-+  logic [10:0] request_padding;   // B - 2 - D
-+  logic        request_long;
-+  logic [10:0] request_extension;
++  logic [13:0] spare;             // B - 4 - D, two's complement
 +  logic        full;
++  logic        padded;            // n of 1 or more
++  logic        padding_long;      // n of 33 or more, OFI 10
++  logic [10:0] extension_field;   // EXT_LEN
 +  logic        short_form;        // MODE 0
 +  logic        pointer_valid;     // r lies inside the packet's ALP bytes
 +  logic [12:0] pointer;
-+  logic        padded;
-+  logic [10:0] carried;           // D2
-+  logic [7:0]  base_byte_0;
-+  logic [7:0]  base_byte_1;
 +  logic [1:0]  ofi;
 +  logic [31:0] header_first;
-+  logic [10:0] header_length;
++  logic [2:0]  header_staged;     // header bytes placed in the ring at once
 +  logic [10:0] header_payload;
 +
-+  assign packet_bytes = packet_length(cfg.rate, cfg.outer, 0);
-+  assign packet_less_1 = packet_length(cfg.rate, cfg.outer, 1);
-+  assign packet_less_2 = packet_length(cfg.rate, cfg.outer, 2);
-+  assign request_full = request_bytes >= 13'(packet_less_1);
-+  assign request_padding = packet_less_2 - request_bytes[10:0];
-+  assign request_long = request_padding > 11'd32;
-+  assign request_extension = request_long ? request_padding - 11'd2 : request_padding - 11'd1;
++  assign packet_less_1 = packet_length(packet_cfg.rate, packet_cfg.outer, 1);
++  assign packet_less_2 = packet_length(packet_cfg.rate, packet_cfg.outer, 2);
++  assign spare = 14'(packet_length(packet_cfg.rate, packet_cfg.outer, 4)) - {1'b0, request_bytes};
 +
-+  assign full = !request_due || request_full;
-+  assign short_form = full && remainder < 17'd128 && remainder < 17'(packet_less_1);
-+  assign pointer_valid = full ? remainder < 17'(packet_less_2) : remainder < 17'(request_bytes);
-+  assign pointer = pointer_valid ? remainder[12:0] : 13'h1FFF;
-+  assign padded = !full && request_padding != '0;
-+  assign carried = full ? packet_less_2 : request_bytes[10:0];
++  assign full = !form_request || $signed(spare) < -14'sd2;
++  assign padded = !full && $signed(spare) >= -14'sd1;
++  assign padding_long = $signed(spare) > 14'sd30;
++  assign extension_field = padding_long ? spare[10:0] : {6'd0, spare[4:0] + 5'd1};
++
++  assign short_form = full && form_remainder < 17'd128 && form_remainder < 17'(packet_less_1);
++  assign pointer_valid = full ? form_remainder < 17'(packet_less_2) : form_remainder < 17'(request_bytes);
++  assign pointer = pointer_valid ? form_remainder[12:0] : 13'h1FFF;
 +
 +  always_comb begin
 +    if (!padded) begin
 +      ofi = 2'b00;
-+    end else if (request_long) begin
++    end else if (padding_long) begin
 +      ofi = 2'b10;
 +    end else begin
 +      ofi = 2'b01;
 +    end
 +  end
 +
-+  assign base_byte_0 = {1'b1, pointer[6:0]};
-+  assign base_byte_1 = {pointer[12:7], ofi};
-+
 +  always_comb begin
 +    if (short_form) begin
-+      header_first = {1'b0, remainder[6:0], 24'd0};
-+      header_length = 11'd1;
-+      header_payload = packet_bytes - 11'd1;
++      header_first = {1'b0, form_remainder[6:0], 24'd0};
++      header_staged = 3'd1;
++      header_payload = packet_less_1;
 +    end else begin
-+      header_first = {base_byte_0, base_byte_1, 16'd0};
-+      header_length = 11'd2;
++      header_first = {1'b1, pointer[6:0], pointer[12:7], ofi, 16'd0};
++      header_staged = 3'd2;
++      header_payload = full ? packet_less_2 : request_bytes[10:0];
 +      if (padded) begin
-+        header_first[15:8] = {3'b111, request_extension[4:0]};
-+        header_length = request_padding + 11'd2;
++        header_first[15:8] = {3'b111, extension_field[4:0]};
++        header_staged = spare[13] ? 3'd3 : 3'd4;
 +      end
-+      if (padded && request_long) begin
-+        header_first[7:0] = {2'b00, request_extension[10:5]};
++      if (padded && padding_long) begin
++        header_first[7:0] = {2'b00, extension_field[10:5]};
 +      end
-+      header_payload = carried;
 +    end
 +  end
 +
 +  // PACKING
-+  // Header bytes go first, then bytes carried over from the word that ended the packet before,
-+  // then the layer's words. One word leaves the stage a cycle once it holds 4 bytes, or the
-+  // packet's last bytes once they are all packed.
-+  logic        out_free;
++  // The bytes of a packet go through a ring of 8 byte slots, from which the scrambler takes one
++  // aligned word once it holds 4 bytes, or the packet's last bytes once they are all packed. The
++  // header's first bytes go into the empty ring as it is made, then its padding zeros, the bytes
++  // carried over from the word that ended the packet before, and the layer's words. A packet
++  // starts on a word, so the last, partial word of a packet moves the ring on by a whole word. The
++  // header fills the whole word, zeros past its length, so that the slot enables do not wait for
++  // the header form.
 +  logic        emit;
-+  logic [2:0]  kept_count;        // staged bytes after this cycle's word out
-+  logic [55:0] kept_data;
 +  logic        room;
 +  logic        word_ready;
 +  logic        take_word;
@@ -440,91 +438,77 @@ index 0000000..3ea7f2b
 +  logic        pack;
 +  logic [2:0]  pack_count;
 +  logic [31:0] pack_source;
-+  logic [31:0] pack_masked;
++  logic        payload_short;     // fewer than 8 ALP bytes left in the packet
++  logic [2:0]  write_slot;
++  logic [2:0]  slot_offset;
++  logic [7:0]  slot_write;
++  logic [63:0] ring_next;
 +  logic [1:0]  carry_new;         // bytes of the taken word past the packet's end
 +  logic [23:0] carry_source;
 +
-+  assign out_free = !out_valid || out_ready;
-+  assign emit = out_free && (stage_count >= 3'd4 || (complete && stage_count != '0));
++  assign out_valid = stage_count >= 4'd4 || (complete && stage_count != '0);
++  assign out_data = read_half ? ring[31:0] : ring[63:32];
++  assign out_first = first_pending;
++  assign emit = out_valid && out_ready;
 +
-+  always_comb begin
-+    if (emit && stage_count > 3'd4) begin
-+      kept_count = stage_count - 3'd4;
-+      kept_data = {stage_data[23:0], 32'd0};
-+    end else if (emit) begin
-+      kept_count = 3'd0;
-+      kept_data = '0;
-+    end else begin
-+      kept_count = stage_count;
-+      kept_data = stage_data;
-+    end
-+  end
-+
-+  assign room = kept_count <= 3'd3;
-+  assign word_ready = header_left == '0 && carry_count == '0 && payload_left != '0 && room;
-+  assign in_ready = word_request ? !request_pending && !header_now : word_ready;
++  assign room = stage_count <= 4'd4 || emit;
++  assign word_ready = !padding && carry_count == '0 && payload_left != '0 && room;
++  assign in_ready = word_request ? !request_pending && !header_now && !forming : word_ready;
 +  assign take_word = in_valid && in_ready && !word_request;
 +  assign take_request = in_valid && in_ready && word_request;
 +  assign buf_wait = in_valid && !in_ready && header_ready && !buffer_free[next_buffer];
 +
-+  assign pack_header = header_left != '0 && room;
-+  assign pack_carry = header_left == '0 && carry_count != '0 && payload_left != '0 && room;
++  assign pack_header = padding && room;
++  assign pack_carry = !padding && carry_count != '0 && payload_left != '0 && room;
 +  assign pack = pack_header || pack_carry || take_word;
 +
++  assign payload_short = payload_left[10:3] == '0;
++
 +  always_comb begin
-+    if (header_left != '0) begin
-+      pack_source = header_word;
++    if (padding) begin
++      pack_source = '0;
 +      pack_count = header_left > 11'd4 ? 3'd4 : header_left[2:0];
 +    end else if (carry_count != '0) begin
 +      pack_source = {carry_data, 8'd0};
-+      pack_count = 11'(carry_count) > payload_left ? payload_left[2:0] : {1'b0, carry_count};
++      pack_count = payload_short && payload_left[2:0] < {1'b0, carry_count} ? payload_left[2:0] : {1'b0, carry_count};
 +    end else begin
 +      pack_source = in_data;
-+      pack_count = 11'(word_bytes) > payload_left ? payload_left[2:0] : word_bytes;
++      pack_count = payload_short && payload_left[2:0] < word_bytes ? payload_left[2:0] : word_bytes;
 +    end
 +  end
 +
++  assign write_slot = {read_half, 2'b00} + stage_count[2:0];
++  assign carry_new = 2'(word_bytes - pack_count);
++  assign carry_source = 24'((pack_source << (8 * pack_count)) >> 8);
++
 +  always_comb begin
-+    pack_masked = pack_source;
-+    for (int i = 0; i < 4; i++) begin
-+      if (3'(i) >= pack_count) begin
-+        pack_masked[31 - 8 * i -: 8] = 8'd0;
++    for (int slot = 0; slot < 8; slot++) begin
++      slot_offset = 3'(slot) - write_slot;
++      slot_write[slot] = forming ? slot[2] == read_half : pack && slot_offset < pack_count;
++      if (forming) begin
++        ring_next[63 - 8 * slot -: 8] = header_first[31 - 8 * (slot % 4) -: 8];
++      end else begin
++        ring_next[63 - 8 * slot -: 8] = pack_source[31 - 8 * slot_offset[1:0] -: 8];
 +      end
 +    end
 +  end
 +
-+  assign carry_new = 2'(word_bytes - pack_count);
-+  assign carry_source = 24'((pack_source << (8 * pack_count)) >> 8);
-+
-+  // OUTPUT REGISTER
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      out_valid <= 1'b0;
-+    end else if (out_free) begin
-+      out_valid <= emit;
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    if (emit) begin
-+      out_data <= stage_data[55:24];
-+      out_first <= first_pending;
-+    end
-+  end
-+
-+  // STAGE AND CARRY
++  // RING AND CARRY
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      stage_count <= '0;
-+      stage_data <= '0;
++      read_half <= 1'b0;
 +      carry_count <= '0;
 +    end else begin
-+      if (pack) begin
-+        stage_count <= kept_count + pack_count;
-+        stage_data <= kept_data | ({pack_masked, 24'd0} >> (8 * kept_count));
++      if (emit) begin
++        read_half <= !read_half;
++      end
++      if (forming) begin
++        stage_count <= {1'b0, header_staged};
++      end else if (emit && stage_count < 4'd4) begin
++        stage_count <= '0;
 +      end else begin
-+        stage_count <= kept_count;
-+        stage_data <= kept_data;
++        stage_count <= stage_count - (emit ? 4'd4 : 4'd0) + (pack ? {1'b0, pack_count} : 4'd0);
 +      end
 +      if (take_word) begin
 +        carry_count <= carry_new;
@@ -535,6 +519,11 @@ index 0000000..3ea7f2b
 +  end
 +
 +  always_ff @(posedge clk) begin
++    for (int slot = 0; slot < 8; slot++) begin
++      if (slot_write[slot]) begin
++        ring[63 - 8 * slot -: 8] <= ring_next[63 - 8 * slot -: 8];
++      end
++    end
 +    if (take_word || pack_carry) begin
 +      carry_data <= carry_source;
 +    end
@@ -543,21 +532,30 @@ index 0000000..3ea7f2b
 +  // PACKET
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
++      forming <= 1'b0;
++      form_request <= 1'b0;
 +      header_left <= '0;
++      padding <= 1'b0;
 +      payload_left <= '0;
 +      next_buffer <= 1'b0;
 +      first_pending <= 1'b0;
 +      packet_cfg <= '0;
 +    end else begin
++      forming <= header_now;
 +      if (header_now) begin
-+        header_left <= header_length;
-+        payload_left <= header_payload;
++        form_request <= request_due;
 +        next_buffer <= !next_buffer;
 +        first_pending <= 1'b1;
 +        packet_cfg <= cfg;
++      end
++      if (forming) begin
++        header_left <= padded && !spare[13] ? spare[10:0] : 11'd0;
++        padding <= padded && !spare[13] && spare != '0;
++        payload_left <= header_payload;
 +      end else begin
 +        if (pack_header) begin
 +          header_left <= header_left - 11'(pack_count);
++          padding <= header_left > 11'd4;
 +        end
 +        if (pack_carry || take_word) begin
 +          payload_left <= payload_left - 11'(pack_count);
@@ -569,12 +567,9 @@ index 0000000..3ea7f2b
 +    end
 +  end
 +
-+  // The first header bytes are packed in the cycle after the decision, and padding zeros follow.
 +  always_ff @(posedge clk) begin
 +    if (header_now) begin
-+      header_word <= header_first;
-+    end else if (pack_header) begin
-+      header_word <= '0;
++      form_remainder <= remainder;
 +    end
 +  end
 +
