@@ -5,9 +5,19 @@ TOP ?= yamdrok_bicm
 VARIANT ?= base
 DESIGN_JSON ?= designs/$(TOP)_$(VARIANT).json
 BUILD ?= build/$(TOP)-$(VARIANT)
+BASE_BUILD = build/$(TOP)-base
+FRAMING_BUILD = build/$(TOP)-framing
 KIT_COPY ?= build/kit
+ifeq ($(VARIANT),framing)
+SOURCE = $(BUILD)/src
+PATCHED = $(BUILD)/src.done
+SDC ?= $(SOURCE)/constraints/func.sdc
+CONFIG ?= signoff/$(TOP)-framing.toml
+RESET_SIM = $(SOURCE)/tests/reset_sim.sh
+endif
 SDC ?= constraints/func.sdc
 CONFIG ?= signoff/$(TOP).toml
+RESET_SIM ?= tests/reset_sim.sh
 LOGS = $(BUILD)/logs
 REPORTS = $(BUILD)/reports
 RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -29,7 +39,7 @@ define stage
 endef
 
 .PHONY: all views synth floorplan pdn io_place global_place resize detail_place place image feed-points \
-	check-floorplan early design-checks reset-tree ci clean
+	check-floorplan early design-checks reset-tree ci framing-ci clean
 
 all: place check-floorplan
 
@@ -49,6 +59,10 @@ $(BUILD)/1_synth.v: $(RTL) $(DESIGN_JSON) flow/synth.tcl $(KIT_COPY)/views.done
 	@cat $(REPORTS)/synth_cells.txt
 
 # FLOORPLAN
+# The framing revision takes the base's floorplan, grid and pins instead (flow/framing.mk).
+ifeq ($(VARIANT),framing)
+include flow/framing.mk
+else
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
 
@@ -57,6 +71,7 @@ $(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW)
 
 $(BUILD)/2_2_pdn.odb: $(BUILD)/2_1_floorplan.odb flow/pdn.tcl $(FLOW)
 	$(call stage,2_2_pdn,IN=$< OUT=$@ openroad -no_init -exit flow/pdn.tcl)
+endif
 
 # PLACEMENT
 io_place: $(BUILD)/3_1_io.odb
@@ -99,25 +114,32 @@ early: $(PLACED)
 	$(call stage,signoff_early,signoff run $(CONFIG) --early $(PLACED))
 	@tail -3 $(LOGS)/signoff_early.log
 
-design-checks:
+design-checks: $(PATCHED)
 	$(call stage,signoff_front,signoff run $(CONFIG) --only $(FRONT_CHECKS))
 	@tail -3 $(LOGS)/signoff_front.log
 
-reset-tree:
+reset-tree: $(PATCHED)
 	$(call stage,reset_tree,tests/reset_tree.sh)
 	@cat $(LOGS)/reset_tree.log
 
 # CI
 # Sign-off's front checks (lock, design, bench, mutants, coverage) run beside the flow through placement; the reset
-# structure check, the early constraint check and the floorplan check follow.
+# structure check, the early constraint check and the floorplan check follow. The framing revision's front checks,
+# reset structure and flow through global placement run beside the base's, once the base has placed its pins.
 ci:
-	@mkdir -p $(LOGS)
-	@rm -f $(LOGS)/times.txt
-	$(MAKE) --no-print-directory -j2 design-checks detail_place
+	@mkdir -p $(LOGS) $(FRAMING_BUILD)/logs
+	@rm -f $(LOGS)/times.txt $(FRAMING_BUILD)/logs/times.txt
+	$(MAKE) --no-print-directory io_place
+	$(MAKE) --no-print-directory -j4 design-checks detail_place framing-ci
 	$(MAKE) --no-print-directory reset-tree
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 	@cat $(LOGS)/times.txt
+	@echo "framing:"
+	@cat $(FRAMING_BUILD)/logs/times.txt
+
+framing-ci:
+	$(MAKE) --no-print-directory VARIANT=framing design-checks reset-tree global_place
 
 clean:
 	rm -rf $(BUILD)

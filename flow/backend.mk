@@ -10,7 +10,8 @@ VIEWS = $(BUILD)/views
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_FLAGS ?=   # --record renews runs/signoff.csv
 
-.PHONY: scan cts groute route eco final gds backend handoff scan-shift reset-sim clock-report final-floorplan signoff
+.PHONY: scan cts groute route eco final gds backend handoff scan-shift reset-sim clock-report final-floorplan signoff \
+	revision-signoff
 
 backend: $(GDS) $(REPORTS)/routed.png
 
@@ -77,8 +78,8 @@ $(VIEWS)/$(TOP)_fast.lib: $(FINAL) $(SPEF) flow/views.tcl $(FLOW)
 scan-shift: $(FINAL)
 	tests/scan_shift.sh $(BUILD)/6_final.v $(REPORTS)/scan_chains.txt
 
-reset-sim:
-	tests/reset_sim.sh
+reset-sim: $(PATCHED)
+	$(RESET_SIM)
 
 clock-report: $(FINAL) $(SPEF)
 	tests/clock_report.sh $(FINAL) $(SPEF)
@@ -88,9 +89,28 @@ final-floorplan: $(FINAL)
 	@cat $(REPORTS)/check_floorplan.txt
 
 # SIGN-OFF
-# Every stage from a clean checkout, then the sign-off command in both modes and the project's own scripts.
+# Both revisions from a clean checkout, then the sign-off command in both modes and the project's own scripts on
+# each. The framing revision starts from the base's pins, so the base goes first that far, and the two layouts
+# then run side by side at THREADS each (LAYOUT_JOBS=1 runs them one after the other where memory is short).
 # Each step runs whatever the one before gave, and the target fails if any of them failed.
-signoff: handoff
+LAYOUT_JOBS ?= 2
+
+signoff:
+	$(MAKE) --no-print-directory VARIANT=base io_place
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j$(LAYOUT_JOBS) handoff-base handoff-framing || status=1; \
+	for variant in base framing; do \
+		echo "== sign-off of $$variant"; \
+		$(MAKE) --no-print-directory VARIANT=$$variant revision-signoff || status=1; \
+	done; \
+	exit $$status
+
+handoff-%:
+	$(MAKE) --no-print-directory VARIANT=$* handoff
+
+# One revision, on what its build holds.
+revision-signoff:
+	@mkdir -p $(LOGS)
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log | tail -40 || true; \
 	grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log || status=1; \

@@ -140,8 +140,20 @@ foreach inst [$block getInsts] {
 }
 verdict channel [expr {![llength $intruders]}] [expr {[llength $intruders] ? "[llength $intruders] cells outside the islands, first [lindex $intruders 0]" : \
     [format "%.1f to %.1f um free but %d islands" $channel_bottom $channel_top [expr {$island_count + 2}]]}]
-verdict reserve [expr {![llength $in_reserve]}] [expr {[llength $in_reserve] ? "[llength $in_reserve] cells, first [lindex $in_reserve 0]" : \
-    [format "%.0f um2 free" [expr {$reserve_width * $reserve_height}]]}]
+
+# The framing revision lifts the reserve's blockage and places its new logic there.
+if {[info exists env(RESERVE)] && $env(RESERVE) eq "open"} {
+    set blocked 0
+    foreach blockage [$block getBlockages] {
+        if {[overlaps [$blockage getBBox] $reserve_left $reserve_bottom $reserve_right $reserve_top]} {
+            incr blocked
+        }
+    }
+    verdict reserve [expr {!$blocked}] [expr {$blocked ? "$blocked blockages still over it" : "open, with [llength $in_reserve] cells"}]
+} else {
+    verdict reserve [expr {![llength $in_reserve]}] [expr {[llength $in_reserve] ? "[llength $in_reserve] cells, first [lindex $in_reserve 0]" : \
+        [format "%.0f um2 free" [expr {$reserve_width * $reserve_height}]]}]
+}
 
 # PIN EDGES
 set sides {}
