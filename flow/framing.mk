@@ -1,6 +1,8 @@
 # PATCHED SOURCES
 # The frozen base's sources are copied and the framing patches applied in order. A missing patch or a rejected
 # hunk stops the build. A case generator in eco/framing/ then runs inside the copy.
+# Copies keep their base file's time, and a patched file takes the newer of its base file's and the newest
+# patch's, so a change to the documents or tests alone does not send the framing revision through every stage.
 FRAMING_PATCHES = eco/framing/rtl.patch eco/framing/bench.patch
 FRAMING_CASES = $(wildcard eco/framing/gen_cases*)
 BASE_SOURCES = $(shell find rtl tb model tests constraints -type f -not -path '*/__pycache__/*') doc/plan.rst
@@ -13,10 +15,14 @@ $(PATCHED): $(BASE_SOURCES) $(FRAMING_PATCHES) $(FRAMING_CASES)
 	@mkdir -p $(LOGS)
 	rm -rf $(SOURCE) $@
 	mkdir -p $(SOURCE)/doc
-	cp -r rtl tb model tests constraints $(SOURCE)/
-	cp doc/plan.rst $(SOURCE)/doc/
+	cp -rp rtl tb model tests constraints $(SOURCE)/
+	cp -p doc/plan.rst $(SOURCE)/doc/
 	for patch in $(FRAMING_PATCHES); do \
 		patch -d $(SOURCE) -p1 --forward --no-backup-if-mismatch --batch -i $(abspath $$patch) || exit 1; \
+	done
+	@newest=$$(ls -t $(FRAMING_PATCHES) | head -1); \
+	for file in $$(sed -n 's|^+++ b/||p' $(FRAMING_PATCHES)); do \
+		if [ $$file -nt $$newest ]; then touch -r $$file $(SOURCE)/$$file; else touch -r $$newest $(SOURCE)/$$file; fi; \
 	done
 	$(if $(FRAMING_CASES),cd $(SOURCE) && $(abspath $(FRAMING_CASES)))
 	@touch $@
