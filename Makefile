@@ -3,21 +3,28 @@ include flow/config.mk
 
 TOP ?= yamdrok_bicm
 VARIANT ?= base
-DESIGN_JSON ?= designs/$(TOP)_$(VARIANT).json
 BUILD ?= build/$(TOP)-$(VARIANT)
 BASE_BUILD = build/$(TOP)-base
 FRAMING_BUILD = build/$(TOP)-framing
 KIT_COPY ?= build/kit
+
+# REVISION
+# Exported paths that follow VARIANT are set here and never taken from the environment, where a make for the
+# other revision leaves its own.
+DESIGN_JSON = designs/$(TOP)_$(VARIANT).json
 ifeq ($(VARIANT),framing)
 SOURCE = $(BUILD)/src
 PATCHED = $(BUILD)/src.done
-SDC ?= $(SOURCE)/constraints/func.sdc
-CONFIG ?= signoff/$(TOP)-framing.toml
+SDC = $(SOURCE)/constraints/func.sdc
+CONFIG = signoff/$(TOP)-framing.toml
 RESET_SIM = $(SOURCE)/tests/reset_sim.sh
+RESERVE = open
+else
+SDC = constraints/func.sdc
+CONFIG = signoff/$(TOP).toml
+RESET_SIM = tests/reset_sim.sh
+RESERVE = kept
 endif
-SDC ?= constraints/func.sdc
-CONFIG ?= signoff/$(TOP).toml
-RESET_SIM ?= tests/reset_sim.sh
 LOGS = $(BUILD)/logs
 REPORTS = $(BUILD)/reports
 RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -26,7 +33,7 @@ PLACED = $(BUILD)/3_4_placed.odb
 FRONT_CHECKS = lock,design,bench,mutants,coverage
 
 export PLATFORM_DIR CELL_LIBS SRAM_VIEWS TECH_LEF CELL_LEF SLOW_CORNER FAST_CORNER SRAMS SRAM_CORNER DONT_USE THREADS
-export TOP DESIGN_JSON KIT_COPY SDC REPORTS
+export TOP DESIGN_JSON KIT_COPY SDC REPORTS RESERVE
 export TMPDIR = /tmp
 
 # Runs one stage with its log, and adds its time to the build's record.

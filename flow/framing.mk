@@ -45,6 +45,3 @@ $(BASE_BUILD)/3_1_io.odb: FORCE
 	@$(MAKE) --no-print-directory VARIANT=base io_place
 
 FORCE:
-
-# The floorplan check finds the reserve open to the framing logic.
-export RESERVE = open
