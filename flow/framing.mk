@@ -1,10 +1,10 @@
 # PATCHED SOURCES
 # The frozen base's sources are copied and the framing patches applied in order. A missing patch or a rejected
-# hunk stops the build. A case generator in eco/framing/ then runs inside the copy.
+# hunk stops the build. The case generator eco/framing/gen_cases.sh, where there is one, then runs inside the copy.
 # Copies keep their base file's time, and a patched file takes the newer of its base file's and the newest
 # patch's, so a change to the documents or tests alone does not send the framing revision through every stage.
 FRAMING_PATCHES = eco/framing/rtl.patch eco/framing/bench.patch
-FRAMING_CASES = $(wildcard eco/framing/gen_cases*)
+FRAMING_CASES = $(wildcard eco/framing/gen_cases.sh)
 BASE_SOURCES = $(shell find rtl tb model tests constraints -type f -not -path '*/__pycache__/*') doc/plan.rst
 
 .PHONY: sources
