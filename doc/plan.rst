@@ -854,7 +854,7 @@ Units
      - as the base, and one more boundary bit
      - 60 more
 
-The two revisions differ by about 3,000 logic cells, 7% of the base's planned size of 42,593 logic cells.
+The two revisions were estimated to differ by about 3,000 logic cells, 7% of the base's planned size of 42,593 logic cells (the synthesised count is under Build and sign-off).
 The framer packs at most 4 bytes a cycle into a staging register of 7 bytes and gives one word a cycle once it holds 4, so it keeps up with one input word a cycle.
 Header and padding bytes enter the same staging register ahead of any bytes left over from the packet before, and the input waits while they do.
 Since no word for a packet is taken before its header is made (see Input rule), at most 3 left-over bytes sit there when the header starts, so 4 header bytes a cycle fit beside them.
@@ -999,11 +999,18 @@ Build and sign-off
 The revision is built as a late change.
 The base's RTL, scripts and bench stay as they are, so make rebuilds the base's database from them.
 
-- ``eco/framing/`` holds the change as a patch (the two new units, ``pkt_in``, ``bicm_chain`` and ``csr``, the model's framing and the bench's framing runs) and the ECO script.
-- make copies the frozen base's sources to ``build/yamdrok_bicm-framing/`` and applies the patch there, and any rejected hunk fails the build.
-- The patched RTL is synthesised, and the ECO script works on the base's final database. It lifts the reserve's blockage, brings in the new and changed logic from the patched netlist, places it in the reserve and the west band, and repairs, routes and fills incrementally.
-- The sign-off configuration is ``signoff/yamdrok_bicm-framing.toml``, with ``variant = "framing"`` and name ``yamdrok_bicm-framing``. It includes the same locked limits, carries the base's macro, mode, port and power settings, points ``design`` at ``designs/yamdrok_bicm_framing.json`` (the patched copy), and has its own goals.
+- ``eco/framing/`` holds the change as two patches, ``rtl.patch`` (the two new units, ``pkt_in``, ``bicm_chain``, ``csr`` and the top) and ``bench.patch`` (the model's framing and the bench's framing runs), and ``gen_cases.sh``, which writes the framing cases from the patched model.
+- make copies the frozen base's sources to ``build/yamdrok_bicm-framing/src/``, applies both patches there in that order, and runs the case generator in the copy. A missing patch or a rejected hunk fails the build.
+- The patched RTL is synthesised with the base's script. The layout starts from the base's database after pin placement (``3_1_io.odb``), which holds the outline, rows, macros, grid and pins, takes the framing netlist into it and lifts the reserve's blockage. The stages from pin placement on are the base's own scripts, and the pins stay fixed through them.
+- The sign-off configuration is ``signoff/yamdrok_bicm-framing.toml``, with ``variant = "framing"`` and name ``yamdrok_bicm-framing``. It includes the same locked limits, carries the base's macro, mode, port and power settings, points ``design`` at ``designs/yamdrok_bicm_framing.json`` (the patched copy), and has its own goal on the logic cells.
 - Its ``[frozen]`` table has ``start = "build/yamdrok_bicm-base/6_final.odb"`` and ``keep = ["pins", "pin_order", "outline"]``, with its reason. That check shows that the two revisions' outlines and pin placements match.
+- ``make signoff`` builds the base through pin placement, then both layouts side by side, and runs the sign-off command and the own scripts on each revision.
+
+We chose a second layout from the base's floorplan over a netlist ECO on the base's final database, because the framers change the input path of both chains and no tool computes the functional patch between the two netlists.
+
+The framing netlist has 46,231 logic cells, 3,638 (8.5%) more than the base's 42,593, against the estimate of about 3,000 above.
+Each framer synthesises to 1,802 cells against the 1,350 planned, since the header is decided in one cycle and formed from registers in the next, ``B`` and its offsets are tables over the twelve rates, and the bytes pass through an 8-slot ring.
+That count is the revision's logic-cell goal.
 
 ``csr`` returns ``0x5942_4946`` from ``ID`` in the framing revision, so software can tell the revisions apart.
 No other register is added or changed in layout.
