@@ -158,10 +158,10 @@ index e91ee02..17ca185 100644
  
 diff --git a/rtl/framer.sv b/rtl/framer.sv
 new file mode 100644
-index 0000000..46498db
+index 0000000..b641b3a
 --- /dev/null
 +++ b/rtl/framer.sv
-@@ -0,0 +1,470 @@
+@@ -0,0 +1,474 @@
 +// Baseband packet framer of one layer: ALP bytes in, header, pointer and padding ahead of them.
 +module framer
 +  import bicm_pkg::*;
@@ -195,7 +195,8 @@ index 0000000..46498db
 +  logic        length_byte5;      // that byte is byte 5 of the packet, else byte 4
 +
 +  logic        request_pending;
-+  logic [13:0] request_skip;      // headers to pass before the request applies
++  logic [12:0] request_skip;      // headers to pass before the request applies
++  logic        request_extra;     // one more header to pass, for carried bytes
 +  logic [12:0] request_bytes;     // D
 +  logic        request_due;       // the request applies to the next header
 +
@@ -218,7 +219,7 @@ index 0000000..46498db
 +  // Bytes of a packet after its first word, from that word (ATSC A/330, Link-Layer Protocol,
 +  // section 5). With HEF the extension length byte lies in the second word, so it is added when
 +  // that word is seen. The header bytes less the first word's 4 are a small signed term beside the
-+  // payload length, which keeps the sum to one adder.
++  // payload length, so that one adder serves first words and the words after them.
 +  function automatic logic [11:0] ts_payload(input logic [3:0] count, input logic deleted);
 +    logic [11:0] bytes;
 +    bytes = '0;
@@ -237,7 +238,6 @@ index 0000000..46498db
 +  logic        start_extension;
 +  logic [15:0] start_payload;
 +  logic [5:0]  start_header;      // header bytes after the first word, two's complement
-+  logic [16:0] start_rest;        // bytes after the first word, HEF extension aside
 +  logic        start_short;       // whole packet in its first word
 +  logic [2:0]  start_bytes;       // its bytes then
 +
@@ -283,8 +283,6 @@ index 0000000..46498db
 +    end
 +  end
 +
-+  assign start_rest = 17'(start_payload) + {{11{start_header[5]}}, start_header};
-+
 +  // A packet that ends in its first word is told from its fields, so that the word's byte count
 +  // does not wait for the length sum. Only HM 0 forms and short HM 1 or segment forms without
 +  // HEF and without an added header fit.
@@ -307,7 +305,8 @@ index 0000000..46498db
 +  logic        at_start;          // offered word starts an ALP packet or is a request
 +  logic        word_request;
 +  logic [7:0]  extension_length;  // extension_length_minus1
-+  logic [16:0] alp_continue;      // bytes left from the offered word on, inside a packet
++  logic [16:0] alp_base;
++  logic [9:0]  alp_step;          // added to alp_base, two's complement
 +  logic [16:0] alp_after;         // bytes left after the word
 +  logic [3:0]  continue_low;
 +  logic        continue_short;
@@ -318,7 +317,6 @@ index 0000000..46498db
 +  assign at_start = alp_left == '0;
 +  assign word_request = at_start && start_type == 3'b101;
 +  assign extension_length = length_byte5 ? in_data[23:16] : in_data[31:24];
-+  assign alp_continue = length_open ? alp_left + 17'(extension_length) : alp_left;
 +  assign word_open = at_start && start_extension;
 +
 +  assign continue_low = {1'b0, alp_left[2:0]} + (length_open ? {1'b0, extension_length[2:0]} : 4'd0);
@@ -326,14 +324,17 @@ index 0000000..46498db
 +                       && continue_low <= 4'd4;
 +  assign word_final = at_start ? start_short : continue_short;
 +  assign word_bytes = !word_final ? 3'd4 : (at_start ? start_bytes : continue_low[2:0]);
-+  assign alp_after = word_final ? 17'd0 : (at_start ? start_rest : alp_continue - 17'd4);
++  assign alp_base = at_start ? 17'(start_payload) : alp_left;
++  assign alp_step = at_start ? {{4{start_header[5]}}, start_header}
++                  : (length_open ? {2'b00, extension_length} : 10'd0) - 10'd4;
++  assign alp_after = word_final ? 17'd0 : alp_base + {{7{alp_step[9]}}, alp_step};
 +
 +  // HEADER DECISION
 +  // The header of the next packet is decided once the last one is packed and out, a buffer is
 +  // free, the packet has its first input and the bytes left of the ALP packet in progress are
-+  // known. An open length is completed from the offered word a cycle before, without taking the
-+  // word. The decision latches the settings, r and the request, and the form follows a cycle
-+  // later from those registers.
++  // known, which for an open length means that the next word is offered, so that its extension
++  // length byte can be read before the word is taken. The decision latches the settings, r and
++  // the request, and the form follows a cycle later from those registers.
 +  logic        complete;
 +  logic        header_input;
 +  logic        header_ready;
@@ -342,9 +343,9 @@ index 0000000..46498db
 +
 +  assign complete = !padding && payload_left == '0 && !forming;
 +  assign header_input = carry_count != '0 || request_due || (in_valid && !word_request);
-+  assign header_ready = complete && stage_count == '0 && header_input && !length_open;
++  assign header_ready = complete && stage_count == '0 && header_input && (!length_open || in_valid);
 +  assign header_now = header_ready && buffer_free[next_buffer];
-+  assign remainder = alp_left + 17'(carry_count);
++  assign remainder = alp_left + (length_open ? 17'(extension_length) : 17'd0) + 17'(carry_count);
 +
 +  // HEADER FORM
 +  // B less an offset, as a table over the rates, so that the compares need no adder after the
@@ -593,9 +594,6 @@ index 0000000..46498db
 +        if (word_open) begin
 +          length_byte5 <= start_sid;
 +        end
-+      end else if (length_open && in_valid) begin
-+        alp_left <= alp_continue;
-+        length_open <= 1'b0;
 +      end
 +    end
 +  end
@@ -603,6 +601,7 @@ index 0000000..46498db
 +  // PADDING REQUEST
 +  // A request applies to the packet after every one that holds bytes sent before it. Bytes carried
 +  // over that do not fit the packet being packed go to the next one, which the request then skips.
++  // The count moves in the cycle after each decision, before the next one can come.
 +  logic carry_spills;
 +
 +  assign carry_spills = 11'(carry_count) > payload_left;
@@ -612,20 +611,25 @@ index 0000000..46498db
 +      request_pending <= 1'b0;
 +      request_due <= 1'b0;
 +      request_skip <= '0;
++      request_extra <= 1'b0;
 +      request_bytes <= '0;
 +    end else begin
 +      if (take_request) begin
 +        request_pending <= 1'b1;
 +        request_due <= in_data[28:16] == '0 && !carry_spills;
-+        request_skip <= {1'b0, in_data[28:16]} + 14'(carry_spills);
++        request_skip <= in_data[28:16];
++        request_extra <= carry_spills;
 +        request_bytes <= in_data[12:0];
-+      end else if (header_now && request_pending) begin
++      end else if (forming && request_pending) begin
 +        if (request_due) begin
 +          request_pending <= 1'b0;
 +          request_due <= 1'b0;
++        end else if (request_extra) begin
++          request_extra <= 1'b0;
++          request_due <= request_skip == '0;
 +        end else begin
-+          request_due <= request_skip == 14'd1;
-+          request_skip <= request_skip - 14'd1;
++          request_due <= request_skip == 13'd1;
++          request_skip <= request_skip - 13'd1;
 +        end
 +      end
 +    end
