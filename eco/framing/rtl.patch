@@ -158,10 +158,10 @@ index e91ee02..17ca185 100644
  
 diff --git a/rtl/framer.sv b/rtl/framer.sv
 new file mode 100644
-index 0000000..b641b3a
+index 0000000..57f6550
 --- /dev/null
 +++ b/rtl/framer.sv
-@@ -0,0 +1,474 @@
+@@ -0,0 +1,482 @@
 +// Baseband packet framer of one layer: ALP bytes in, header, pointer and padding ahead of them.
 +module framer
 +  import bicm_pkg::*;
@@ -212,8 +212,9 @@ index 0000000..b641b3a
 +  logic [63:0] ring;              // byte slots, slot 0 in bits 63:56
 +  logic        read_half;         // slots 4 to 7 hold the next word out
 +  logic [3:0]  stage_count;       // bytes in the ring
-+  logic [23:0] carry_data;        // bytes of a word past the end of its packet
-+  logic [1:0]  carry_count;
++  logic [31:0] carry_word;        // word that ended the last packet
++  logic [1:0]  carry_start;       // its first byte past that end
++  logic [1:0]  carry_count;       // bytes from there on
 +
 +  // ALP LENGTH
 +  // Bytes of a packet after its first word, from that word (ATSC A/330, Link-Layer Protocol,
@@ -428,7 +429,9 @@ index 0000000..b641b3a
 +  // carried over from the word that ended the packet before, and the layer's words. A packet
 +  // starts on a word, so the last, partial word of a packet moves the ring on by a whole word. The
 +  // header fills the whole word, zeros past its length, so that the slot enables do not wait for
-+  // the header form.
++  // the header form. Each source word is rotated once to the ring's write position, so a slot
++  // takes its byte from a fixed lane, and the carried word is kept whole with the offset of its
++  // first byte.
 +  logic        emit;
 +  logic        room;
 +  logic        word_ready;
@@ -440,12 +443,12 @@ index 0000000..b641b3a
 +  logic [2:0]  pack_count;
 +  logic [31:0] pack_source;
 +  logic        payload_short;     // fewer than 8 ALP bytes left in the packet
++  logic [1:0]  source_start;      // first source byte to pack
++  logic [1:0]  rotation;
++  logic [31:0] lanes;             // source bytes on the ring's lanes
 +  logic [2:0]  write_slot;
 +  logic [2:0]  slot_offset;
 +  logic [7:0]  slot_write;
-+  logic [63:0] ring_next;
-+  logic [1:0]  carry_new;         // bytes of the taken word past the packet's end
-+  logic [23:0] carry_source;
 +
 +  assign out_valid = stage_count >= 4'd4 || (complete && stage_count != '0);
 +  assign out_data = read_half ? ring[31:0] : ring[63:32];
@@ -470,7 +473,7 @@ index 0000000..b641b3a
 +      pack_source = '0;
 +      pack_count = header_left > 11'd4 ? 3'd4 : header_left[2:0];
 +    end else if (carry_count != '0) begin
-+      pack_source = {carry_data, 8'd0};
++      pack_source = carry_word;
 +      pack_count = payload_short && payload_left[2:0] < {1'b0, carry_count} ? payload_left[2:0] : {1'b0, carry_count};
 +    end else begin
 +      pack_source = in_data;
@@ -479,18 +482,20 @@ index 0000000..b641b3a
 +  end
 +
 +  assign write_slot = {read_half, 2'b00} + stage_count[2:0];
-+  assign carry_new = 2'(word_bytes - pack_count);
-+  assign carry_source = 24'((pack_source << (8 * pack_count)) >> 8);
++  assign source_start = !padding && carry_count != '0 ? carry_start : 2'd0;
++  assign rotation = write_slot[1:0] - source_start;
 +
 +  always_comb begin
++    for (int lane = 0; lane < 4; lane++) begin
++      if (forming) begin
++        lanes[31 - 8 * lane -: 8] = header_first[31 - 8 * lane -: 8];
++      end else begin
++        lanes[31 - 8 * lane -: 8] = pack_source[31 - 8 * 2'(lane - int'(rotation)) -: 8];
++      end
++    end
 +    for (int slot = 0; slot < 8; slot++) begin
 +      slot_offset = 3'(slot) - write_slot;
 +      slot_write[slot] = forming ? slot[2] == read_half : pack && slot_offset < pack_count;
-+      if (forming) begin
-+        ring_next[63 - 8 * slot -: 8] = header_first[31 - 8 * (slot % 4) -: 8];
-+      end else begin
-+        ring_next[63 - 8 * slot -: 8] = pack_source[31 - 8 * slot_offset[1:0] -: 8];
-+      end
 +    end
 +  end
 +
@@ -499,6 +504,7 @@ index 0000000..b641b3a
 +    if (!rst_n) begin
 +      stage_count <= '0;
 +      read_half <= 1'b0;
++      carry_start <= '0;
 +      carry_count <= '0;
 +    end else begin
 +      if (emit) begin
@@ -512,8 +518,10 @@ index 0000000..b641b3a
 +        stage_count <= stage_count - (emit ? 4'd4 : 4'd0) + (pack ? {1'b0, pack_count} : 4'd0);
 +      end
 +      if (take_word) begin
-+        carry_count <= carry_new;
++        carry_start <= pack_count[1:0];
++        carry_count <= 2'(word_bytes - pack_count);
 +      end else if (pack_carry) begin
++        carry_start <= carry_start + pack_count[1:0];
 +        carry_count <= carry_count - pack_count[1:0];
 +      end
 +    end
@@ -522,11 +530,11 @@ index 0000000..b641b3a
 +  always_ff @(posedge clk) begin
 +    for (int slot = 0; slot < 8; slot++) begin
 +      if (slot_write[slot]) begin
-+        ring[63 - 8 * slot -: 8] <= ring_next[63 - 8 * slot -: 8];
++        ring[63 - 8 * slot -: 8] <= lanes[31 - 8 * (slot % 4) -: 8];
 +      end
 +    end
-+    if (take_word || pack_carry) begin
-+      carry_data <= carry_source;
++    if (take_word) begin
++      carry_word <= in_data;
 +    end
 +  end
 +
