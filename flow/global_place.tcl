@@ -194,7 +194,11 @@ set bands [dict create \
     west  [list [expr {[$core xMin] + $margin}] [expr {$reserve_top + $margin}] \
                [expr {$south_x0 - $halo - $margin}] [expr {$south_y1 - $margin}]] \
     north [list [expr {$north_x0 + $margin}] [expr {$north_y1 + $halo + $margin}] \
-               [expr {$north_x1 - $margin}] [expr {[$core yMax] - $margin}]]]
+               [expr {$north_x1 - $margin}] [expr {[$core yMax] - $margin}]] \
+    reserve [list [expr {[$core xMin] + round($reserve_inset * $dbu) + $margin}] \
+               [expr {[$core yMin] + round($reserve_inset * $dbu) + $margin}] \
+               [expr {[$core xMin] + round(($reserve_inset + $reserve_width) * $dbu) - $margin}] \
+               [expr {$reserve_top - $margin}]]]
 
 set anchors {}
 foreach {unit band} $placement_anchors {

@@ -88,10 +88,14 @@ set held_inputs {scan_en test_mode}
 set reweight_overflow 64          ;# one timing-driven pass, to keep the run short
 
 # Units whose registers are held in their band for a second global placement, and the band: the west band
-# beside the south row, or the north band over the enhanced buffers' write ports. With the enhanced LDPC
+# beside the south row, the north band over the enhanced buffers' write ports, or the reserve. With the enhanced LDPC
 # encoder held in the north band as well, trial 5's global route overflowed there (674).
 set placement_anchors {
     u_enh.u_outer  west
+}
+# The framing revision's framers go into the reserve kept free for them at the south-west corner.
+if {[info exists ::env(RESERVE)] && $::env(RESERVE) eq "open"} {
+    lappend placement_anchors u_*.u_framer reserve
 }
 
 # ELECTRICAL REPAIR
