@@ -1009,7 +1009,7 @@ The base's RTL, scripts and bench stay as they are, so make rebuilds the base's 
 We chose a second layout from the base's floorplan over a netlist ECO on the base's final database, because the framers change the input path of both chains and no tool computes the functional patch between the two netlists.
 
 The framing netlist has 46,231 logic cells, 3,638 (8.5%) more than the base's 42,593, against the estimate of about 3,000 above.
-Each framer synthesises to 1,802 cells against the 1,350 planned, since the header is decided in one cycle and formed from registers in the next, ``B`` and its offsets are tables over the twelve rates, and the bytes pass through an 8-slot ring.
+Each framer synthesises to about 1,800 cells against the 1,350 planned, since the header is decided in one cycle and formed from registers in the next, ``B`` and its offsets are tables over the twelve rates, and the bytes pass through an 8-slot ring.
 That count is the revision's logic-cell goal.
 
 ``csr`` returns ``0x5942_4946`` from ``ID`` in the framing revision, so software can tell the revisions apart.

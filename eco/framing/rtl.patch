@@ -158,10 +158,10 @@ index e91ee02..17ca185 100644
  
 diff --git a/rtl/framer.sv b/rtl/framer.sv
 new file mode 100644
-index 0000000..57f6550
+index 0000000..46498db
 --- /dev/null
 +++ b/rtl/framer.sv
-@@ -0,0 +1,482 @@
+@@ -0,0 +1,470 @@
 +// Baseband packet framer of one layer: ALP bytes in, header, pointer and padding ahead of them.
 +module framer
 +  import bicm_pkg::*;
@@ -195,8 +195,7 @@ index 0000000..57f6550
 +  logic        length_byte5;      // that byte is byte 5 of the packet, else byte 4
 +
 +  logic        request_pending;
-+  logic [12:0] request_skip;      // headers to pass before the request applies
-+  logic        request_extra;     // one more header to pass, for carried bytes
++  logic [13:0] request_skip;      // headers to pass before the request applies
 +  logic [12:0] request_bytes;     // D
 +  logic        request_due;       // the request applies to the next header
 +
@@ -212,15 +211,14 @@ index 0000000..57f6550
 +  logic [63:0] ring;              // byte slots, slot 0 in bits 63:56
 +  logic        read_half;         // slots 4 to 7 hold the next word out
 +  logic [3:0]  stage_count;       // bytes in the ring
-+  logic [31:0] carry_word;        // word that ended the last packet
-+  logic [1:0]  carry_start;       // its first byte past that end
-+  logic [1:0]  carry_count;       // bytes from there on
++  logic [23:0] carry_data;        // bytes of a word past the end of its packet
++  logic [1:0]  carry_count;
 +
 +  // ALP LENGTH
 +  // Bytes of a packet after its first word, from that word (ATSC A/330, Link-Layer Protocol,
 +  // section 5). With HEF the extension length byte lies in the second word, so it is added when
 +  // that word is seen. The header bytes less the first word's 4 are a small signed term beside the
-+  // payload length, so that one adder serves first words and the words after them.
++  // payload length, which keeps the sum to one adder.
 +  function automatic logic [11:0] ts_payload(input logic [3:0] count, input logic deleted);
 +    logic [11:0] bytes;
 +    bytes = '0;
@@ -239,6 +237,7 @@ index 0000000..57f6550
 +  logic        start_extension;
 +  logic [15:0] start_payload;
 +  logic [5:0]  start_header;      // header bytes after the first word, two's complement
++  logic [16:0] start_rest;        // bytes after the first word, HEF extension aside
 +  logic        start_short;       // whole packet in its first word
 +  logic [2:0]  start_bytes;       // its bytes then
 +
@@ -284,6 +283,8 @@ index 0000000..57f6550
 +    end
 +  end
 +
++  assign start_rest = 17'(start_payload) + {{11{start_header[5]}}, start_header};
++
 +  // A packet that ends in its first word is told from its fields, so that the word's byte count
 +  // does not wait for the length sum. Only HM 0 forms and short HM 1 or segment forms without
 +  // HEF and without an added header fit.
@@ -306,8 +307,7 @@ index 0000000..57f6550
 +  logic        at_start;          // offered word starts an ALP packet or is a request
 +  logic        word_request;
 +  logic [7:0]  extension_length;  // extension_length_minus1
-+  logic [16:0] alp_base;
-+  logic [9:0]  alp_step;          // added to alp_base, two's complement
++  logic [16:0] alp_continue;      // bytes left from the offered word on, inside a packet
 +  logic [16:0] alp_after;         // bytes left after the word
 +  logic [3:0]  continue_low;
 +  logic        continue_short;
@@ -318,6 +318,7 @@ index 0000000..57f6550
 +  assign at_start = alp_left == '0;
 +  assign word_request = at_start && start_type == 3'b101;
 +  assign extension_length = length_byte5 ? in_data[23:16] : in_data[31:24];
++  assign alp_continue = length_open ? alp_left + 17'(extension_length) : alp_left;
 +  assign word_open = at_start && start_extension;
 +
 +  assign continue_low = {1'b0, alp_left[2:0]} + (length_open ? {1'b0, extension_length[2:0]} : 4'd0);
@@ -325,17 +326,14 @@ index 0000000..57f6550
 +                       && continue_low <= 4'd4;
 +  assign word_final = at_start ? start_short : continue_short;
 +  assign word_bytes = !word_final ? 3'd4 : (at_start ? start_bytes : continue_low[2:0]);
-+  assign alp_base = at_start ? 17'(start_payload) : alp_left;
-+  assign alp_step = at_start ? {{4{start_header[5]}}, start_header}
-+                  : (length_open ? {2'b00, extension_length} : 10'd0) - 10'd4;
-+  assign alp_after = word_final ? 17'd0 : alp_base + {{7{alp_step[9]}}, alp_step};
++  assign alp_after = word_final ? 17'd0 : (at_start ? start_rest : alp_continue - 17'd4);
 +
 +  // HEADER DECISION
 +  // The header of the next packet is decided once the last one is packed and out, a buffer is
 +  // free, the packet has its first input and the bytes left of the ALP packet in progress are
-+  // known, which for an open length means that the next word is offered, so that its extension
-+  // length byte can be read before the word is taken. The decision latches the settings, r and
-+  // the request, and the form follows a cycle later from those registers.
++  // known. An open length is completed from the offered word a cycle before, without taking the
++  // word. The decision latches the settings, r and the request, and the form follows a cycle
++  // later from those registers.
 +  logic        complete;
 +  logic        header_input;
 +  logic        header_ready;
@@ -344,9 +342,9 @@ index 0000000..57f6550
 +
 +  assign complete = !padding && payload_left == '0 && !forming;
 +  assign header_input = carry_count != '0 || request_due || (in_valid && !word_request);
-+  assign header_ready = complete && stage_count == '0 && header_input && (!length_open || in_valid);
++  assign header_ready = complete && stage_count == '0 && header_input && !length_open;
 +  assign header_now = header_ready && buffer_free[next_buffer];
-+  assign remainder = alp_left + (length_open ? 17'(extension_length) : 17'd0) + 17'(carry_count);
++  assign remainder = alp_left + 17'(carry_count);
 +
 +  // HEADER FORM
 +  // B less an offset, as a table over the rates, so that the compares need no adder after the
@@ -429,9 +427,7 @@ index 0000000..57f6550
 +  // carried over from the word that ended the packet before, and the layer's words. A packet
 +  // starts on a word, so the last, partial word of a packet moves the ring on by a whole word. The
 +  // header fills the whole word, zeros past its length, so that the slot enables do not wait for
-+  // the header form. Each source word is rotated once to the ring's write position, so a slot
-+  // takes its byte from a fixed lane, and the carried word is kept whole with the offset of its
-+  // first byte.
++  // the header form.
 +  logic        emit;
 +  logic        room;
 +  logic        word_ready;
@@ -443,12 +439,12 @@ index 0000000..57f6550
 +  logic [2:0]  pack_count;
 +  logic [31:0] pack_source;
 +  logic        payload_short;     // fewer than 8 ALP bytes left in the packet
-+  logic [1:0]  source_start;      // first source byte to pack
-+  logic [1:0]  rotation;
-+  logic [31:0] lanes;             // source bytes on the ring's lanes
 +  logic [2:0]  write_slot;
 +  logic [2:0]  slot_offset;
 +  logic [7:0]  slot_write;
++  logic [63:0] ring_next;
++  logic [1:0]  carry_new;         // bytes of the taken word past the packet's end
++  logic [23:0] carry_source;
 +
 +  assign out_valid = stage_count >= 4'd4 || (complete && stage_count != '0);
 +  assign out_data = read_half ? ring[31:0] : ring[63:32];
@@ -473,7 +469,7 @@ index 0000000..57f6550
 +      pack_source = '0;
 +      pack_count = header_left > 11'd4 ? 3'd4 : header_left[2:0];
 +    end else if (carry_count != '0) begin
-+      pack_source = carry_word;
++      pack_source = {carry_data, 8'd0};
 +      pack_count = payload_short && payload_left[2:0] < {1'b0, carry_count} ? payload_left[2:0] : {1'b0, carry_count};
 +    end else begin
 +      pack_source = in_data;
@@ -482,20 +478,18 @@ index 0000000..57f6550
 +  end
 +
 +  assign write_slot = {read_half, 2'b00} + stage_count[2:0];
-+  assign source_start = !padding && carry_count != '0 ? carry_start : 2'd0;
-+  assign rotation = write_slot[1:0] - source_start;
++  assign carry_new = 2'(word_bytes - pack_count);
++  assign carry_source = 24'((pack_source << (8 * pack_count)) >> 8);
 +
 +  always_comb begin
-+    for (int lane = 0; lane < 4; lane++) begin
-+      if (forming) begin
-+        lanes[31 - 8 * lane -: 8] = header_first[31 - 8 * lane -: 8];
-+      end else begin
-+        lanes[31 - 8 * lane -: 8] = pack_source[31 - 8 * 2'(lane - int'(rotation)) -: 8];
-+      end
-+    end
 +    for (int slot = 0; slot < 8; slot++) begin
 +      slot_offset = 3'(slot) - write_slot;
 +      slot_write[slot] = forming ? slot[2] == read_half : pack && slot_offset < pack_count;
++      if (forming) begin
++        ring_next[63 - 8 * slot -: 8] = header_first[31 - 8 * (slot % 4) -: 8];
++      end else begin
++        ring_next[63 - 8 * slot -: 8] = pack_source[31 - 8 * slot_offset[1:0] -: 8];
++      end
 +    end
 +  end
 +
@@ -504,7 +498,6 @@ index 0000000..57f6550
 +    if (!rst_n) begin
 +      stage_count <= '0;
 +      read_half <= 1'b0;
-+      carry_start <= '0;
 +      carry_count <= '0;
 +    end else begin
 +      if (emit) begin
@@ -518,10 +511,8 @@ index 0000000..57f6550
 +        stage_count <= stage_count - (emit ? 4'd4 : 4'd0) + (pack ? {1'b0, pack_count} : 4'd0);
 +      end
 +      if (take_word) begin
-+        carry_start <= pack_count[1:0];
-+        carry_count <= 2'(word_bytes - pack_count);
++        carry_count <= carry_new;
 +      end else if (pack_carry) begin
-+        carry_start <= carry_start + pack_count[1:0];
 +        carry_count <= carry_count - pack_count[1:0];
 +      end
 +    end
@@ -530,11 +521,11 @@ index 0000000..57f6550
 +  always_ff @(posedge clk) begin
 +    for (int slot = 0; slot < 8; slot++) begin
 +      if (slot_write[slot]) begin
-+        ring[63 - 8 * slot -: 8] <= lanes[31 - 8 * (slot % 4) -: 8];
++        ring[63 - 8 * slot -: 8] <= ring_next[63 - 8 * slot -: 8];
 +      end
 +    end
-+    if (take_word) begin
-+      carry_word <= in_data;
++    if (take_word || pack_carry) begin
++      carry_data <= carry_source;
 +    end
 +  end
 +
@@ -602,6 +593,9 @@ index 0000000..57f6550
 +        if (word_open) begin
 +          length_byte5 <= start_sid;
 +        end
++      end else if (length_open && in_valid) begin
++        alp_left <= alp_continue;
++        length_open <= 1'b0;
 +      end
 +    end
 +  end
@@ -609,7 +603,6 @@ index 0000000..57f6550
 +  // PADDING REQUEST
 +  // A request applies to the packet after every one that holds bytes sent before it. Bytes carried
 +  // over that do not fit the packet being packed go to the next one, which the request then skips.
-+  // The count moves in the cycle after each decision, before the next one can come.
 +  logic carry_spills;
 +
 +  assign carry_spills = 11'(carry_count) > payload_left;
@@ -619,25 +612,20 @@ index 0000000..57f6550
 +      request_pending <= 1'b0;
 +      request_due <= 1'b0;
 +      request_skip <= '0;
-+      request_extra <= 1'b0;
 +      request_bytes <= '0;
 +    end else begin
 +      if (take_request) begin
 +        request_pending <= 1'b1;
 +        request_due <= in_data[28:16] == '0 && !carry_spills;
-+        request_skip <= in_data[28:16];
-+        request_extra <= carry_spills;
++        request_skip <= {1'b0, in_data[28:16]} + 14'(carry_spills);
 +        request_bytes <= in_data[12:0];
-+      end else if (forming && request_pending) begin
++      end else if (header_now && request_pending) begin
 +        if (request_due) begin
 +          request_pending <= 1'b0;
 +          request_due <= 1'b0;
-+        end else if (request_extra) begin
-+          request_extra <= 1'b0;
-+          request_due <= request_skip == '0;
 +        end else begin
-+          request_due <= request_skip == 13'd1;
-+          request_skip <= request_skip - 13'd1;
++          request_due <= request_skip == 14'd1;
++          request_skip <= request_skip - 14'd1;
 +        end
 +      end
 +    end
