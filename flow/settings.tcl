@@ -120,9 +120,11 @@ set min_clock_layer met3
 set detailed_route_passes 10   ;# bound on the router's passes, so a layout that does not converge still ends
 
 # REPAIR ON THE GLOBAL ROUTES AND IN THE ECO
-set repair_setup_passes 5
+# Trial 6's setup repair stopped at a bound of 5 passes with -0.043 ns left on superpos's select fanout, and
+# its hold repair's +0.051 ns on the input ports fell to -0.087 ns after legalisation and the incremental route.
+set repair_setup_passes 10
 set repair_setup_margin 0.3    ;# ns, release-4 lost 0.32 ns from the global routes to extraction
-set repair_hold_margin 0.05
+set repair_hold_margin 0.15
 set repair_route_iterations 10   ;# congestion iterations of each incremental route
 
 # ECO ON THE ROUTED DATABASE
