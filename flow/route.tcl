@@ -38,10 +38,10 @@ if {$env(ROUTE_STEP) eq "global"} {
     }
 
     # TIMING
-    # Repair on the global routes in this session, whose routes the incremental route reuses. The ECO stage
-    # on the routed database stopped in the detailed router with DRT-1010 when tried, so this is the last
-    # repair before the detailed route. Setup passes are bounded because the table lookups gain little from
-    # more. The incremental route is bounded as well, and what congestion it leaves goes to the detailed router.
+    # Repair on the global routes in this session, whose routes the incremental route reuses. It is the last
+    # timing repair, since the ECO's on the routed database stopped the detailed router (DRT-1231). Setup
+    # repair aims above zero by the loss seen from here to extraction. Its passes are bounded, and so is the
+    # incremental route, and what congestion it leaves goes to the detailed router.
     set summary [open $reports/groute_summary.txt w]
     puts $summary "overflow $overflow"
     estimate_parasitics -global_routing
