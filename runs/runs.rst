@@ -285,6 +285,36 @@ One row for each run that decided something. Times are wall-clock on 8 threads.
      - routing, DRC and LVS pass
      - 
      - ``release-4.rst``
+   * - trial 5
+     - ``fe39769`` with the flow of ``63a32ad``
+     - global route (failed)
+     - +0.118 after the tree
+     - 0
+     - +0.089
+     - 674 after 60 iterations
+     - 
+     - 43%
+     - ``trial-5.rst``
+   * - trial 6
+     - trial 5's build from global placement, settings of ``a5b99e7``
+     - global route
+     - -0.593 before repair, -0.198 after
+     - -0.439
+     - -0.087 (ff)
+     - 0 after 17 iterations
+     - 
+     - 44%, 2,867,756 um2
+     - ``trial-5.rst``
+   * - eco-4
+     - release-4's routed database, ``63a32ad``
+     - ECO with timing repair (stopped)
+     - -1.290 before
+     - -5.339
+     - -0.008 (ff)
+     - 
+     - 352,539 at the start of the route from the guides (stopped)
+     - 
+     - ``trial-5.rst``
 
 WNS and TNS are at ``ss_100C_1v60`` with 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, with ideal clocks before the tree and propagated ones after, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns unless a corner is named.
 Sign-off rows also time ``tt_025C_1v80``.
