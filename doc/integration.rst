@@ -40,6 +40,54 @@ Capture bus
 
 The capture bus passes exactly two registers in the block, with no reset and no clock gate, so its latency is two ``clk`` cycles through any reset.
 
+Choosing a revision
+-------------------
+
+Both revisions have the same outline, pins, clocks, DDR addressing, capture bus and register map, so the top's floorplan, grid and wiring serve either.
+The base takes baseband packets from the studio on the ``pkt_`` pins.
+The framing revision takes ALP packets there and makes the baseband packets itself (plan, section "Framing revision"), so it is the one for an exciter without a separate gateway framer.
+Software reads ``ID`` to tell them apart.
+
+Framing revision input
+----------------------
+
+Each ALP packet starts in bit 31 of a word of its layer, and ``pkt_tlast`` marks the word that holds its last byte.
+``pkt_tdest`` applies to each word and may change between any two words, also inside an ALP packet, and the order rule applies to each codeword's share of the ALP bytes.
+A source that has too few bytes for a baseband packet, or none, sends a padding request, a word of type ``101`` in the place of an ALP packet start (plan, section "ALP packets on the input").
+A ``pkt_tlast`` on the wrong word sets ``STATUS.LEN_ERR``, and that layer's codewords are then undefined until ``rst_n``.
+
+The resets act as in the base, with these differences for the framing state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Framing state
+   * - ``rst_n`` alone
+     - both framers and scramblers are cleared, and the input discards every word until ``RESTART`` has been written and both layers stand at an ALP boundary together
+   * - ``ctrl_rst_n`` alone
+     - framing goes on, and the cell stream equals the undisturbed one
+   * - both
+     - everything is cleared, and the next word of each layer starts an ALP packet
+
+To restart a segment after ``rst_n``, stop the gateway at an ALP boundary on both layers, write ``RESTART``, and resume after the write response at baseband packet 0 of both layers.
+
+.. list-table:: Registers that differ in the framing revision
+   :header-rows: 1
+
+   * - Register
+     - Base
+     - Framing revision
+   * - ``ID``
+     - ``0x5942_4943``
+     - ``0x5942_4946``
+   * - ``STATUS.LEN_ERR``
+     - ``pkt_tlast`` against the baseband packet length
+     - ``pkt_tlast`` against the ALP packet length
+   * - ``STATUS.INPUT_HALTED``
+     - falls after ``RESTART`` at the next packet boundary
+     - falls after ``RESTART`` once both layers stand at an ALP boundary
+
 Hand-off views
 --------------
 
