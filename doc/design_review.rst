@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 Each worked concrete cases through it and reported only faults that it could show.
 A second review of the plan worked further cases through it (DR-15 to DR-20), and the floorplan change after the first routing attempts was reviewed the same way (DR-21).
 The framing revision's chapter was then reviewed against the requirements in the same way (DR-22 to DR-30).
-Its bench is not built yet, so those covers name the framing bench's runs as the plan lists them.
+Their covers are runs of the framing bench, which all pass on the framing RTL of ``eco/framing/rtl.patch`` (sign-off's bench check, 12 of 12).
 The table keeps every finding, the fix now in the plan, and the test or run that covers it.
 A cover marked "open" has no test yet.
 
@@ -92,7 +92,7 @@ A cover marked "open" has no test yet.
      - Framing revision, core at QPSK, 2/15, BCH: a 1,500-byte ALP packet needs seven codewords of 249 bytes. It fills both core buffers and holds the shared input, while the enhanced layer waits for core cells, so the output stops for good.
      - serious
      - In the framing revision ``pkt_tdest`` may change inside an ALP packet, each layer keeps its own framing state, and the order rule applies to each codeword's share of the bytes.
-     - not built yet; the framing revision's bench gets a run with such a packet (plan, Framing revision input)
+     - framing bench run ``span`` (the 1,500-byte core packet across seven codewords, interleaved with 4096NUC enhanced codewords)
    * - DR-16
      - Codeword B (bank 0) is mapped, C (bank 1) waits in the other buffer, and software commits bank 0 again. If only the mapper's bank and the pending bank were locked, a load into bank 1 would change C's points with OKAY.
      - moderate
