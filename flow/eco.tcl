@@ -170,9 +170,13 @@ proc route_rest {name} {
         set nets {}
         if {$try < $::eco_access_retries} {
             foreach {- pin} $pins {
-                set pin [string map {\\ ""} $pin]
+                # The router prints the database's name, whose brackets may or may not be escaped there.
                 set slash [string last / $pin]
-                set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+                set name [string range $pin 0 [expr {$slash - 1}]]
+                set inst [[ord::get_db_block] findInst $name]
+                if {$inst eq "NULL"} {
+                    set inst [[ord::get_db_block] findInst [string map {\\ ""} $name]]
+                }
                 if {$inst eq "NULL"} {
                     error "DRT-1231 names $pin, which is not in the database"
                 }
