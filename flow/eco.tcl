@@ -172,10 +172,10 @@ proc route_rest {name} {
             foreach {- pin} $pins {
                 # The router prints the database's name, whose brackets may or may not be escaped there.
                 set slash [string last / $pin]
-                set name [string range $pin 0 [expr {$slash - 1}]]
-                set inst [[ord::get_db_block] findInst $name]
+                set inst_name [string range $pin 0 [expr {$slash - 1}]]
+                set inst [[ord::get_db_block] findInst $inst_name]
                 if {$inst eq "NULL"} {
-                    set inst [[ord::get_db_block] findInst [string map {\\ ""} $name]]
+                    set inst [[ord::get_db_block] findInst [string map {\\ ""} $inst_name]]
                 }
                 if {$inst eq "NULL"} {
                     error "DRT-1231 names $pin, which is not in the database"
