@@ -275,6 +275,10 @@ if {$eco_timing_repair} {
 }
 
 # ANTENNAS AND ROUTING
+# ECO_ANTENNA_ROUNDS on make's command line overrides the setting for one build.
+if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
+    set eco_antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
+}
 # Diodes go in after any timing repair, so that they are judged on the routes that stay. Every cell but the
 # new diodes is locked while the repair places them. The nets that lost their wires are judged only once the
 # router has laid them again, so repair and route alternate a bounded number of rounds.
