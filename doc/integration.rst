@@ -110,8 +110,8 @@ The rest of that revision is in the plan, section "Framing revision".
      - netlist without supply pins, the same as the flow's final netlist
    * - ``yamdrok_bicm_supplies.v``
      - the same netlist with ``VPWR`` and ``VGND`` on every cell and macro
-   * - ``yamdrok_bicm.spef``
-     - parasitics from the kit's extraction rules
+   * - ``yamdrok_bicm_ss_100C_1v60.spef``, ``yamdrok_bicm_tt_025C_1v80.spef``, ``yamdrok_bicm_ff_n40C_1v95.spef``
+     - parasitics from the kit's extraction rules for each corner
    * - ``yamdrok_bicm_func.sdc``, ``yamdrok_bicm_shift.sdc``
      - the constraints of each mode
    * - ``yamdrok_bicm_ss_100C_1v60.lib``, ``yamdrok_bicm_tt_025C_1v80.lib``, ``yamdrok_bicm_ff_n40C_1v95.lib``
@@ -151,7 +151,7 @@ We ran the target twice on 2 threads, on a copy of release-4's final database (c
      - 8,148,816
    * - ``yamdrok_bicm_supplies.v``
      - 12,010,018
-   * - ``yamdrok_bicm.spef``
+   * - ``yamdrok_bicm.spef`` (then one file for all corners)
      - 86,512,310
    * - ``yamdrok_bicm_func.sdc``
      - 293,045
@@ -193,7 +193,7 @@ Each view was read back as follows:
 - Both netlists passed yosys ``hierarchy -check`` against the kit's cell blackboxes (with supply pins for the second) and the SRAMs' Verilog, with 58,506 cells each. The plain netlist is byte for byte the flow's ``6_final.v``, the GDS the flow's ``6_final.gds``, and the SPEF release-4's ``6_final.spef`` but for its date.
 - A model of the ff corner written with the SDC's ``set_driving_cell`` had its clock insertion and the clock-to-output of ``cell_tdata[0]`` 40 ps longer (2.161 ns in place of 2.121 ns) and the hold constraint at ``pkt_tdata[0]`` 23 ps larger, which is the reason the models are written without it.
 
-Not run: the framing revision, whose final database does not exist yet, so ``make handoff-all`` stops after the base's views with a message naming the missing database.
+The read-back figures above are from the test on release-4's final database (``fe39769``). Release-5 built the full set for both revisions with ``make handoff`` (``runs/release-5.rst``), the base's GDS at 143,441,830 bytes and the framing revision's at 148,567,586, with the same file list; their read-back was not repeated.
 No top-level placement, timing or LVS has been run with these views, and the LEF's pins were not compared with the GDS.
 
 In release-4 the clocks reach the registers with these delays from the pins, which the chip's tree must allow for:
