@@ -23,9 +23,11 @@ The base's ECO stage did not finish, in three tries:
 3. ``b254b9c`` also clears the wires that a stopped route had laid, which changed nothing: one net lost its wire and the markers stayed at 2,772. We did not find the cause before the session's end. A likely one is a diode placed against a cell whose pins the existing wires reach, since the same stop and markers came on an unchanged cell's pin.
 
 The base's final database was therefore built from its detailed route without antenna rounds, with ``ECO_ANTENNA_ROUNDS=0`` (``e1e0570``), so it keeps the 205 antenna nets that the detailed route left, and the ECO stage only extracted and reported.
-Its sign-off and the framing revision's ran as ``make VARIANT=base revision-signoff`` and ``make VARIANT=framing revision-signoff`` on ``e1e0570``, with ``SIGNOFF_FLAGS=--record``.
-The framing revision's first sign-off run had started while the base's final database was being rebuilt, and its frozen check could not read the base's database, so it was stopped and run again.
-The stages up to the base's detailed route and the framing revision's final database ran on ``b954291``, and the base's ECO stage onward on ``e1e0570``; the commits between them change only ``flow/eco.tcl`` and documents.
+Its sign-off and the framing revision's ran as ``make VARIANT=base revision-signoff`` and ``make VARIANT=framing revision-signoff`` with ``SIGNOFF_FLAGS=--record``, side by side.
+The framing revision's first sign-off run had started while the base's final database was being rebuilt, and its frozen check could not read the base's database, so it was stopped.
+The next runs of both, on ``e1e0570``, showed that the base passes setup, hold and clock slew, so its ``slack`` and ``clocks`` rows in ``signoff/pending`` had nothing under them, and that the framing revision had no rows yet.
+Both were stopped before their DRC and LVS, the pending rows were renewed in ``13ecb79``, and both ran again on that commit; those runs give the verdicts below.
+The stages up to the base's detailed route and the framing revision's final database ran on ``b954291``, the base's ECO stage onward on ``e1e0570``, and the sign-off runs on ``13ecb79``; the commits between them change only ``flow/eco.tcl``, ``signoff/pending`` and documents.
 
 .. list-table:: Stage times on 7 threads, two layouts side by side (s)
    :header-rows: 1

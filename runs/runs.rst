@@ -315,6 +315,26 @@ One row for each run that decided something. Times are wall-clock on 8 threads.
      - 352,539 at the start of the route from the guides (stopped)
      - 
      - ``trial-5.rst``
+   * - release-5, base
+     - ``b954291``, ECO stage onward ``e1e0570``, sign-off on ``13ecb79``
+     - every stage, GDS, views; ECO without antenna rounds
+     - -0.153 on the global routes, +0.177 extracted
+     - 0
+     - +0.072 (ff)
+     - 0 after 17 iterations
+     - 0 after ten passes
+     - 44%, 2,869,445 um2
+     - ``release-5.rst``
+   * - release-5, framing
+     - ``b954291``, sign-off on ``13ecb79``
+     - every stage, GDS, views
+     - -0.415 on the global routes, -0.610 extracted
+     - -3.143
+     - +0.102 (ff)
+     - 0 after 14 iterations
+     - 0 after ten passes
+     - 45%, 2,921,973 um2
+     - ``release-5.rst``
 
 WNS and TNS are at ``ss_100C_1v60`` with 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, with ideal clocks before the tree and propagated ones after, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns unless a corner is named.
 Sign-off rows also time ``tt_025C_1v80``.

@@ -8,7 +8,7 @@ It ships in two revisions with the same outline and pins: the base takes baseban
 ![Routed layout of the base revision](doc/routed.png)
 
 The base revision of release-5 (picture from `flow/gds.py`): met2 in magenta and met3 in cyan over the eight SRAMs, the south row holding the core layer's codeword buffers and both point tables, the north row the enhanced layer's buffers and the interleaver's FIFOs, with the capture-bus channel across the middle.
-`doc/routed_framing.png` shows the framing revision of the same run, with its framers in the reserve at the south-west corner.
+`doc/routed_framing.png` shows the framing revision of the same run, with its framers in the reserve at the south-west corner, and `doc/placed.png` the base after detailed placement, with the channel and the reserve hatched.
 
 ## Status
 
@@ -59,7 +59,14 @@ Closed:
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-«OPEN_LIST»
+- Base, antennas: 205 nets break the rule (worst ratio 641.85 against 400). The ECO stage's antenna diodes left 2,772 router markers on release-5's base layout in three tries, although the same stage cleared the framing revision's layout, so the base's final database is its detailed route without diodes. The cause of the markers is not found (`runs/release-5.rst`).
+- Base, slew and capacitance at ss: 24 and 2 pins, none at tt and ff. Only the global-route repair acts on them, since timing repair on the routed database stopped the router with DRT-1231 in every trial (`runs/trial-5.rst`).
+- Framing, setup at ss: -0.614 ns on 10 endpoints of the LDPC address lookup (TNS -3.166 ns), met at tt and ff. The base meets timing on the same lookup, and this is the framing revision's first layout: the cause has not been analysed and no fix has been tried.
+- Framing, clock slew at tt on one clock pin (226 ps), slew and capacitance at ss (17 and 4 pins) and at tt (4 pins), and 2 antenna nets on SRAM inputs after the ECO's three rounds.
+- Two mutants survive with unfinished proofs, one in each revision's tables (`signoff/pending`); we take both to be equivalent, but have not proven it.
+- The constellation labelling is the plan's own rule, and for 1024NUC and 4096NUC at 16,200 bits the group-wise order is the project's own rule; that A/322 gives none at this length was read from public implementations, not from the standard's text.
+- Release-5 is not one uninterrupted `make signoff` on one commit: the base's ECO stage and both sign-off runs were restarted on later commits that change only `flow/eco.tcl`, `signoff/pending` and documents (`runs/release-5.rst`).
+- `signoff run --release` was not run, since neither revision passes.
 
 ## Building and testing
 
