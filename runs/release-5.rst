@@ -96,3 +96,47 @@ The stages up to the base's detailed route and the framing revision's final data
 
 Both global routes ended with no overflow (17 and 14 extra iterations), and both detailed routes with no violation (5,033,029 um and 5,411,437 um of wire).
 The base's clock tree spread clk over 3.596 to 4.046 ns on the placement estimate (0.451 ns), the framing revision's over 3.716 to 4.360 ns (0.644 ns).
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   SIGNOFF OPEN yamdrok_bicm-base (not signed off): 26 passed; open: antenna, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN yamdrok_bicm-framing (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: lock, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Framing
+   * - setup WNS at ss, tt, ff (ns)
+     - +0.074, +2.543, +3.521
+     - -0.614, +2.622, +3.552
+   * - hold WNS at ss, tt, ff (ns)
+     - +0.307, +0.140, +0.072
+     - +0.428, +0.187, +0.100
+   * - antenna nets
+     - 205
+     - 2
+   * - slew and capacitance pins over at ss
+     - 24 and 2
+     - 17 and 4, and 4 slew pins at tt
+   * - clock pins over 150 ps at tt
+     - 0
+     - 1 (226 ps)
+   * - frozen outline, pins and pin order
+     - 
+     - pass
+   * - power on the bench workload (mW)
+     - 159.2
+     - 166.9
+   * - wire (um)
+     - 5,033,030
+     - 5,401,250
+
+DRC and LVS pass for both, and so do routing, placement, grid, IR drop and the netlist checks.
+The base's own scripts all pass: scan shift through every chain, the four-state reset run, the reset structure, the floorplan check and the clock report, which gives clk 3.970 to 4.630 ns at ss (skew 0.660 ns, over the plan's budget of 0.5 ns) and 1.529 to 1.884 ns at ff (0.356 ns).
+The framing revision's own scripts pass as well: scan shift through all 8 chains, the reset run and structure, the floorplan check (45.0%, 2,781 cells in the reserve) and the clock report, with clk 4.101 to 4.987 ns at ss (skew 0.886 ns) and 1.638 to 2.023 ns at ff (0.385 ns).
+The lock check reads not applicable in the clone, which has no locked limits beside it, and ``signoff run --release`` was not run.

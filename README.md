@@ -13,7 +13,7 @@ The base revision of release-5 (picture from `flow/gds.py`): met2 in magenta and
 ## Status
 
 Neither revision is signed off.
-Release-5 gives SIGNOFF «B_VERDICT» for `yamdrok_bicm-base` and SIGNOFF «F_VERDICT» for `yamdrok_bicm-framing`; the open items are listed below and in `signoff/pending`.
+Release-5 gives SIGNOFF OPEN (26 checks pass; antenna and electrical open) for `yamdrok_bicm-base` and SIGNOFF OPEN (25 checks pass; antenna, slack, clocks and electrical open) for `yamdrok_bicm-framing`; the open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,19 +29,19 @@ Figures come from runs on this machine with signoff 1.6d.
 | Coverage (lines, branches) | 90%, 90% | pass | pass | release-5 sign-off |
 | Logic cells after synthesis | planned 42,593 and 46,231 | 42,593 | 46,231 | release-5 |
 | Die area | 6,600,000 to 6,612,000 um2 | 6,611,694 um2 | 6,611,694 um2 | release-5 |
-| Outline and pins of both revisions equal (`[frozen]`) | pass | | «F_FROZEN» | release-5 framing sign-off |
+| Outline and pins of both revisions equal (`[frozen]`) | pass | | pass: outline, pins and pin order equal to the base's final database | release-5 framing sign-off |
 | Global route overflow | 0 | 0 after 17 iterations | 0 after 14 iterations | release-5 |
 | Detailed route | no violation | 0 (5,033,029 um) | 0 (5,411,437 um) | release-5 |
-| Antennas | none | «B_ANT» | 2 nets, both on SRAM inputs on met5 | release-5 sign-off |
-| Setup WNS, ss_100C_1v60 | 0 or better | «B_SETUP_SS» | -0.614 ns, 10 endpoints in the LDPC address lookup (TNS -3.166 ns) | release-5 sign-off |
-| Setup WNS, tt and ff | 0 or better | «B_SETUP_TTFF» | «F_SETUP_TTFF» | release-5 sign-off |
-| Hold WNS | 0 or better | «B_HOLD» | «F_HOLD» | release-5 sign-off |
-| Slew and capacitance | Liberty's and the SDC's limits | «B_ELEC» | 17 slew and 4 capacitance pins over at ss, 4 slew at tt | release-5 sign-off |
-| Clock slew at tt, port skew | 150 ps; sign-off's port window | «B_CLOCKS» | 226 ps on 1 of 10,529 clock pins; port skew passes | release-5 sign-off |
-| Power and IR drop | at most 3% static drop | «B_IR» | «F_IR» | release-5 sign-off |
-| DRC and LVS | clean | «B_DRCLVS» | «F_DRCLVS» | release-5 sign-off |
-| Own scripts (scan shift, reset run, reset structure, clock report, floorplan check) | every one passes | «B_OWN» | «F_OWN» | release-5 |
-| Whole sign-off run | SIGNOFF PASS | «B_LINE» | «F_LINE» | release-5 |
+| Antennas | none | 205 nets over the rule (worst ratio 641.85 against 400); no ECO diodes | 2 nets, both on SRAM inputs on met5 | release-5 sign-off |
+| Setup WNS, ss_100C_1v60 | 0 or better | +0.074 ns | -0.614 ns, 10 endpoints in the LDPC address lookup (TNS -3.166 ns) | release-5 sign-off |
+| Setup WNS, tt and ff | 0 or better | +2.543 ns at tt, +3.521 ns at ff | +2.622 ns at tt, +3.552 ns at ff | release-5 sign-off |
+| Hold WNS | 0 or better | +0.072 ns at ff, +0.140 at tt, +0.307 at ss | +0.100 ns at ff, +0.187 at tt, +0.428 at ss | release-5 sign-off |
+| Slew and capacitance | Liberty's and the SDC's limits | 24 slew pins (worst 2.25 ns) and 2 capacitance pins over at ss; none at tt and ff | 17 slew and 4 capacitance pins over at ss, 4 slew at tt | release-5 sign-off |
+| Clock slew at tt, port skew | 150 ps; sign-off's port window | pass (no clock pin over 150 ps); port skew passes | 226 ps on 1 of 10,529 clock pins; port skew passes | release-5 sign-off |
+| Power and IR drop | at most 3% static drop | pass, 159.2 mW on the bench workload | pass, 166.9 mW |  release-5 sign-off |
+| DRC and LVS | clean | both pass | both pass | release-5 sign-off |
+| Own scripts (scan shift, reset run, reset structure, clock report, floorplan check) | every one passes | all five pass; clk 3.970 to 4.630 ns at ss (skew 0.660 ns, over the plan's 0.5 ns budget), 1.529 to 1.884 ns at ff | all five pass; clk 4.101 to 4.987 ns at ss (skew 0.886 ns), 1.638 to 2.023 ns at ff; 2,781 cells in the reserve | release-5 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: antenna, electrical | SIGNOFF OPEN: antenna, slack, clocks, electrical | release-5 |
 
 ## Closed and open
 
@@ -54,8 +54,10 @@ Closed:
 - Both layouts from one floorplan: the framing revision starts from the base's database after pin placement and keeps its outline, macros, grid and pins.
 - The enhanced outer encoder held in its band during placement, which took the base's worst global-route path before repair from -8.519 ns to -0.593 ns (`runs/trial-5.rst`).
 - Extraction with the kit's rules for each corner's process, which reads the same setup slack as sign-off (-1.662 against -1.663 ns on release-4).
-- The clock tree's leaf balance, which took clock-slew misses at tt from 862 pins in release-4 to «B_CLOCKSLEW_SHORT».
+- The clock tree's leaf balance, which took clock-slew misses at tt from 862 pins in release-4 to none in the base and one in the framing revision.
 - Hand-off views for both revisions (`make handoff`, `make handoff-all`).
+- The base's timing: setup, hold, recovery and removal at every corner, clock slew and port skew pass at sign-off (release-5), as do its routing, placement, grid, power and IR drop, and both revisions' netlist checks and LVS.
+- The frozen check: the framing revision's outline, pins and pin order equal the base's.
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
@@ -63,6 +65,7 @@ Open (each sign-off miss has a row in `signoff/pending`):
 - Base, slew and capacitance at ss: 24 and 2 pins, none at tt and ff. Only the global-route repair acts on them, since timing repair on the routed database stopped the router with DRT-1231 in every trial (`runs/trial-5.rst`).
 - Framing, setup at ss: -0.614 ns on 10 endpoints of the LDPC address lookup (TNS -3.166 ns), met at tt and ff. The base meets timing on the same lookup, and this is the framing revision's first layout: the cause has not been analysed and no fix has been tried.
 - Framing, clock slew at tt on one clock pin (226 ps), slew and capacitance at ss (17 and 4 pins) and at tt (4 pins), and 2 antenna nets on SRAM inputs after the ECO's three rounds.
+- Base, clk skew on the extracted routes: 0.660 ns at ss (3.970 to 4.630 ns) against the plan's budget of 0.5 ns, and 0.356 ns at ff. Hold and setup pass with it.
 - Two mutants survive with unfinished proofs, one in each revision's tables (`signoff/pending`); we take both to be equivalent, but have not proven it.
 - The constellation labelling is the plan's own rule, and for 1024NUC and 4096NUC at 16,200 bits the group-wise order is the project's own rule; that A/322 gives none at this length was read from public implementations, not from the standard's text.
 - Release-5 is not one uninterrupted `make signoff` on one commit: the base's ECO stage and both sign-off runs were restarted on later commits that change only `flow/eco.tcl`, `signoff/pending` and documents (`runs/release-5.rst`).
