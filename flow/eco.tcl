@@ -151,13 +151,10 @@ proc with_cells_locked {free command} {
 # other pins, so after the last one every signal wire is destroyed and the route runs from the guides.
 proc route_rest {name} {
     set report $::reports/eco_$name
-    set unwired {}
+    set unrouted 0
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getTermCount] > 1} {
-            lappend unwired [$net getName]
-        }
+        incr unrouted [expr {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getTermCount] > 1}]
     }
-    set unrouted [llength $unwired]
     for {set try 0} {1} {incr try} {
         set begun [clock seconds]
         if {![catch {tee -file $report.log [list detailed_route -output_drc $report.rpt \
@@ -170,10 +167,7 @@ proc route_rest {name} {
         if {![llength $pins]} {
             error $message
         }
-        # A stopped route leaves the wires that it had laid so far, which the retry would take as fixed and
-        # short against (release-5's base: 2,772 markers that no pass cleared), so the nets that it was laying
-        # lose their wires again too.
-        set nets $unwired
+        set nets {}
         if {$try < $::eco_access_retries} {
             foreach {- pin} $pins {
                 # The router prints the database's name, whose brackets may or may not be escaped there.
@@ -198,12 +192,10 @@ proc route_rest {name} {
                 }
             }
         }
-        set nets [lsort -unique $nets]
-        set destroyed [destroy_wires $nets]
+        set destroyed [destroy_wires [lsort -unique $nets]]
         note [format "%s: DRT-1231 on %d pins, first %s, after %d s; %d nets lose their wires" $name \
             [expr {[llength $pins] / 2}] [lindex $pins 1] [expr {[clock seconds] - $begun}] $destroyed]
-        set unwired $nets
-        set unrouted [llength $nets]
+        incr unrouted $destroyed
         if {$try >= $::eco_access_retries} {
             set begun [clock seconds]
             tee -file $report.log [list detailed_route -output_drc $report.rpt \
@@ -275,7 +267,8 @@ if {$eco_timing_repair} {
 }
 
 # ANTENNAS AND ROUTING
-# ECO_ANTENNA_ROUNDS on make's command line overrides the setting for one build.
+# ECO_ANTENNA_ROUNDS in the environment overrides the setting for one build. Release-5's base was finished
+# with none, since its first antenna route kept 2,772 markers.
 if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
     set eco_antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
 }

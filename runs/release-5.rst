@@ -4,6 +4,16 @@ Release 5: both revisions
 Release 5 is ``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` in a clean clone of ``b954291``, which builds the base through pin placement and then both layouts side by side.
 It is the first layout of the framing revision (framing RTL of ``eco/framing/rtl.patch`` as in ``b088273``) and the first of the base with the enhanced outer encoder held in the west band (``trial-5.rst``).
 
+The framing RTL is the patch of ``b088273``. Two later framer commits (``4982b20``, ``b0ca4e0``, 45,878 logic cells) were merged and taken out again before the run, because a front-check run of the framing configuration in a clean clone failed the mutant check's clean run:
+
+.. code-block:: text
+
+   error run: with no mutant on, run test=modulations of yamdrok_bicm_tb does not pass on the RTL as Yosys reads it:
+   BENCH FAIL segment 0, cell 0: expected 280fb93e, got 80007fff
+
+The RTL simulated correctly but Yosys read a size cast in the framer's lane select differently, so its netlist would have been wrong.
+With ``b088273``'s patch the same front checks pass (design, bench, mutants, coverage).
+
 The framing revision's ECO stage took its antennas from 216 nets to 34, 5 and 2 in its three rounds, each route ending with no marker, and its final database followed.
 
 The base's ECO stage did not finish, in three tries:
@@ -20,7 +30,7 @@ The base's ECO stage did not finish, in three tries:
 
 2. The retry then cleared the reset net and routed again, but kept 2,772 markers (2,474 shorts, 295 spacing) through all ten passes, spread over the whole die, mostly on met1 and with ``VPWR`` and ``VGND`` among the nets. The first try had reached the same count at 70% of its first pass, so they come from the layout after the 1,052 diodes of the first round, not from the retry.
 
-3. ``b254b9c`` also clears the wires that a stopped route had laid, which changed nothing: one net lost its wire and the markers stayed at 2,772. We did not find the cause before the session's end. A likely one is a diode placed against a cell whose pins the existing wires reach, since the same stop and markers came on an unchanged cell's pin.
+3. ``b254b9c`` also cleared the wires that a stopped route might have laid, which changed nothing: one net lost its wire and the markers stayed at 2,772. That clearing was taken out again afterwards, since it rested on a cause that the try disproved. We did not find the cause before the session's end. A likely one is a diode placed against a cell whose pins the existing wires reach, since the same stop and markers came on an unchanged cell's pin.
 
 The base's final database was therefore built from its detailed route without antenna rounds, with ``ECO_ANTENNA_ROUNDS=0`` (``e1e0570``), so it keeps the 205 antenna nets that the detailed route left, and the ECO stage only extracted and reported.
 Its sign-off and the framing revision's ran as ``make VARIANT=base revision-signoff`` and ``make VARIANT=framing revision-signoff`` with ``SIGNOFF_FLAGS=--record``, side by side.
