@@ -18,8 +18,8 @@ Release-5 gives SIGNOFF OPEN (26 checks pass; antenna and electrical open) for `
 ## Targets and results
 
 Figures come from runs on this machine with signoff 1.6d.
-"Release-5" is `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of `b954291`, with two restarts that `runs/release-5.rst` records: the base's ECO stage ran on `e1e0570` with `ECO_ANTENNA_ROUNDS=0`, and each revision's sign-off ran as `make VARIANT=... revision-signoff` on that commit.
-"CI run" is `.ci/run` with an empty HOME in a clean clone of `96fc5b4`, which passed in 26 minutes beside release-5's sign-off runs; the commits after it change only documents, the pictures and `runs/signoff.csv`.
+"Release-5" is `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of `b954291`, with two restarts that `runs/release-5.rst` records: the base's ECO stage ran on `e1e0570` with `ECO_ANTENNA_ROUNDS=0`, and each revision's sign-off ran as `make VARIANT=... revision-signoff` on `13ecb79`, which adds only the renewed `signoff/pending`.
+"CI run" is `.ci/run` with an empty HOME in a clean clone of `96fc5b4`, which passed in 26 minutes beside release-5's sign-off runs; the commits after it change only documents, the pictures, `runs/signoff.csv` and the ECO stage's retry in `flow/eco.tcl`, which CI does not reach.
 
 | Target | Goal | Base | Framing | Run |
 |---|---|---|---|---|
