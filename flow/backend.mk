@@ -44,8 +44,8 @@ $(ROUTED): $(GROUTED) flow/route.tcl $(FLOW)
 # ECO ON THE ROUTED DATABASE
 eco: $(REPAIRED)
 
-$(REPAIRED): $(ROUTED) flow/eco.tcl flow/extract.tcl $(FLOW)
-	$(call stage,5_3_eco,IN=$< OUT=$@ openroad -no_init -exit flow/eco.tcl)
+$(REPAIRED): $(ROUTED) flow/eco.sh flow/eco.tcl flow/extract.tcl $(FLOW)
+	$(call stage,5_3_eco,IN=$< OUT=$@ flow/eco.sh)
 	@cat $(REPORTS)/eco_summary.txt
 
 # FINAL DATABASE, DEF AND NETLIST

@@ -1,3 +1,5 @@
+# One step of the ECO on the routed database, in a session of its own: flow/eco.sh runs the steps in order and
+# reads each one's status file. ECO_STEP names the step, IN and OUT the databases, STATUS the status file.
 source flow/settings.tcl
 
 read_db $env(IN)
@@ -9,11 +11,12 @@ read_constraints $env(SDC)
 set started [clock seconds]
 set block [ord::get_db_block]
 set reports $env(REPORTS)
+set step $env(ECO_STEP)
 
 # Extracts the named database in a session of its own, one SPEF a corner, and reads them.
 proc read_extracted {database} {
     foreach corner $::corners {
-        set spef [file rootname $::env(OUT)]_$corner.spef
+        set spef [file dirname $::env(STATUS)]/extracted_$corner.spef
         exec env IN=$database SPEF=$spef RULES=[dict get $::extraction_rules $corner] \
             openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
         read_spef -corner $corner $spef
@@ -40,15 +43,25 @@ proc antenna_nets {report} {
     return $count
 }
 
-# One line of the summary, written at once, so that a stage that stops still shows how far it came.
+# One line of the summary, appended at once, so that a stage that stops still shows how far it came.
 proc note {line} {
-    puts $::summary $line
-    flush $::summary
+    set file [open $::reports/eco_summary.txt a]
+    puts $file $line
+    close $file
+}
+
+# The step's result for the driver: a word and a count.
+proc status {word {count 0}} {
+    set file [open $::env(STATUS) w]
+    puts $file "$word $count"
+    close $file
 }
 
 proc write_figures {title} {
     note $title
-    timing_summary $::summary
+    set file [open $::reports/eco_summary.txt a]
+    timing_summary $file
+    close $file
     lassign [limit_misses slow] slew capacitance fanout
     note "slow  misses: slew $slew  capacitance $capacitance  fanout $fanout"
 }
@@ -143,171 +156,177 @@ proc with_cells_locked {free command} {
     return -options $options $result
 }
 
-# Detailed route of what has no wires, around what has. Returns the router's markers.
-#
-# The router stops (DRT-1231) on a wired pin that has no access point inside the routing cell (6.9 um) where
-# its wire reaches it, also on nets that the repair did not touch. The nets of the stopped pins lose their
-# wires and the route runs again, a bounded number of times. On release-3's layout every retry stopped on
-# other pins, so after the last one every signal wire is destroyed and the route runs from the guides.
-proc route_rest {name} {
-    set report $::reports/eco_$name
-    set unrouted 0
-    foreach net [[ord::get_db_block] getNets] {
-        incr unrouted [expr {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getTermCount] > 1}]
-    }
-    for {set try 0} {1} {incr try} {
-        set begun [clock seconds]
-        if {![catch {tee -file $report.log [list detailed_route -output_drc $report.rpt \
-                -droute_end_iter $::detailed_route_passes -verbose 1]} message]} {
-            break
-        }
-        set file [open $report.log]
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-        close $file
-        if {![llength $pins]} {
-            error $message
-        }
-        set nets {}
-        if {$try < $::eco_access_retries} {
-            foreach {- pin} $pins {
-                # The router prints the database's name, whose brackets may or may not be escaped there.
-                set slash [string last / $pin]
-                set inst_name [string range $pin 0 [expr {$slash - 1}]]
-                set inst [[ord::get_db_block] findInst $inst_name]
-                if {$inst eq "NULL"} {
-                    set inst [[ord::get_db_block] findInst [string map {\\ ""} $inst_name]]
-                }
-                if {$inst eq "NULL"} {
-                    error "DRT-1231 names $pin, which is not in the database"
-                }
-                set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-                if {$net ne "NULL"} {
-                    lappend nets [$net getName]
-                }
-            }
-        } else {
-            foreach net [[ord::get_db_block] getNets] {
-                if {![$net isSpecial]} {
-                    lappend nets [$net getName]
-                }
-            }
-        }
-        set destroyed [destroy_wires [lsort -unique $nets]]
-        note [format "%s: DRT-1231 on %d pins, first %s, after %d s; %d nets lose their wires" $name \
-            [expr {[llength $pins] / 2}] [lindex $pins 1] [expr {[clock seconds] - $begun}] $destroyed]
-        incr unrouted $destroyed
-        if {$try >= $::eco_access_retries} {
-            set begun [clock seconds]
-            tee -file $report.log [list detailed_route -output_drc $report.rpt \
-                -droute_end_iter $::detailed_route_passes -verbose 1]
-            break
-        }
-    }
-    set file [open $report.rpt]
-    set markers [regexp -all -line {^violation type} [read $file]]
+# Nets whose pins the router stopped on (DRT-1231), from its log.
+proc stopped_nets {log} {
+    set file [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
     close $file
-    note [format "%s: %d nets routed anew, %d markers, %d s" $name $unrouted $markers \
-        [expr {[clock seconds] - $begun}]]
-    return $markers
+    set nets {}
+    foreach {- pin} $pins {
+        # The router prints the database's name, whose brackets may or may not be escaped there.
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [[ord::get_db_block] findInst [string map {\\ ""} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "DRT-1231 names $pin, which is not in the database"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {$net ne "NULL"} {
+            lappend nets [$net getName]
+        }
+    }
+    return [list [expr {[llength $pins] / 2}] [lindex $pins 1] [lsort -unique $nets]]
 }
 
-# PARASITICS
-# Extraction rewrites every wire of the database in path order, and the detailed router then reads a turn
-# onto a point with an extension as one diagonal segment (DRT-1010, 481 nets of release-3's routed database).
-# The routes are therefore extracted in a session of their own, and this session keeps the router's wires.
-read_extracted $env(IN)
-set summary [open $reports/eco_summary.txt w]
-write_figures "before, extracted"
-set initial [layout_state]
-note "antenna nets [antenna_nets $reports/eco_antennas_0.txt]"
-
-# TIMING REPAIR
-# Off unless eco_timing_repair is set. On trial 4's routed layout the cells that it resized and moved stopped
-# the detailed router (DRT-1231), and the route from the guides that followed began with 125,148 markers and
-# still had 99,348 after three passes, against 41,920 and 16,280 for the first route of the same layout.
-if {$eco_timing_repair} {
-    # Slew, capacitance, fanout and length first, with the margins of every repair, then setup and hold, with
-    # scan_en free so that the shift paths get hold repair too. Setup passes are bounded, since the table lookups
-    # gain little from more. The incremental route is bounded as well, and what congestion it leaves goes to the
-    # detailed router.
-    global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
-    unset_case_analysis [get_ports scan_en]
-    repair_electrical
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $repair_setup_passes -verbose
-    repair_timing -hold -hold_margin $repair_hold_margin -verbose
-    set_case_analysis 0 [get_ports scan_en]
-
-    # LEGALISATION
-    # Only new and resized cells may move, and any cell found in the reserve.
-    set dbu [$block getDbUnitsPerMicron]
-    set core [$block getCoreArea]
-    set reserve_left [expr {[$core xMin] + round($reserve_inset * $dbu)}]
-    set reserve_bottom [expr {[$core yMin] + round($reserve_inset * $dbu)}]
-    set reserve_right [expr {$reserve_left + round($reserve_width * $dbu)}]
-    set reserve_top [expr {$reserve_bottom + round($reserve_height * $dbu)}]
-    set free {}
+# Legalises the new and resized cells with every other cell locked, and removes the wires of every net whose
+# pins changed or moved, so that the incremental global route gives them guides and the router lays them anew.
+proc settle {initial what} {
     lassign $initial cells
-    foreach inst [$block getInsts] {
+    set free {}
+    foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        set box [$inst getBBox]
-        if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]
-                || ([[$inst getMaster] getType] ni {CORE_WELLTAP CORE_SPACER} && [$box xMin] < $reserve_right
-                && $reserve_left < [$box xMax] && [$box yMin] < $reserve_top && $reserve_bottom < [$box yMax])} {
+        if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
             lappend free $name
         }
     }
     with_cells_locked [lsort $free] legalize
     global_connect
     lassign [layout_changes $initial] counts touched
-    note "timing repair: [dict get $counts added] cells added, [dict get $counts resized] resized,\
+    note "$what: [dict get $counts added] cells added, [dict get $counts resized] resized,\
         [dict get $counts removed] removed, [dict get $counts moved] moved; [llength $touched] nets touched,\
         [destroy_wires $touched] of them lose their wires"
-    global_route -end_incremental -congestion_iterations $repair_route_iterations -allow_congestion
-    note "[hand_on_congested_guides] congested guides handed on"
 }
 
-# ANTENNAS AND ROUTING
-# ECO_ANTENNA_ROUNDS in the environment overrides the setting for one build. Release-5's base was finished
-# with none, since its first antenna route kept 2,772 markers.
-if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
-    set eco_antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
-}
-# Diodes go in after any timing repair, so that they are judged on the routes that stay. Every cell but the
-# new diodes is locked while the repair places them. The nets that lost their wires are judged only once the
-# router has laid them again, so repair and route alternate a bounded number of rounds.
-set markers 0
-for {set round 0} {$round <= $eco_antenna_rounds} {incr round} {
-    if {$round > 0} {
-        set violations [antenna_nets $reports/eco_antennas_$round.txt]
-        note "round $round: antenna nets $violations"
-        if {$violations == 0 && $markers == 0} {
-            break
+switch $step {
+    before {
+        # PARASITICS
+        # Extraction rewrites every wire of the database in path order, and the detailed router then reads a turn
+        # onto a point with an extension as one diagonal segment (DRT-1010, 481 nets of release-3's routed
+        # database). The routes are therefore extracted in a session of their own, and the ECO keeps the router's
+        # wires.
+        read_extracted $env(IN)
+        write_figures "before, extracted"
+        note "antenna nets [antenna_nets $reports/eco_antennas_0.txt]"
+        status done
+    }
+    electrical {
+        # SLEW AND CAPACITANCE ON THE EXTRACTED ROUTES
+        # Release-5 left 24 slew and 2 capacitance pins over at ss on the base's routes, and 17 and 4 on the
+        # framing revision's, where the estimate at global route had passed them. repair_design reads the
+        # extracted parasitics of the nets it leaves alone and estimates those it changes (EST-0027). Only new
+        # and resized cells move. The incremental global route gives the changed nets their guides.
+        read_extracted $env(IN)
+        set initial [layout_state]
+        global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
+        repair_electrical
+        settle $initial "electrical repair"
+        global_route -end_incremental -congestion_iterations $repair_route_iterations -allow_congestion
+        note "[hand_on_congested_guides] congested guides handed on"
+        write_db $env(OUT)
+        status route
+    }
+    timing {
+        # SETUP AND HOLD ON THE EXTRACTED ROUTES
+        # Off unless eco_timing_repair is set: on trial 4 the route after it stopped on DRT-1231 and was retried
+        # in the same session, whose router then kept its markers (see route below). Setup passes are bounded.
+        read_extracted $env(IN)
+        set initial [layout_state]
+        global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
+        unset_case_analysis [get_ports scan_en]
+        repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $repair_setup_passes -verbose
+        repair_timing -hold -hold_margin $repair_hold_margin -verbose
+        set_case_analysis 0 [get_ports scan_en]
+        settle $initial "timing repair"
+        global_route -end_incremental -congestion_iterations $repair_route_iterations -allow_congestion
+        note "[hand_on_congested_guides] congested guides handed on"
+        write_db $env(OUT)
+        status route
+    }
+    antenna {
+        # ANTENNAS
+        # Every cell but the new diodes is locked while the repair places them. Repair removes the wires of the
+        # nets it mends, and the nets that lost their wires are judged only once the router has laid them again,
+        # so repair and route alternate. ROUND 0 repairs what the detailed route left.
+        # ECO_ANTENNA_ROUNDS in the environment overrides the setting for one build.
+        if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
+            set eco_antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
         }
+        set round $env(ROUND)
+        if {$round > 0} {
+            set violations [antenna_nets $reports/eco_antennas_$round.txt]
+            note "round $round: antenna nets $violations"
+            if {$violations == 0} {
+                status clean
+                exit
+            }
+        }
+        if {$round >= $eco_antenna_rounds} {
+            status left
+            exit
+        }
+        set state [layout_state]
+        with_cells_locked {} {
+            with_hard_reserve {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30}
+        }
+        global_connect
+        lassign [layout_changes $state] counts touched
+        note "round $round: [dict get $counts added] diodes, [dict get $counts moved] cells moved,\
+            [llength $touched] nets touched, [destroy_wires $touched] more of them lose their wires"
+        write_db $env(OUT)
+        status route
     }
-    if {$round == $eco_antenna_rounds} {
-        break
+    route {
+        # DETAILED ROUTE OF WHAT HAS NO WIRES, AROUND WHAT HAS
+        # The router stops (DRT-1231) on a wired pin that has no access point where its wire reaches it, also on
+        # nets that no repair touched. Routed again in the same session after that, it kept every marker of the
+        # stopped pass: release-5's base kept 2,772 through ten passes, while the same layout with the stopped
+        # net cleared routed clean from a new session. So the stopped nets lose their wires here, the database is
+        # written, and the driver routes it again in a new session, a bounded number of times.
+        set name $env(ROUTE_NAME)
+        set report $reports/eco_$name
+        set unrouted 0
+        foreach net [$block getNets] {
+            incr unrouted [expr {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getTermCount] > 1}]
+        }
+        set begun [clock seconds]
+        if {[catch {tee -file $report.log [list detailed_route -output_drc $report.rpt \
+                -droute_end_iter $detailed_route_passes -verbose 1]} message]} {
+            lassign [stopped_nets $report.log] count first nets
+            if {!$count} {
+                error $message
+            }
+            note [format "%s: DRT-1231 on %d pins, first %s, after %d s; %d nets lose their wires" $name \
+                $count $first [expr {[clock seconds] - $begun}] [destroy_wires $nets]]
+            write_db $env(OUT)
+            status retry
+            exit
+        }
+        set file [open $report.rpt]
+        set markers [regexp -all -line {^violation type} [read $file]]
+        close $file
+        note [format "%s: %d nets routed anew, %d markers, %d s" $name $unrouted $markers \
+            [expr {[clock seconds] - $begun}]]
+        write_db $env(OUT)
+        status routed $markers
     }
-    set state [layout_state]
-    with_cells_locked {} {
-        with_hard_reserve {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30}
+    after {
+        # REPORTS
+        check_placement -verbose
+        read_extracted $env(IN)
+        write_figures "after, extracted"
+        set file [open $reports/eco_summary.txt a]
+        puts $file "instances [llength [$block getInsts]]"
+        close $file
+        tee -append -file $reports/eco_summary.txt report_design_area
+        report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
+            > $reports/eco_setup.txt
+        report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/eco_hold.txt
+        status done
     }
-    global_connect
-    lassign [layout_changes $state] counts touched
-    note "round $round: [dict get $counts added] diodes, [dict get $counts moved] cells moved,\
-        [llength $touched] nets touched, [destroy_wires $touched] of them lose their wires"
-    set markers [route_rest route_$round]
+    default {
+        error "unknown ECO step $step"
+    }
 }
-check_placement -verbose
-write_db $env(OUT)
-
-# REPORTS
-read_extracted $env(OUT)
-write_figures "after, extracted"
-lassign [layout_changes $initial] counts touched
-note "in all: [dict get $counts added] cells added, [dict get $counts resized] resized,\
-    [dict get $counts removed] removed, [dict get $counts moved] moved; [llength $touched] nets touched"
-note "runtime [expr {([clock seconds] - $started) / 60}] min"
-close $summary
-tee -append -file $reports/eco_summary.txt report_design_area
-report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/eco_setup.txt
-report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/eco_hold.txt

@@ -93,10 +93,14 @@ set reweight_overflow 64          ;# one timing-driven pass, to keep the run sho
 set placement_anchors {
     u_enh.u_outer  west
 }
-# The framing revision's framers go into the reserve kept free for them at the south-west corner.
+# The framing revision's framers go into the reserve kept free for them at the south-west corner. Its table
+# lookups are held together in the middle band: in release-5 the LDPC ROM's registers spread over 809 um across it
+# (tenth to ninetieth percentile), against 635 um in the base, and the LDPC address lookup to the staged ROM
+# word missed setup by 0.614 ns at ss, half of it in wire buffers that setup repair could not shorten.
 if {[info exists ::env(RESERVE)] && $::env(RESERVE) eq "open"} {
-    lappend placement_anchors u_*.u_framer reserve
+    lappend placement_anchors u_*.u_framer reserve u_tables middle
 }
+set middle_band_width 500.0   ;# um
 
 # ELECTRICAL REPAIR
 # Release-3 left 1,650 pins on 199 nets over the 1.5 ns slew limit at ss after extraction. 33 of the nets
@@ -134,6 +138,7 @@ set repair_route_iterations 10   ;# congestion iterations of each incremental ro
 set extraction_rules [dict create \
     slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
     fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
-set eco_antenna_rounds 3    ;# antenna repairs, each followed by a detailed route
+set eco_electrical_repair 1 ;# slew and capacitance on the extracted routes, see flow/eco.tcl
 set eco_timing_repair 0     ;# see flow/eco.tcl
-set eco_access_retries 3    ;# routes again after DRT-1231 with the stopped nets cleared
+set eco_antenna_rounds 5    ;# antenna repairs, each followed by a detailed route; release-5's framing had 2 left after 3
+set eco_access_retries 3    ;# routes again, in a new session, after DRT-1231 with the stopped nets cleared

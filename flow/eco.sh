@@ -1,0 +1,75 @@
+#!/bin/bash
+# ECO on the routed database: each step of flow/eco.tcl runs in an openroad session of its own, and this
+# driver chains them through databases in the stage's work folder. A detailed route that stops on a pin
+# without an access point (DRT-1231) leaves the router unfit for another route in that session, so every
+# route, and every retry, starts a new one.
+#
+# Steps: the figures before; electrical repair on the extracted routes and its route (eco_electrical_repair);
+# setup and hold repair and its route (eco_timing_repair); antenna rounds, each a repair and a route, until
+# none is left or eco_antenna_rounds have run; the figures after. IN and OUT are the stage's databases.
+set -euo pipefail
+
+setting() {
+    tclsh <<<"source flow/settings.tcl; puts \$$1"
+}
+electrical=$(setting eco_electrical_repair)
+timing=$(setting eco_timing_repair)
+retries=$(setting eco_access_retries)
+
+work=${OUT%.odb}_steps
+rm -rf "$work"
+mkdir -p "$work"
+: >"$REPORTS/eco_summary.txt"
+started=$(date +%s)
+
+# Runs one step on a database and prints the step's status.
+step() {
+    local name=$1 in=$2 out=$3
+    shift 3
+    rm -f "$work/status"
+    env "$@" ECO_STEP="$name" IN="$in" OUT="$out" STATUS="$work/status" openroad -no_init -exit flow/eco.tcl >&2
+    if [ ! -s "$work/status" ]; then
+        echo "eco.sh: step $name on $in wrote no status" >&2
+        exit 1
+    fi
+    cat "$work/status"
+}
+
+# Routes a database until the router ends, clearing stopped nets between tries. Prints the routed database.
+route() {
+    local name=$1 in=$2 try status out
+    for ((try = 0; try <= retries; try++)); do
+        out=$work/${name}_$try.odb
+        status=$(step route "$in" "$out" ROUTE_NAME="$name")
+        in=$out
+        case $status in
+            "routed "*) echo "$out"; return ;;
+            "retry "*) ;;
+            *) echo "eco.sh: route $name: status $status" >&2; exit 1 ;;
+        esac
+    done
+    echo "eco.sh: route $name still stops on DRT-1231 after $retries retries" >&2
+    exit 1
+}
+
+current=$IN
+step before "$current" - >/dev/null
+for kind in electrical timing; do
+    if [ "${!kind}" = 1 ]; then
+        status=$(step $kind "$current" "$work/$kind.odb")
+        [ "$status" = "route 0" ] || { echo "eco.sh: $kind: status $status" >&2; exit 1; }
+        current=$(route "route_$kind" "$work/$kind.odb")
+    fi
+done
+for ((round = 0; ; round++)); do
+    status=$(step antenna "$current" "$work/antenna_$round.odb" ROUND=$round)
+    case $status in
+        "route 0") current=$(route "route_$round" "$work/antenna_$round.odb") ;;
+        "clean 0" | "left 0") break ;;
+        *) echo "eco.sh: antenna round $round: status $status" >&2; exit 1 ;;
+    esac
+done
+cp "$current" "$OUT"
+step after "$OUT" - >/dev/null
+echo "runtime $(( ($(date +%s) - started) / 60 )) min" >>"$REPORTS/eco_summary.txt"
+rm -rf "$work"
