@@ -4,9 +4,10 @@
 # without an access point (DRT-1231) leaves the router unfit for another route in that session, so every
 # route, and every retry, starts a new one.
 #
-# Steps: the figures before; electrical repair on the extracted routes and its route (eco_electrical_repair);
-# setup and hold repair and its route (eco_timing_repair); antenna rounds, each a repair and a route, until
-# none is left or eco_antenna_rounds have run; the figures after. IN and OUT are the stage's databases.
+# Steps: the figures before; antenna rounds, each a repair and a route, until none is left or
+# eco_antenna_rounds have run; electrical repair on the extracted routes and its route (eco_electrical_repair),
+# and setup and hold repair and its route (eco_timing_repair), each followed by antenna rounds again; the
+# figures after. IN and OUT are the stage's databases.
 set -euo pipefail
 
 setting() {
@@ -52,22 +53,32 @@ route() {
     exit 1
 }
 
+# Antenna rounds, numbered on from the given one, until none is left or eco_antenna_rounds have run.
+antennas() {
+    local round=$1 last=$(($1 + ${ECO_ANTENNA_ROUNDS:-$(setting eco_antenna_rounds)})) status
+    for ((; ; round++)); do
+        status=$(step antenna "$current" "$work/antenna_$round.odb" ROUND=$round LAST_ROUND=$last)
+        case $status in
+            "route 0") current=$(route "route_$round" "$work/antenna_$round.odb") ;;
+            "clean 0" | "left 0") break ;;
+            *) echo "eco.sh: antenna round $round: status $status" >&2; exit 1 ;;
+        esac
+    done
+    next_round=$((round + 1))
+}
+
 current=$IN
 step before "$current" - >/dev/null
+# Diodes first, so that the repairs see their load; the repairs' new nets then get rounds of their own.
+next_round=0
+antennas 0
 for kind in electrical timing; do
     if [ "${!kind}" = 1 ]; then
         status=$(step $kind "$current" "$work/$kind.odb")
         [ "$status" = "route 0" ] || { echo "eco.sh: $kind: status $status" >&2; exit 1; }
         current=$(route "route_$kind" "$work/$kind.odb")
+        antennas $next_round
     fi
-done
-for ((round = 0; ; round++)); do
-    status=$(step antenna "$current" "$work/antenna_$round.odb" ROUND=$round)
-    case $status in
-        "route 0") current=$(route "route_$round" "$work/antenna_$round.odb") ;;
-        "clean 0" | "left 0") break ;;
-        *) echo "eco.sh: antenna round $round: status $status" >&2; exit 1 ;;
-    esac
 done
 cp "$current" "$OUT"
 step after "$OUT" - >/dev/null

@@ -218,6 +218,10 @@ switch $step {
         # framing revision's, where the estimate at global route had passed them. repair_design reads the
         # extracted parasitics of the nets it leaves alone and estimates those it changes (EST-0027). Only new
         # and resized cells move. The incremental global route gives the changed nets their guides.
+        # Nets that the repair makes have no extracted parasitics: with placement estimates as the source they are
+        # estimated from their own trees. Without it they fell back to wire-load models, and the repair drove
+        # 700 um nets with clkbuf_1 (release-5's base: 40 slew and 9 capacitance misses after it, against 20 and 2).
+        estimate_parasitics -placement
         read_extracted $env(IN)
         set initial [layout_state]
         global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
@@ -249,11 +253,9 @@ switch $step {
         # ANTENNAS
         # Every cell but the new diodes is locked while the repair places them. Repair removes the wires of the
         # nets it mends, and the nets that lost their wires are judged only once the router has laid them again,
-        # so repair and route alternate. ROUND 0 repairs what the detailed route left.
-        # ECO_ANTENNA_ROUNDS in the environment overrides the setting for one build.
-        if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
-            set eco_antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
-        }
+        # so repair and route alternate. Round 0 repairs what the detailed route left. ECO_ANTENNA_ROUNDS in the
+        # environment overrides eco_antenna_rounds for one build (flow/eco.sh).
+        # The driver numbers the rounds and gives the last one that may repair (LAST_ROUND).
         set round $env(ROUND)
         if {$round > 0} {
             set violations [antenna_nets $reports/eco_antennas_$round.txt]
@@ -263,7 +265,7 @@ switch $step {
                 exit
             }
         }
-        if {$round >= $eco_antenna_rounds} {
+        if {$round >= $env(LAST_ROUND)} {
             status left
             exit
         }
