@@ -202,6 +202,7 @@ set bands [dict create \
 
 set anchors {}
 foreach {unit band} $placement_anchors {
+    lassign [dict get $bands $band] x0 y0 x1 y1
     set registers {}
     foreach inst [$block getInsts] {
         if {[string match $unit.* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -211,19 +212,6 @@ foreach {unit band} $placement_anchors {
     }
     if {![llength $registers]} {
         error "no placed cell of $unit"
-    }
-    if {$band eq "middle"} {
-        # The middle band lies between the south row and the channel, as wide as middle_band_width and
-        # centred across on the unit's own registers, so that the unit is drawn together where it already is.
-        set xs [lsort -integer [lmap register $registers {lindex $register 0}]]
-        set centre [lindex $xs [expr {[llength $xs] / 2}]]
-        set half [expr {round($middle_band_width * $dbu / 2)}]
-        set x0 [expr {max([$core xMin] + $margin, $centre - $half)}]
-        set x1 [expr {min([$core xMax] - $margin, $x0 + 2 * $half)}]
-        set y0 [expr {$south_y1 + $halo + $margin}]
-        set y1 [expr {$channel_low - $margin}]
-    } else {
-        lassign [dict get $bands $band] x0 y0 x1 y1
     }
 
     # A grid with the band's aspect, filled row by row in the first placement's height order, and each row in

@@ -93,14 +93,12 @@ set reweight_overflow 64          ;# one timing-driven pass, to keep the run sho
 set placement_anchors {
     u_enh.u_outer  west
 }
-# The framing revision's framers go into the reserve kept free for them at the south-west corner. Its table
-# lookups are held together in the middle band: in release-5 the LDPC ROM's registers spread over 809 um across it
-# (tenth to ninetieth percentile), against 635 um in the base, and the LDPC address lookup to the staged ROM
-# word missed setup by 0.614 ns at ss, half of it in wire buffers that setup repair could not shorten.
+# The framing revision's framers go into the reserve kept free for them at the south-west corner. Holding its
+# table lookups in the band between the south row and the channel as well (trial 7) congested that band: the
+# setup repair on the global routes ended at -2.399 ns, against -0.415 ns without.
 if {[info exists ::env(RESERVE)] && $::env(RESERVE) eq "open"} {
-    lappend placement_anchors u_*.u_framer reserve u_tables middle
+    lappend placement_anchors u_*.u_framer reserve
 }
-set middle_band_width 500.0   ;# um
 
 # ELECTRICAL REPAIR
 # Release-3 left 1,650 pins on 199 nets over the 1.5 ns slew limit at ss after extraction. 33 of the nets
