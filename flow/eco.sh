@@ -13,8 +13,10 @@ set -euo pipefail
 setting() {
     tclsh <<<"source flow/settings.tcl; puts \$$1"
 }
-electrical=$(setting eco_electrical_repair)
-timing=$(setting eco_timing_repair)
+# ECO_ELECTRICAL_REPAIR, ECO_TIMING_REPAIR and ECO_ANTENNA_ROUNDS in the environment override the settings
+# for one run.
+electrical=${ECO_ELECTRICAL_REPAIR:-$(setting eco_electrical_repair)}
+timing=${ECO_TIMING_REPAIR:-$(setting eco_timing_repair)}
 retries=$(setting eco_access_retries)
 
 work=${OUT%.odb}_steps

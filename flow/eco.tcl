@@ -234,8 +234,12 @@ switch $step {
     }
     timing {
         # SETUP AND HOLD ON THE EXTRACTED ROUTES
-        # Off unless eco_timing_repair is set: on trial 4 the route after it stopped on DRT-1231 and was retried
-        # in the same session, whose router then kept its markers (see route below). Setup passes are bounded.
+        # After the electrical repair, whose resized drivers left hold misses of up to 0.095 ns on release-6's
+        # base (scan paths into u_core.u_ldpc from the west band, with 1.2 ns of clock skew between them). On
+        # trial 4 the route after this repair stopped on DRT-1231 and was retried in the same session, whose router
+        # then kept its markers (see route below). Setup passes are bounded. The nets that the repair makes are
+        # estimated from placement, as in the electrical repair.
+        estimate_parasitics -placement
         read_extracted $env(IN)
         set initial [layout_state]
         global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
@@ -253,17 +257,15 @@ switch $step {
         # ANTENNAS
         # Every cell but the new diodes is locked while the repair places them. Repair removes the wires of the
         # nets it mends, and the nets that lost their wires are judged only once the router has laid them again,
-        # so repair and route alternate. Round 0 repairs what the detailed route left. ECO_ANTENNA_ROUNDS in the
+        # so repair and route alternate. Round 0 judges what the detailed route left. ECO_ANTENNA_ROUNDS in the
         # environment overrides eco_antenna_rounds for one build (flow/eco.sh).
         # The driver numbers the rounds and gives the last one that may repair (LAST_ROUND).
         set round $env(ROUND)
-        if {$round > 0} {
-            set violations [antenna_nets $reports/eco_antennas_$round.txt]
-            note "round $round: antenna nets $violations"
-            if {$violations == 0} {
-                status clean
-                exit
-            }
+        set violations [antenna_nets $reports/eco_antennas_$round.txt]
+        note "round $round: antenna nets $violations"
+        if {$violations == 0} {
+            status clean
+            exit
         }
         if {$round >= $env(LAST_ROUND)} {
             status left
