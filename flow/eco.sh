@@ -6,15 +6,15 @@
 #
 # Steps: the figures before; antenna rounds, each a repair and a route, until none is left or
 # eco_antenna_rounds have run; electrical repair on the extracted routes and its route (eco_electrical_repair),
-# and setup and hold repair and its route (eco_timing_repair), each followed by antenna rounds again; the
-# figures after. IN and OUT are the stage's databases.
+# and up to eco_timing_rounds of setup and hold repair and its route (eco_timing_repair), each followed by
+# antenna rounds again; the figures after. IN and OUT are the stage's databases.
 set -euo pipefail
 
 setting() {
     tclsh <<<"source flow/settings.tcl; puts \$$1"
 }
-# ECO_ELECTRICAL_REPAIR, ECO_TIMING_REPAIR and ECO_ANTENNA_ROUNDS in the environment override the settings
-# for one run.
+# ECO_ELECTRICAL_REPAIR, ECO_TIMING_REPAIR, ECO_TIMING_ROUNDS and ECO_ANTENNA_ROUNDS in the environment override
+# the settings for one run.
 electrical=${ECO_ELECTRICAL_REPAIR:-$(setting eco_electrical_repair)}
 timing=${ECO_TIMING_REPAIR:-$(setting eco_timing_repair)}
 retries=$(setting eco_access_retries)
@@ -74,14 +74,23 @@ step before "$current" - >/dev/null
 # Diodes first, so that the repairs see their load; the repairs' new nets then get rounds of their own.
 next_round=0
 antennas 0
-for kind in electrical timing; do
-    if [ "${!kind}" = 1 ]; then
-        status=$(step $kind "$current" "$work/$kind.odb")
-        [ "$status" = "route 0" ] || { echo "eco.sh: $kind: status $status" >&2; exit 1; }
-        current=$(route "route_$kind" "$work/$kind.odb")
-        antennas $next_round
-    fi
-done
+if [ "$electrical" = 1 ]; then
+    status=$(step electrical "$current" "$work/electrical.odb")
+    [ "$status" = "route 0" ] || { echo "eco.sh: electrical: status $status" >&2; exit 1; }
+    current=$(route route_electrical "$work/electrical.odb")
+    antennas $next_round
+fi
+# Timing rounds end early once one finds nothing to repair.
+if [ "$timing" = 1 ]; then
+    for ((pass = 1; pass <= ${ECO_TIMING_ROUNDS:-$(setting eco_timing_rounds)}; pass++)); do
+        status=$(step timing "$current" "$work/timing_$pass.odb")
+        case $status in
+            "route 0") current=$(route "route_timing_$pass" "$work/timing_$pass.odb"); antennas $next_round ;;
+            "clean 0") break ;;
+            *) echo "eco.sh: timing round $pass: status $status" >&2; exit 1 ;;
+        esac
+    done
+fi
 cp "$current" "$OUT"
 step after "$OUT" - >/dev/null
 echo "runtime $(( ($(date +%s) - started) / 60 )) min" >>"$REPORTS/eco_summary.txt"

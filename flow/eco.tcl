@@ -238,12 +238,26 @@ switch $step {
         # base (scan paths into u_core.u_ldpc from the west band, with 1.2 ns of clock skew between them). On
         # trial 4 the route after this repair stopped on DRT-1231 and was retried in the same session, whose router
         # then kept its markers (see route below). Setup passes are bounded. The nets that the repair makes are
-        # estimated from placement, as in the electrical repair.
+        # estimated from placement, as in the electrical repair. The estimate and the routes that follow differ:
+        # on release-6's framing revision the first round's repair ended at +0.007 ns on its estimate and the
+        # routes read -0.241 ns, so further rounds start from the routes (eco_timing_rounds).
         estimate_parasitics -placement
         read_extracted $env(IN)
+        # A round with no setup or hold miss at any corner, shift paths included, changes nothing.
+        unset_case_analysis [get_ports scan_en]
+        set worst {}
+        foreach corner $::corners {
+            set scene [sta::find_scene $corner]
+            lappend worst [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+                [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        }
+        if {[tcl::mathfunc::min {*}$worst] >= 0} {
+            note "timing repair: no setup or hold miss (worst [tcl::mathfunc::min {*}$worst] ns)"
+            status clean
+            exit
+        }
         set initial [layout_state]
         global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
-        unset_case_analysis [get_ports scan_en]
         repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $repair_setup_passes -verbose
         repair_timing -hold -hold_margin $repair_hold_margin -verbose
         set_case_analysis 0 [get_ports scan_en]
