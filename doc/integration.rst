@@ -213,4 +213,12 @@ In release-4 the clocks reach the registers with these delays from the pins, whi
 
 Release-4 meets hold, removal and the antenna rules, and misses setup at ss by 1.663 ns on 76 endpoints inside the enhanced outer encoder and ``superpos``, slew at ss on 257 pins and clock slew at tt on 862 clock pins.
 Its views therefore serve floorplanning and hold checks at the top, and not setup sign-off.
+
+The latest databases are release-6's (``runs/release-6.rst``), whose ``make VARIANT=... handoff`` built the same set of views for both revisions; their read-back was not repeated.
+Their known misses at sign-off:
+
+- Base: port skew at ss, 0.731 ns on 7 of 589 ``clk`` port registers against 0.5 ns, from antenna diodes that the ECO stage put on clock nets (clk spreads over 3.976 to 5.427 ns at ss); slew at ss on 17 pins, up to 1.659 ns. Setup, hold, antennas and clock slew pass.
+- Framing revision: setup at ss, -0.069 ns on one endpoint inside ``u_tables``; clock slew at tt on one pin (225 ps); slew at ss on 13 pins and at tt on 2, capacitance at ss on 3. Hold, antennas and port skew pass.
+
+A top that takes the base's views should allow for the port-register spread at ss, and neither revision's views serve setup sign-off at ss.
 The block's own static drop is 0.46% of the supply at its met5 feed points, so the chip's grid has 2.54% of the 3% limit for its own drop.

@@ -335,6 +335,46 @@ One row for each run that decided something. Times are wall-clock on 8 threads.
      - 0 after ten passes
      - 45%, 2,921,973 um2
      - ``release-5.rst``
+   * - eco-2
+     - release-5's base routed database, ``461a867`` and ``2dda7ae``
+     - ECO in sessions: antenna rounds; then electrical repair alone
+     - +0.071 after the rounds; +0.196 after the repair alone
+     - 0
+     - +0.070 (ff)
+     - 
+     - 0 after every route
+     - 
+     - ``eco-2.rst``
+   * - trial-7
+     - ``5c16031``, and ``461a867`` in release-6
+     - framing global route (stopped in the detailed route)
+     - -1.328 before repair, -2.399 after
+     - -11.440
+     - +0.117 (ff)
+     - 0
+     - 
+     - 45%, 2,921,042 um2
+     - ``trial-7.rst``
+   * - release-6, base
+     - ``461a867`` to the detailed route, ECO ``2dda7ae``, ``bf5542d``, ``3ba92e2``, sign-off ``5c2b290``
+     - every stage, GDS, views
+     - -0.157 on the global routes, +0.180 extracted, +0.206 after the ECO
+     - 0
+     - +0.124 (ff) after the ECO
+     - 0
+     - 0 after ten passes and after every ECO route
+     - 44%, 2,876,826 um2
+     - ``release-6.rst``
+   * - release-6, framing
+     - release-5's build to the detailed route, ECO ``2dda7ae``, ``bf5542d``, ``3ba92e2``, sign-off ``5c2b290``
+     - ECO, final stages, GDS, views
+     - -0.649 extracted, -0.068 after the ECO
+     - -0.068
+     - +0.145 (ff) after the ECO
+     - 0
+     - 0 after every ECO route
+     - 45%, 2,925,895 um2
+     - ``release-6.rst``
 
 WNS and TNS are at ``ss_100C_1v60`` with 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, with ideal clocks before the tree and propagated ones after, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns unless a corner is named.
 Sign-off rows also time ``tt_025C_1v80``.

@@ -1,29 +1,29 @@
 name,figure,value
 yamdrok_bicm-base,bench_cycles_per_cell,3.37
-yamdrok_bicm-base,cell_area_um2,715611
+yamdrok_bicm-base,cell_area_um2,722992
 yamdrok_bicm-base,core_area_um2,6.50017e+06
 yamdrok_bicm-base,die_area_um2,6.61158e+06
 yamdrok_bicm-base,excepted_endpoints,20
 yamdrok_bicm-base,exceptions,7
-yamdrok_bicm-base,hold_slack_ns,0.072026
+yamdrok_bicm-base,hold_slack_ns,0.135658
 yamdrok_bicm-base,max_delays_ns,6
 yamdrok_bicm-base,period_ns,12.056
-yamdrok_bicm-base,power_mw,159.203
-yamdrok_bicm-base,setup_slack_ns,0.07357
+yamdrok_bicm-base,power_mw,159.473
+yamdrok_bicm-base,setup_slack_ns,0.206313
 yamdrok_bicm-base,synth_cells,45913
 yamdrok_bicm-base,timed_endpoints,54885
-yamdrok_bicm-base,wire_length_um,5.03303e+06
+yamdrok_bicm-base,wire_length_um,5.03207e+06
 yamdrok_bicm-framing,bench_cycles_per_cell,3.551
-yamdrok_bicm-framing,cell_area_um2,768139
+yamdrok_bicm-framing,cell_area_um2,772062
 yamdrok_bicm-framing,core_area_um2,6.50017e+06
 yamdrok_bicm-framing,die_area_um2,6.61158e+06
-yamdrok_bicm-framing,excepted_endpoints,20
+yamdrok_bicm-framing,excepted_endpoints,22
 yamdrok_bicm-framing,exceptions,7
-yamdrok_bicm-framing,hold_slack_ns,0.100213
+yamdrok_bicm-framing,hold_slack_ns,0.138468
 yamdrok_bicm-framing,max_delays_ns,6
 yamdrok_bicm-framing,period_ns,12.056
-yamdrok_bicm-framing,power_mw,166.853
-yamdrok_bicm-framing,setup_slack_ns,-0.614461
+yamdrok_bicm-framing,power_mw,167.002
+yamdrok_bicm-framing,setup_slack_ns,-0.069248
 yamdrok_bicm-framing,synth_cells,49838
-yamdrok_bicm-framing,timed_endpoints,57597
-yamdrok_bicm-framing,wire_length_um,5.40125e+06
+yamdrok_bicm-framing,timed_endpoints,57598
+yamdrok_bicm-framing,wire_length_um,5.40266e+06

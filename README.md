@@ -7,41 +7,50 @@ It ships in two revisions with the same outline and pins: the base takes baseban
 
 ![Routed layout of the base revision](doc/routed.png)
 
-The base revision of release-5 (picture from `flow/gds.py`): met2 in magenta and met3 in cyan over the eight SRAMs, the south row holding the core layer's codeword buffers and both point tables, the north row the enhanced layer's buffers and the interleaver's FIFOs, with the capture-bus channel across the middle.
-`doc/routed_framing.png` shows the framing revision of the same run, with its framers in the reserve at the south-west corner, and `doc/placed.png` the base after detailed placement, with the channel and the reserve hatched.
+The base revision of release-6 (picture from `flow/gds.py`): met2 in magenta and met3 in cyan over the eight SRAMs, the south row holding the core layer's codeword buffers and both point tables, the north row the enhanced layer's buffers and the interleaver's FIFOs, with the capture-bus channel across the middle.
+`doc/routed_framing.png` shows the framing revision of the same run, with its framers in the reserve at the south-west corner, and `doc/placed.png` the base of release-5 after detailed placement, with the channel and the reserve hatched.
 
 ## Status
 
 Neither revision is signed off.
-Release-5 gives SIGNOFF OPEN (26 checks pass; antenna and electrical open) for `yamdrok_bicm-base` and SIGNOFF OPEN (25 checks pass; antenna, slack, clocks and electrical open) for `yamdrok_bicm-framing`; the open items are listed below and in `signoff/pending`.
+Release-6 gives SIGNOFF FAIL for `yamdrok_bicm-base` (26 checks pass; clocks failed on port skew at ss, which no pending row covered when it ran, and electrical is open) and SIGNOFF OPEN for `yamdrok_bicm-framing` (26 checks pass; slack, clocks and electrical open).
+Both revisions now pass the antenna check, and the framing revision's setup miss fell from -0.614 to -0.069 ns.
+The base's port-skew miss comes from the ECO stage's antenna diodes on clock nets; it now has a row in `signoff/pending`, with the other open items listed below.
 
 ## Targets and results
 
 Figures come from runs on this machine with signoff 1.6d.
-"Release-5" is `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of `b954291`, with two restarts that `runs/release-5.rst` records: the base's ECO stage ran on `e1e0570` with `ECO_ANTENNA_ROUNDS=0`, and each revision's sign-off ran as `make VARIANT=... revision-signoff` on `13ecb79`, which adds only the renewed `signoff/pending`.
-"CI run" is `.ci/run` with an empty HOME in a clean clone of `96fc5b4`, which passed in 26 minutes beside release-5's sign-off runs; the commits after it change only documents, the pictures, `runs/signoff.csv` and the ECO stage's retry in `flow/eco.tcl`, which CI does not reach.
+"Release-6" is recorded step by step in `runs/release-6.rst`. It is not one `make signoff` on one commit:
+- the base was built through its detailed route by `make signoff THREADS=7` in a clean clone of `461a867`;
+- the framing revision's stages through its detailed route are release-5's (`b954291`);
+- the ECO stage of both ran in three parts on `2dda7ae`, `bf5542d` and `3ba92e2`, which together are the ECO stage of `3ba92e2`;
+- the final stages, GDS and views followed by make in the same clone;
+- each revision's sign-off ran as `make VARIANT=... revision-signoff SIGNOFF_FLAGS=--record` on `5c2b290`.
+
+"CI run" is `.ci/run` with an empty HOME in a clean clone of `5c2b290`, which passed in 31 minutes beside release-6's sign-off runs. The commits after it change only documents, the pictures, `runs/signoff.csv` and `signoff/pending`'s layout rows, none of which CI reads.
 
 | Target | Goal | Base | Framing | Run |
 |---|---|---|---|---|
-| Bench on RTL | every run passes | 11 of 11 | 12 of 12 | release-5 sign-off |
-| Throughput (`bench_cycles_per_cell`) | 9.0 or fewer | 3.37 (13/15 4096NUC enhanced) | 3.551 (both layers 4096NUC 13/15 CRC-32, 2-byte ALP packets) | release-5 sign-off |
-| Mutants | the sign-off bars | pass, one survivor | pass, two survivors | release-5 sign-off |
-| Coverage (lines, branches) | 90%, 90% | pass | pass | release-5 sign-off |
-| Logic cells after synthesis | planned 42,593 and 46,231 | 42,593 | 46,231 | release-5 |
-| Die area | 6,600,000 to 6,612,000 um2 | 6,611,694 um2 | 6,611,694 um2 | release-5 |
-| Outline and pins of both revisions equal (`[frozen]`) | pass | | pass: outline, pins and pin order equal to the base's final database | release-5 framing sign-off |
-| Global route overflow | 0 | 0 after 17 iterations | 0 after 14 iterations | release-5 |
-| Detailed route | no violation | 0 (5,033,029 um) | 0 (5,411,437 um) | release-5 |
-| Antennas | none | 205 nets over the rule (worst ratio 641.85 against 400); no ECO diodes | 2 nets, both on SRAM inputs on met5 | release-5 sign-off |
-| Setup WNS, ss_100C_1v60 | 0 or better | +0.074 ns | -0.614 ns, 10 endpoints in the LDPC address lookup (TNS -3.166 ns) | release-5 sign-off |
-| Setup WNS, tt and ff | 0 or better | +2.543 ns at tt, +3.521 ns at ff | +2.622 ns at tt, +3.552 ns at ff | release-5 sign-off |
-| Hold WNS | 0 or better | +0.072 ns at ff, +0.140 at tt, +0.307 at ss | +0.100 ns at ff, +0.187 at tt, +0.428 at ss | release-5 sign-off |
-| Slew and capacitance | Liberty's and the SDC's limits | 24 slew pins (worst 2.25 ns) and 2 capacitance pins over at ss; none at tt and ff | 17 slew and 4 capacitance pins over at ss, 4 slew at tt | release-5 sign-off |
-| Clock slew at tt, port skew | 150 ps; sign-off's port window | pass (no clock pin over 150 ps); port skew passes | 226 ps on 1 of 10,529 clock pins; port skew passes | release-5 sign-off |
-| Power and IR drop | at most 3% static drop | pass, 159.2 mW on the bench workload | pass, 166.9 mW |  release-5 sign-off |
-| DRC and LVS | clean | both pass | both pass | release-5 sign-off |
-| Own scripts (scan shift, reset run, reset structure, clock report, floorplan check) | every one passes | all five pass; clk 3.970 to 4.630 ns at ss (skew 0.660 ns, over the plan's 0.5 ns budget), 1.529 to 1.884 ns at ff | all five pass; clk 4.101 to 4.987 ns at ss (skew 0.886 ns), 1.638 to 2.023 ns at ff; 2,781 cells in the reserve | release-5 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: antenna, electrical | SIGNOFF OPEN: antenna, slack, clocks, electrical | release-5 |
+| Bench on RTL | every run passes | 11 of 11 | 12 of 12 | release-6 sign-off |
+| Throughput (`bench_cycles_per_cell`) | 9.0 or fewer | 3.37 (13/15 4096NUC enhanced) | 3.551 (both layers 4096NUC 13/15 CRC-32, 2-byte ALP packets) | release-6 sign-off |
+| Mutants | the sign-off bars | pass, one survivor | pass, two survivors | release-6 sign-off |
+| Coverage (lines, branches) | 90%, 90% | pass | pass | release-6 sign-off |
+| Logic cells after synthesis | planned 42,593 and 46,231 | 42,593 | 46,231 | release-6 |
+| Die area | 6,600,000 to 6,612,000 um2 | 6,611,585 um2 | 6,611,585 um2 | release-6 sign-off |
+| Outline and pins of both revisions equal (`[frozen]`) | pass | | pass: outline, pins and pin order equal to the base's final database | release-6 framing sign-off |
+| Global route overflow | 0 | 0 | 0 | release-6 (framing: release-5's) |
+| Detailed route and every ECO route | no violation | 0 | 0 | release-6 |
+| Antennas | none | pass, 0 nets | pass, 0 nets | release-6 sign-off |
+| Setup WNS, ss_100C_1v60 | 0 or better | +0.206 ns | -0.069 ns on 1 endpoint of the LDPC ROM lookup | release-6 sign-off |
+| Setup WNS, tt and ff | 0 or better | +2.491 ns at tt, +3.388 ns at ff | +2.622 ns at tt, +3.551 ns at ff | release-6 sign-off |
+| Hold WNS | 0 or better | +0.136 ns at ff, +0.227 at tt, +0.465 at ss | +0.138 ns at ff, +0.212 at tt, +0.507 at ss | release-6 sign-off |
+| Slew and capacitance | Liberty's and the SDC's limits | 17 slew pins over at ss (worst 1.659 ns), none at tt and ff; no capacitance pin over | 13 slew and 3 capacitance pins over at ss, 2 slew at tt | release-6 sign-off |
+| Clock slew at tt | 150 ps | pass (worst 143 ps) | 225 ps on 1 of 10,529 clock pins | release-6 sign-off |
+| Port skew | sign-off's port window (0.5 ns at ss) | 0.731 ns at ss on 7 of 589 clk port registers (fail); pass at tt and ff | pass (0.442 ns) | release-6 sign-off |
+| Power and IR drop | at most 3% static drop | pass, 159.5 mW on the bench workload | pass, 167.0 mW | release-6 sign-off |
+| DRC and LVS | clean | both pass | both pass | release-6 sign-off |
+| Own scripts (scan shift, reset run, reset structure, clock report, floorplan check) | every one passes | all five pass; clk 3.976 to 5.427 ns at ss (skew 1.451 ns, over the plan's 0.5 ns budget), 1.639 to 2.395 ns at ff | all five pass; clk 4.104 to 4.999 ns at ss (skew 0.895 ns), 1.640 to 2.029 ns at ff | release-6 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: clocks failed, electrical open | SIGNOFF OPEN: slack, clocks, electrical | release-6 |
 
 ## Closed and open
 
@@ -54,21 +63,25 @@ Closed:
 - Both layouts from one floorplan: the framing revision starts from the base's database after pin placement and keeps its outline, macros, grid and pins.
 - The enhanced outer encoder held in its band during placement, which took the base's worst global-route path before repair from -8.519 ns to -0.593 ns (`runs/trial-5.rst`).
 - Extraction with the kit's rules for each corner's process, which reads the same setup slack as sign-off (-1.662 against -1.663 ns on release-4).
-- The clock tree's leaf balance, which took clock-slew misses at tt from 862 pins in release-4 to none in the base and one in the framing revision.
+- The ECO stage on the routed database (`flow/eco.sh`, `flow/eco.tcl`), each step in an openroad session of its own. A route retried in the session that had stopped on DRT-1231 kept every marker; from a new session it routed clean (`runs/eco-2.rst`). The stage runs antenna rounds, slew and capacitance repair on the extracted routes, and up to two rounds of setup and hold repair, each followed by antenna rounds. Every route of release-6's two ECO stages ended with no marker.
+- Antennas: none on either revision at sign-off (release-5: 205 nets on the base, 2 on the framing revision).
+- The base's setup and hold at every corner, and its clock slew. Both revisions' routing, placement, grid, power, IR drop, netlist checks, DRC and LVS.
 - Hand-off views for both revisions (`make handoff`, `make handoff-all`).
-- The base's timing: setup, hold, recovery and removal at every corner, clock slew and port skew pass at sign-off (release-5), as do its routing, placement, grid, power and IR drop, and both revisions' netlist checks and LVS.
 - The frozen check: the framing revision's outline, pins and pin order equal the base's.
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-- Base, antennas: 205 nets break the rule (worst ratio 641.85 against 400). The ECO stage's antenna diodes left 2,772 router markers on release-5's base layout in three tries, although the same stage cleared the framing revision's layout, so the base's final database is its detailed route without diodes. The cause of the markers is not found (`runs/release-5.rst`).
-- Base, slew and capacitance at ss: 24 and 2 pins, none at tt and ff. Only the global-route repair acts on them, since timing repair on the routed database stopped the router with DRT-1231 in every trial (`runs/trial-5.rst`).
-- Framing, setup at ss: -0.614 ns on 10 endpoints of the LDPC address lookup (TNS -3.166 ns), met at tt and ff. The base meets timing on the same lookup, and this is the framing revision's first layout: the cause has not been analysed and no fix has been tried.
-- Framing, clock slew at tt on one clock pin (226 ps), slew and capacitance at ss (17 and 4 pins) and at tt (4 pins), and 2 antenna nets on SRAM inputs after the ECO's three rounds.
-- Base, clk skew on the extracted routes: 0.660 ns at ss (3.970 to 4.630 ns) against the plan's budget of 0.5 ns, and 0.356 ns at ff. Hold and setup pass with it.
+- Base, port skew at ss: 0.731 ns on 7 of 589 clk port registers, against 0.5 ns. Release-5's base passed it. The ECO's antenna rounds put diodes on 22 more clock nets, among them the middle band's trunk, and laid their routes again, so clk skew rose from 0.660 to 1.451 ns at ss. The antenna repair must leave the clock nets alone, or repair them before the tree is balanced; that has not been tried. The row was added after the sign-off run, which therefore reads FAIL.
+- Base, clk skew on the extracted routes: 1.451 ns at ss and 0.756 ns at ff, against the plan's budget of 0.5 ns (release-5: 0.660 and 0.356 ns). Hold and setup pass with it.
+- Base, slew at ss: 17 pins on three nets, up to 1.659 ns against 1.5 ns, none at tt or ff. The ECO's electrical repair judges the nets it leaves alone on placement estimates, which read these detoured nets under its margin.
+- Framing, setup at ss: -0.069 ns on one endpoint of the LDPC ROM lookup (release-5: -0.614 ns on 10), met at tt and ff. Three attempts:
+  - the lookups held together in placement (`runs/trial-7.rst`), which congested their band;
+  - a first round of setup repair on the extracted routes (-0.241 ns);
+  - a second round from those routes (-0.069 ns).
+- Framing, clock slew at tt on one clock pin (225 ps, release-5's tree). Slew and capacitance at ss (13 and 3 pins) and at tt (2 slew pins), for the same cause as the base's slew.
 - Two mutants survive with unfinished proofs, one in each revision's tables (`signoff/pending`); we take both to be equivalent, but have not proven it.
 - The constellation labelling is the plan's own rule, and for 1024NUC and 4096NUC at 16,200 bits the group-wise order is the project's own rule; that A/322 gives none at this length was read from public implementations, not from the standard's text.
-- Release-5 is not one uninterrupted `make signoff` on one commit: the base's ECO stage and both sign-off runs were restarted on later commits that change only `flow/eco.tcl`, `signoff/pending` and documents (`runs/release-5.rst`).
+- Release-6 is not one uninterrupted `make signoff` on one commit (see above and `runs/release-6.rst`).
 - `signoff run --release` was not run, since neither revision passes.
 
 ## Building and testing
@@ -99,7 +112,7 @@ Other targets (`VARIANT=framing` selects the framing revision, in `build/yamdrok
 Every result is rebuilt from committed files.
 A stage is redone when one of its inputs is newer than its database, and every stage reads `flow/settings.tcl`, so a build folder that outlives a change to it is built again from the floorplan.
 
-Tools needed: the sign-off command `signoff` (1.6d), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, GNU patch, Python 3 with NumPy, and the sky130A kit with `sky130_fd_sc_hd` and `sky130_sram_macros` under `$PDK_ROOT`.
+Tools needed: the sign-off command `signoff` (1.6d), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, GNU patch, Tcl (`tclsh`, for the ECO stage's settings), Python 3 with NumPy, and the sky130A kit with `sky130_fd_sc_hd` and `sky130_sram_macros` under `$PDK_ROOT`.
 Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Documents
