@@ -215,12 +215,14 @@ switch $step {
     electrical {
         # SLEW AND CAPACITANCE ON THE EXTRACTED ROUTES
         # Release-5 left 24 slew and 2 capacitance pins over at ss on the base's routes, and 17 and 4 on the
-        # framing revision's, where the estimate at global route had passed them. repair_design reads the
-        # extracted parasitics of the nets it leaves alone and estimates those it changes (EST-0027). Only new
-        # and resized cells move. The incremental global route gives the changed nets their guides.
+        # framing revision's, where the estimate at global route had passed them. Only new and resized cells
+        # move. The incremental global route gives the changed nets their guides.
         # Nets that the repair makes have no extracted parasitics: with placement estimates as the source they are
         # estimated from their own trees. Without it they fell back to wire-load models, and the repair drove
         # 700 um nets with clkbuf_1 (release-5's base: 40 slew and 9 capacitance misses after it, against 20 and 2).
+        # With the estimates as the source, release-6 still left 17 slew pins on the base and 13 on the framing
+        # revision on nets that the repair did not change, although their extracted slew was over the limit. That
+        # it judges those nets on the estimates and not on the SPEF read below is our reading, not checked.
         estimate_parasitics -placement
         read_extracted $env(IN)
         set initial [layout_state]

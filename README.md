@@ -27,7 +27,7 @@ Figures come from runs on this machine with signoff 1.6d.
 - the final stages, GDS and views followed by make in the same clone;
 - each revision's sign-off ran as `make VARIANT=... revision-signoff SIGNOFF_FLAGS=--record` on `5c2b290`.
 
-"CI run" is `.ci/run` with an empty HOME in a clean clone of `5c2b290`, which passed in 31 minutes beside release-6's sign-off runs. The commits after it change only documents, the pictures, `runs/signoff.csv` and `signoff/pending`'s layout rows, none of which CI reads.
+"CI run" is `.ci/run` with an empty HOME in a clean clone of `5c2b290`, which passed in 31 minutes beside release-6's sign-off runs. The commits after it change only documents, the pictures, `runs/signoff.csv`, `signoff/pending`'s layout rows and comments in `flow/eco.tcl`, none of which CI reads.
 
 | Target | Goal | Base | Framing | Run |
 |---|---|---|---|---|
@@ -73,7 +73,7 @@ Open (each sign-off miss has a row in `signoff/pending`):
 
 - Base, port skew at ss: 0.731 ns on 7 of 589 clk port registers, against 0.5 ns. Release-5's base passed it. The ECO's antenna rounds put diodes on 22 more clock nets, among them the middle band's trunk, and laid their routes again, so clk skew rose from 0.660 to 1.451 ns at ss. The antenna repair must leave the clock nets alone, or repair them before the tree is balanced; that has not been tried. The row was added after the sign-off run, which therefore reads FAIL.
 - Base, clk skew on the extracted routes: 1.451 ns at ss and 0.756 ns at ff, against the plan's budget of 0.5 ns (release-5: 0.660 and 0.356 ns). Hold and setup pass with it.
-- Base, slew at ss: 17 pins on three nets, up to 1.659 ns against 1.5 ns, none at tt or ff. The ECO's electrical repair judges the nets it leaves alone on placement estimates, which read these detoured nets under its margin.
+- Base, slew at ss: 17 pins on three nets, up to 1.659 ns against 1.5 ns, none at tt or ff. The ECO's electrical repair left these nets unchanged; our reading, not checked, is that it judges them on placement estimates, which read these detoured nets under its margin.
 - Framing, setup at ss: -0.069 ns on one endpoint of the LDPC ROM lookup (release-5: -0.614 ns on 10), met at tt and ff. Three attempts:
   - the lookups held together in placement (`runs/trial-7.rst`), which congested their band;
   - a first round of setup repair on the extracted routes (-0.241 ns);
