@@ -4,10 +4,11 @@
 # without an access point (DRT-1231) leaves the router unfit for another route in that session, so every
 # route, and every retry, starts a new one.
 #
-# Steps: the figures before; antenna rounds, each a repair and a route, until none is left or
-# eco_antenna_rounds have run; electrical repair on the extracted routes and its route (eco_electrical_repair),
-# and up to eco_timing_rounds of setup and hold repair and its route (eco_timing_repair), each followed by
-# antenna rounds again; the figures after. IN and OUT are the stage's databases.
+# Steps: the figures before; antenna rounds, each a repair and a route, until none is left on signal nets or
+# eco_antenna_rounds have run; electrical repair on the extracted routes and its route (eco_electrical_repair);
+# the drivers of nets still over a slew or capacitance limit on the extracted routes, and their route; up to
+# eco_timing_rounds of setup and hold repair and its route (eco_timing_repair); each repair followed by antenna
+# rounds again; the figures after. IN and OUT are the stage's databases.
 set -euo pipefail
 
 setting() {
@@ -79,6 +80,15 @@ if [ "$electrical" = 1 ]; then
     [ "$status" = "route 0" ] || { echo "eco.sh: electrical: status $status" >&2; exit 1; }
     current=$(route route_electrical "$work/electrical.odb")
     antennas $next_round
+fi
+# Drivers of nets still over a slew or capacitance limit on their extracted routes (ECO_DRIVER_REPAIR=0 skips).
+if [ "${ECO_DRIVER_REPAIR:-1}" = 1 ]; then
+    status=$(step drivers "$current" "$work/drivers.odb")
+    case $status in
+        "route 0") current=$(route route_drivers "$work/drivers.odb"); antennas $next_round ;;
+        "clean 0") ;;
+        *) echo "eco.sh: drivers: status $status" >&2; exit 1 ;;
+    esac
 fi
 # Timing rounds end early once one finds nothing to repair.
 if [ "$timing" = 1 ]; then

@@ -9,6 +9,8 @@ set ::clock_tree_built 1
 read_constraints $env(SDC)
 
 set started [clock seconds]
+# Setup slack that the timing rounds aim for on their estimate, above zero (see the timing step).
+set eco_setup_margin 0.1
 set block [ord::get_db_block]
 set reports $env(REPORTS)
 set step $env(ECO_STEP)
@@ -181,6 +183,103 @@ proc stopped_nets {log} {
     return [list [expr {[llength $pins] / 2}] [lindex $pins 1] [lsort -unique $nets]]
 }
 
+# The clock network: the nets from the clock ports through buffers, inverters and clock gates to the clock
+# pins, found by tracing the database.
+proc clock_nets {} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    set queue {}
+    foreach port {clk ctrl_clk} {
+        lappend queue [[$block findBTerm $port] getNet]
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $found [$net getName]]} {
+            continue
+        }
+        dict set found [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || ([$master isSequential] && ![string match *dlclkp* [$master getName]])} {
+                continue
+            }
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# Runs a command with the named nets marked special, which the antenna checker and its repair pass over.
+proc with_nets_special {nets command} {
+    set marked {}
+    foreach net $nets {
+        if {![$net isSpecial]} {
+            $net setSpecial
+            lappend marked $net
+        }
+    }
+    catch {uplevel 1 $command} result options
+    foreach net $marked {
+        $net clearSpecial
+    }
+    return -options $options $result
+}
+
+# The database's instance terminal for a pin name that the timer prints, whose brackets may or may not be
+# escaped there, or NULL for a port.
+proc printed_iterm {pin} {
+    set slash [string last / $pin]
+    if {$slash < 0} {
+        return NULL
+    }
+    set block [ord::get_db_block]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "the timer names $pin, which is not in the database"
+    }
+    return [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+}
+
+# The strongest master of a cell's family that is stronger than its own, up to a drive of 16 for buffers and
+# inverters and 8 for the rest, or "" if none is.
+proc stronger_master {master} {
+    if {![regexp {^(.*)_(\d+)$} [$master getName] -> family drive]} {
+        return ""
+    }
+    set best ""
+    set best_drive $drive
+    set limit [expr {[regexp {__(buf|inv|clkbuf|clkinv)$} $family] ? 16 : 8}]
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {[string first ${family}_ $name] != 0} {
+                continue
+            }
+            set size [string range $name [string length ${family}_] end]
+            if {![string is digit -strict $size] || $size <= $best_drive || $size > $limit
+                    || ![llength [get_lib_cells -quiet */$name]]
+                    || [llength [lmap pattern $::env(DONT_USE) {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+                continue
+            }
+            set best $candidate
+            set best_drive $size
+        }
+    }
+    return $best
+}
+
 # Legalises the new and resized cells with every other cell locked, and removes the wires of every net whose
 # pins changed or moved, so that the incremental global route gives them guides and the router lays them anew.
 proc settle {initial what} {
@@ -242,7 +341,8 @@ switch $step {
         # then kept its markers (see route below). Setup passes are bounded. The nets that the repair makes are
         # estimated from placement, as in the electrical repair. The estimate and the routes that follow differ:
         # on release-6's framing revision the first round's repair ended at +0.007 ns on its estimate and the
-        # routes read -0.241 ns, so further rounds start from the routes (eco_timing_rounds).
+        # routes read -0.241 ns, so further rounds start from the routes (eco_timing_rounds). The second round
+        # took it to -0.068 ns on its routes, so the repair aims eco_setup_margin above zero on its estimate.
         estimate_parasitics -placement
         read_extracted $env(IN)
         # A round with no setup or hold miss at any corner, shift paths included, changes nothing.
@@ -260,10 +360,104 @@ switch $step {
         }
         set initial [layout_state]
         global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
-        repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $repair_setup_passes -verbose
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $repair_setup_passes -verbose
         repair_timing -hold -hold_margin $repair_hold_margin -verbose
         set_case_analysis 0 [get_ports scan_en]
         settle $initial "timing repair"
+        global_route -end_incremental -congestion_iterations $repair_route_iterations -allow_congestion
+        note "[hand_on_congested_guides] congested guides handed on"
+        write_db $env(OUT)
+        status route
+    }
+    drivers {
+        # SLEW AND CAPACITANCE BY THEIR DRIVERS, JUDGED ON THE EXTRACTED ROUTES ALONE
+        # Release-6 left 17 slew pins over at ss on three nets of the base and 13 slew and 3 capacitance pins on
+        # the framing revision's, on nets that the electrical repair had not changed. In this step no estimate is
+        # made, so every net is judged on its extracted parasitics, at every corner. The driver of each net with
+        # a pin over a limit takes the strongest master of its family (stronger_master); one that has no
+        # stronger master, such as a macro's output, gets a buf_8 at its pin that takes over the net's loads.
+        # Clock nets are left to the tree. Only the resized and new cells move.
+        read_extracted $env(IN)
+        set clocks [dict create]
+        foreach net [clock_nets] {
+            dict set clocks [$net getName] 1
+        }
+        set drivers [dict create]
+        set skipped {}
+        foreach corner $::corners {
+            foreach check {max_slew max_capacitance} {
+                tee -quiet -variable text [list report_check_types -$check -violators -scenes $corner]
+                foreach line [split $text \n] {
+                    if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin]} {
+                        continue
+                    }
+                    set iterm [printed_iterm $pin]
+                    if {$iterm eq "NULL"} {
+                        lappend skipped "$pin (port)"
+                        continue
+                    }
+                    set net [$iterm getNet]
+                    if {[dict exists $clocks [$net getName]]} {
+                        lappend skipped "$pin (clock net)"
+                        continue
+                    }
+                    set driver ""
+                    foreach candidate [$net getITerms] {
+                        if {[$candidate isOutputSignal]} {
+                            set driver $candidate
+                        }
+                    }
+                    if {$driver eq ""} {
+                        lappend skipped "$pin (net driven by a port)"
+                        continue
+                    }
+                    dict lappend drivers [$net getName] "$corner $check $pin"
+                    dict set driver_of [$net getName] $driver
+                }
+            }
+        }
+        set file [open $reports/eco_drivers.txt w]
+        foreach line [lsort -unique $skipped] {
+            puts $file "left: $line"
+        }
+        if {![dict size $drivers]} {
+            close $file
+            note "driver repair: no net over a limit but [llength [lsort -unique $skipped]] pins on clock nets and ports"
+            status clean
+            exit
+        }
+        set initial [layout_state]
+        global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
+        set resized 0
+        set buffered 0
+        dict for {name misses} $drivers {
+            set driver [dict get $driver_of $name]
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            set stronger [stronger_master $master]
+            if {$stronger ne "" && ![$master isBlock]} {
+                replace_cell [$inst getName] [$stronger getName]
+                if {[[$inst getMaster] getName] ne [$stronger getName]} {
+                    error "replace_cell left [$inst getName] a [[$inst getMaster] getName]"
+                }
+                puts $file "$name: [$inst getName] [$master getName] to [$stronger getName]; [lsort -unique $misses]"
+                incr resized
+            } else {
+                set box [$driver getBBox]
+                set dbu [$block getDbUnitsPerMicron]
+                insert_buffer -net $name -buffer_cell sky130_fd_sc_hd__buf_8 \
+                    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+                    -buffer_name eco_drive_$buffered -net_name eco_drive_$buffered
+                puts $file "$name: buf_8 eco_drive_${buffered}* after [$inst getName] ([$master getName]);\
+                    [lsort -unique $misses]"
+                incr buffered
+            }
+        }
+        close $file
+        note "driver repair: [dict size $drivers] nets over a limit at some corner, $resized drivers resized,\
+            $buffered buffered, [llength [lsort -unique $skipped]] pins left (clock nets and ports)"
+        settle $initial "driver repair"
         global_route -end_incremental -congestion_iterations $repair_route_iterations -allow_congestion
         note "[hand_on_congested_guides] congested guides handed on"
         write_db $env(OUT)
@@ -276,20 +470,28 @@ switch $step {
         # so repair and route alternate. Round 0 judges what the detailed route left. ECO_ANTENNA_ROUNDS in the
         # environment overrides eco_antenna_rounds for one build (flow/eco.sh).
         # The driver numbers the rounds and gives the last one that may repair (LAST_ROUND).
+        # The clock network is left out of the repair: release-6's rounds put diodes on 22 more clock nets of
+        # the base, among them the middle band's trunk, and laid their routes again, and clk skew rose from
+        # 0.660 to 1.451 ns at ss. Its nets over the rule are counted apart and stay in the total.
         set round $env(ROUND)
+        set clocks [clock_nets]
         set violations [antenna_nets $reports/eco_antennas_$round.txt]
-        note "round $round: antenna nets $violations"
+        set signal [with_nets_special $clocks {antenna_nets $reports/eco_antennas_${round}_signal.txt}]
+        note "round $round: antenna nets $violations, [expr {$violations - $signal}] of them on the clock network\
+            ([llength $clocks] nets)"
         if {$violations == 0} {
             status clean
             exit
         }
-        if {$round >= $env(LAST_ROUND)} {
+        if {$signal == 0 || $round >= $env(LAST_ROUND)} {
             status left
             exit
         }
         set state [layout_state]
-        with_cells_locked {} {
-            with_hard_reserve {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30}
+        with_nets_special $clocks {
+            with_cells_locked {} {
+                with_hard_reserve {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30}
+            }
         }
         global_connect
         lassign [layout_changes $state] counts touched
