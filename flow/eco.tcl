@@ -242,9 +242,13 @@ proc printed_iterm {pin} {
     }
     set block [ord::get_db_block]
     set name [string range $pin 0 [expr {$slash - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $name]]
+    set plain [string map {\\ ""} $name]
+    set inst NULL
+    foreach candidate [list $name $plain [string map {[ \\[ ] \\]} $plain]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+            break
+        }
     }
     if {$inst eq "NULL"} {
         error "the timer names $pin, which is not in the database"
