@@ -11,6 +11,8 @@ read_constraints $env(SDC)
 set started [clock seconds]
 # Setup slack that the timing rounds aim for on their estimate, above zero (see the timing step).
 set eco_setup_margin 0.1
+# Antenna ratio margin, in percent of each limit, of the antenna repair and of the clock diodes.
+set antenna_margin 30
 set block [ord::get_db_block]
 set reports $env(REPORTS)
 set step $env(ECO_STEP)
@@ -217,20 +219,36 @@ proc clock_nets {} {
     return [dict values $found]
 }
 
-# Runs a command with the named nets marked special, which the antenna checker and its repair pass over.
-proc with_nets_special {nets command} {
-    set marked {}
-    foreach net $nets {
-        if {![$net isSpecial]} {
-            $net setSpecial
-            lappend marked $net
+# Clock pins of an antenna report whose ratio on some layer exceeds the share of its limit that the margin (in
+# percent) leaves, as {net pin} pairs. A report of check_antennas -verbose lists every pin of its net; a plain
+# one only the pins over the rule, which margin 0 selects.
+proc clock_antenna_pins {report {margin 0}} {
+    set clocks [dict create]
+    foreach net [clock_nets] {
+        dict set clocks [$net getName] 1
+    }
+    set file [open $report]
+    set pairs [dict create]
+    set net ""
+    set ratio ""
+    foreach line [split [read $file] \n] {
+        if {[regexp {^Net: (\S+)} $line -> net] || [regexp {^  Pin:\s+(\S+)} $line -> pin]} {
+            continue
+        }
+        if {[regexp {Partial area ratio:\s+(\S+)} $line -> ratio]} {
+            continue
+        }
+        if {[regexp {^\s*Required ratio:\s+(\S+)} $line -> required] && $ratio ne "" && $required > 0
+                && [dict exists $clocks $net]
+                && ($ratio > $required * (1 - $margin / 100.0) || [string match *VIOLATED* $line])} {
+            dict set pairs [list $net $pin] 1
+        }
+        if {[regexp {Cumulative} $line]} {
+            set ratio ""
         }
     }
-    catch {uplevel 1 $command} result options
-    foreach net $marked {
-        $net clearSpecial
-    }
-    return -options $options $result
+    close $file
+    return [dict keys $pairs]
 }
 
 # The database's instance terminal for a pin name that the timer prints, whose brackets may or may not be
@@ -467,6 +485,60 @@ switch $step {
         write_db $env(OUT)
         status route
     }
+    clock_diodes {
+        # ANTENNA DIODES ON THE CLOCK NETWORK, BEFORE ANY OTHER CHANGE
+        # After the detailed route, 16 clock nets of release-6's layout of the base and 13 of the framing
+        # revision's break the side-area rule on met3, among them the middle band's trunk. repair_antennas
+        # removes a repaired net's wires and the router lays it again, which on release-6's base took clk skew
+        # from 0.660 to 1.451 ns at ss. Here each clock pin within antenna_margin of a rule gets a diode beside
+        # its cell, joined to its net, before any other change; the antenna rounds, which judge with the same
+        # margin, then pass over the clock nets. The incremental global route removes the wires of a net whose
+        # pins changed (seen on release-7's base), so these clock nets are laid again once, here. Only the
+        # diodes move in legalisation.
+        set pairs {}
+        set file [open $reports/eco_clock_antennas.txt w]
+        foreach net [clock_nets] {
+            set report [file dirname $env(STATUS)]/clock_antenna.txt
+            check_antennas -verbose -net [$net getName] -report_file $report
+            set near [clock_antenna_pins $report $antenna_margin]
+            if {[llength $near]} {
+                puts $file [join $near \n]
+                lappend pairs {*}$near
+            }
+            file delete $report
+        }
+        close $file
+        set pairs [lsort -unique $pairs]
+        if {![llength $pairs]} {
+            note "clock diodes: no clock pin within the margin of an antenna rule"
+            status clean
+            exit
+        }
+        global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
+        set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+        set added {}
+        set nets [dict create]
+        foreach pair $pairs {
+            lassign $pair net_name pin
+            set iterm [printed_iterm $pin]
+            set inst [$iterm getInst]
+            set name eco_clock_diode_[llength $added]
+            set new [odb::dbInst_create $block $diode $name]
+            lassign [$inst getLocation] x y
+            $new setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+            $new setPlacementStatus PLACED
+            [$new findITerm DIODE] connect [$block findNet $net_name]
+            lappend added $name
+            dict set nets $net_name 1
+        }
+        with_cells_locked [lsort $added] legalize
+        global_connect
+        global_route -end_incremental -congestion_iterations $repair_route_iterations -allow_congestion
+        note "clock diodes: [llength $added] diodes on [dict size $nets] clock nets;\
+            [hand_on_congested_guides] congested guides handed on"
+        write_db $env(OUT)
+        status route
+    }
     antenna {
         # ANTENNAS
         # Every cell but the new diodes is locked while the repair places them. Repair removes the wires of the
@@ -474,28 +546,26 @@ switch $step {
         # so repair and route alternate. Round 0 judges what the detailed route left. ECO_ANTENNA_ROUNDS in the
         # environment overrides eco_antenna_rounds for one build (flow/eco.sh).
         # The driver numbers the rounds and gives the last one that may repair (LAST_ROUND).
-        # The clock network is left out of the repair: release-6's rounds put diodes on 22 more clock nets of
-        # the base, among them the middle band's trunk, and laid their routes again, and clk skew rose from
-        # 0.660 to 1.451 ns at ss. Its nets over the rule are counted apart and stay in the total.
+        # The clock nets come first, in the clock_diodes step, which leaves every clock pin under the repair's
+        # margin, so that this repair, which judges with the same margin, passes over them: release-6's rounds
+        # put diodes on 22 more clock nets of the base, among them the middle band's trunk, and laid their routes
+        # again, and clk skew rose from 0.660 to 1.451 ns at ss. (Marking the clock nets special for the repair
+        # stopped it with a segmentation fault in the global router.) Clock nets over the rule are counted apart.
         set round $env(ROUND)
-        set clocks [clock_nets]
         set violations [antenna_nets $reports/eco_antennas_$round.txt]
-        set signal [with_nets_special $clocks {antenna_nets $reports/eco_antennas_${round}_signal.txt}]
-        note "round $round: antenna nets $violations, [expr {$violations - $signal}] of them on the clock network\
-            ([llength $clocks] nets)"
+        set clock_violations [llength [clock_antenna_pins $reports/eco_antennas_$round.txt]]
+        note "round $round: antenna nets $violations, clock pins over the rule $clock_violations"
         if {$violations == 0} {
             status clean
             exit
         }
-        if {$signal == 0 || $round >= $env(LAST_ROUND)} {
+        if {$round >= $env(LAST_ROUND)} {
             status left
             exit
         }
         set state [layout_state]
-        with_nets_special $clocks {
-            with_cells_locked {} {
-                with_hard_reserve {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30}
-            }
+        with_cells_locked {} {
+            with_hard_reserve {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $antenna_margin}
         }
         global_connect
         lassign [layout_changes $state] counts touched
@@ -510,9 +580,19 @@ switch $step {
         # nets that no repair touched. Routed again in the same session after that, it kept every marker of the
         # stopped pass: release-5's base kept 2,772 through ten passes, while the same layout with the stopped
         # net cleared routed clean from a new session. So the stopped nets lose their wires here, the database is
-        # written, and the driver routes it again in a new session, a bounded number of times.
+        # written, and the driver routes it again in a new session, a bounded number of times. The same pins
+        # stop every route of a stage (three reset pins on release-6's base, each costing a retry of 8 minutes),
+        # so the nets that stopped an earlier route of the stage lose their wires before each route (the file
+        # STOPPED, which the driver keeps).
         set name $env(ROUTE_NAME)
         set report $reports/eco_$name
+        set earlier {}
+        if {[file exists $env(STOPPED)]} {
+            set file [open $env(STOPPED)]
+            set earlier [lsort -unique [split [string trim [read $file]] \n]]
+            close $file
+        }
+        set cleared [destroy_wires $earlier]
         set unrouted 0
         foreach net [$block getNets] {
             incr unrouted [expr {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getTermCount] > 1}]
@@ -524,6 +604,9 @@ switch $step {
             if {!$count} {
                 error $message
             }
+            set file [open $env(STOPPED) a]
+            puts $file [join $nets \n]
+            close $file
             note [format "%s: DRT-1231 on %d pins, first %s, after %d s; %d nets lose their wires" $name \
                 $count $first [expr {[clock seconds] - $begun}] [destroy_wires $nets]]
             write_db $env(OUT)
@@ -533,7 +616,8 @@ switch $step {
         set file [open $report.rpt]
         set markers [regexp -all -line {^violation type} [read $file]]
         close $file
-        note [format "%s: %d nets routed anew, %d markers, %d s" $name $unrouted $markers \
+        note [format "%s: %d nets routed anew (%d that stopped an earlier route), %d markers, %d s" $name \
+            $unrouted $cleared $markers \
             [expr {[clock seconds] - $begun}]]
         write_db $env(OUT)
         status routed $markers

@@ -136,7 +136,7 @@ set repair_route_iterations 10   ;# congestion iterations of each incremental ro
 set extraction_rules [dict create \
     slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
     fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
-set eco_electrical_repair 1 ;# slew and capacitance on the extracted routes, see flow/eco.tcl
+set eco_electrical_repair 0 ;# repair_design on the extracted routes, see flow/eco.tcl; the driver step serves instead
 set eco_timing_repair 1     ;# setup and hold on the extracted routes after the electrical repair, see flow/eco.tcl
 set eco_timing_rounds 2     ;# each from the routes of the one before, ending early once nothing misses
 set eco_antenna_rounds 5    ;# antenna repairs, each followed by a detailed route; release-5's framing had 2 left after 3
