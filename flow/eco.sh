@@ -4,12 +4,11 @@
 # without an access point (DRT-1231) leaves the router unfit for another route in that session, so every
 # route, and every retry, starts a new one.
 #
-# Steps: the figures before; diodes at the clock pins within the antenna margin of a rule, and their route;
-# antenna rounds, each a repair and a route, until none is left or eco_antenna_rounds have run; electrical
-# repair on the extracted routes and its route (eco_electrical_repair); the drivers of nets still over a slew or
-# capacitance limit on the extracted routes, and their route; up to eco_timing_rounds of setup and hold repair
-# and its route (eco_timing_repair); each repair followed by antenna rounds again; clock diodes again where a
-# route brought a clock pin within the margin; the figures after. IN and OUT are the stage's databases.
+# Steps: the figures before; antenna rounds, each a repair and a route, until none is left or eco_antenna_rounds
+# have run; electrical repair on the extracted routes and its route (eco_electrical_repair); the drivers of nets
+# still over a slew or capacitance limit on the extracted routes, and their route; up to eco_timing_rounds of
+# setup and hold repair and its route (eco_timing_repair); each repair followed by antenna rounds again; the
+# figures after. IN and OUT are the stage's databases.
 set -euo pipefail
 
 setting() {
@@ -71,21 +70,8 @@ antennas() {
     next_round=$((round + 1))
 }
 
-# Diodes at the clock pins within the antenna margin of a rule (flow/eco.tcl), so that the antenna rounds pass
-# over the clock network.
-clock_diodes() {
-    local status
-    status=$(step clock_diodes "$current" "$work/clock_diodes_$1.odb")
-    case $status in
-        "route 0") current=$(route "route_clock_diodes_$1" "$work/clock_diodes_$1.odb") ;;
-        "clean 0") ;;
-        *) echo "eco.sh: clock diodes $1: status $status" >&2; exit 1 ;;
-    esac
-}
-
 current=$IN
 step before "$current" - >/dev/null
-clock_diodes first
 # Diodes first, so that the repairs see their load; the repairs' new nets then get rounds of their own.
 next_round=0
 antennas 0
@@ -115,8 +101,6 @@ if [ "$timing" = 1 ]; then
         esac
     done
 fi
-# Routes laid again by the repairs' routes can bring a clock net over the rule once more.
-clock_diodes last
 cp "$current" "$OUT"
 step after "$OUT" - >/dev/null
 echo "runtime $(( ($(date +%s) - started) / 60 )) min" >>"$REPORTS/eco_summary.txt"

@@ -11,7 +11,7 @@ read_constraints $env(SDC)
 set started [clock seconds]
 # Setup slack that the timing rounds aim for on their estimate, above zero (see the timing step).
 set eco_setup_margin 0.1
-# Antenna ratio margin, in percent of each limit, of the antenna repair and of the clock diodes.
+# Antenna ratio margin of the antenna repair, in percent of each limit.
 set antenna_margin 30
 set block [ord::get_db_block]
 set reports $env(REPORTS)
@@ -220,8 +220,7 @@ proc clock_nets {} {
 }
 
 # Clock pins of an antenna report whose ratio on some layer exceeds the share of its limit that the margin (in
-# percent) leaves, as {net pin} pairs. A report of check_antennas -verbose lists every pin of its net; a plain
-# one only the pins over the rule, which margin 0 selects.
+# percent) leaves, as {net pin} pairs (a plain report lists only the pins over a rule, which margin 0 selects).
 proc clock_antenna_pins {report {margin 0}} {
     set clocks [dict create]
     foreach net [clock_nets] {
@@ -485,60 +484,6 @@ switch $step {
         write_db $env(OUT)
         status route
     }
-    clock_diodes {
-        # ANTENNA DIODES ON THE CLOCK NETWORK, BEFORE ANY OTHER CHANGE
-        # After the detailed route, 16 clock nets of release-6's layout of the base and 13 of the framing
-        # revision's break the side-area rule on met3, among them the middle band's trunk. repair_antennas
-        # removes a repaired net's wires and the router lays it again, which on release-6's base took clk skew
-        # from 0.660 to 1.451 ns at ss. Here each clock pin within antenna_margin of a rule gets a diode beside
-        # its cell, joined to its net, before any other change; the antenna rounds, which judge with the same
-        # margin, then pass over the clock nets. The incremental global route removes the wires of a net whose
-        # pins changed (seen on release-7's base), so these clock nets are laid again once, here. Only the
-        # diodes move in legalisation.
-        set pairs {}
-        set file [open $reports/eco_clock_antennas.txt w]
-        foreach net [clock_nets] {
-            set report [file dirname $env(STATUS)]/clock_antenna.txt
-            check_antennas -verbose -net [$net getName] -report_file $report
-            set near [clock_antenna_pins $report $antenna_margin]
-            if {[llength $near]} {
-                puts $file [join $near \n]
-                lappend pairs {*}$near
-            }
-            file delete $report
-        }
-        close $file
-        set pairs [lsort -unique $pairs]
-        if {![llength $pairs]} {
-            note "clock diodes: no clock pin within the margin of an antenna rule"
-            status clean
-            exit
-        }
-        global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
-        set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-        set added {}
-        set nets [dict create]
-        foreach pair $pairs {
-            lassign $pair net_name pin
-            set iterm [printed_iterm $pin]
-            set inst [$iterm getInst]
-            set name eco_clock_diode_[llength $added]
-            set new [odb::dbInst_create $block $diode $name]
-            lassign [$inst getLocation] x y
-            $new setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
-            $new setPlacementStatus PLACED
-            [$new findITerm DIODE] connect [$block findNet $net_name]
-            lappend added $name
-            dict set nets $net_name 1
-        }
-        with_cells_locked [lsort $added] legalize
-        global_connect
-        global_route -end_incremental -congestion_iterations $repair_route_iterations -allow_congestion
-        note "clock diodes: [llength $added] diodes on [dict size $nets] clock nets;\
-            [hand_on_congested_guides] congested guides handed on"
-        write_db $env(OUT)
-        status route
-    }
     antenna {
         # ANTENNAS
         # Every cell but the new diodes is locked while the repair places them. Repair removes the wires of the
@@ -546,11 +491,10 @@ switch $step {
         # so repair and route alternate. Round 0 judges what the detailed route left. ECO_ANTENNA_ROUNDS in the
         # environment overrides eco_antenna_rounds for one build (flow/eco.sh).
         # The driver numbers the rounds and gives the last one that may repair (LAST_ROUND).
-        # The clock nets come first, in the clock_diodes step, which leaves every clock pin under the repair's
-        # margin, so that this repair, which judges with the same margin, passes over them: release-6's rounds
-        # put diodes on 22 more clock nets of the base, among them the middle band's trunk, and laid their routes
-        # again, and clk skew rose from 0.660 to 1.451 ns at ss. (Marking the clock nets special for the repair
-        # stopped it with a segmentation fault in the global router.) Clock nets over the rule are counted apart.
+        # The repair also mends clock nets and lays their routes again. Release-7's base read clk skew 1.128 ns
+        # at ss on its detailed route and 1.618 ns once its 16 clock nets over the rule had diodes and new routes
+        # (runs/release-7.rst); marking the clock nets special for the repair stopped it with a segmentation
+        # fault in the global router. Clock pins over the rule are counted apart.
         set round $env(ROUND)
         set violations [antenna_nets $reports/eco_antennas_$round.txt]
         set clock_violations [llength [clock_antenna_pins $reports/eco_antennas_$round.txt]]
