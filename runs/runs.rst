@@ -375,6 +375,26 @@ One row for each run that decided something. Times are wall-clock on 8 threads.
      - 0 after every ECO route
      - 45%, 2,925,895 um2
      - ``release-6.rst``
+   * - release-7, base
+     - ``06776e8`` to the detailed route, ECO ``bb95430``, sign-off ``bb95430``
+     - every stage, GDS, views
+     - -0.157 on the global routes, +0.180 extracted, +0.284 after the ECO
+     - 0
+     - +0.122 (ff) after the ECO
+     - 0
+     - 0 after ten passes and after every ECO route
+     - 44%, 2,873,824 um2
+     - ``release-7.rst``
+   * - release-7, framing
+     - ``06776e8`` to the detailed route, ECO ``bb95430``
+     - every stage, GDS, views; no sign-off
+     - -0.415 on the global routes, -0.649 extracted, -0.100 after the ECO
+     - -0.100
+     - +0.148 (ff) after the ECO
+     - 0
+     - 0 after ten passes and after every ECO route
+     - 45%, 2,923,503 um2
+     - ``release-7.rst``
 
 WNS and TNS are at ``ss_100C_1v60`` with 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, with ideal clocks before the tree and propagated ones after, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns unless a corner is named.
 Sign-off rows also time ``tt_025C_1v80``.
