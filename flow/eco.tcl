@@ -219,9 +219,8 @@ proc clock_nets {} {
     return [dict values $found]
 }
 
-# Clock pins of an antenna report whose ratio on some layer exceeds the share of its limit that the margin (in
-# percent) leaves, as {net pin} pairs (a plain report lists only the pins over a rule, which margin 0 selects).
-proc clock_antenna_pins {report {margin 0}} {
+# Clock pins that an antenna report gives over a rule, as {net pin} pairs.
+proc clock_antenna_pins {report} {
     set clocks [dict create]
     foreach net [clock_nets] {
         dict set clocks [$net getName] 1
@@ -229,21 +228,12 @@ proc clock_antenna_pins {report {margin 0}} {
     set file [open $report]
     set pairs [dict create]
     set net ""
-    set ratio ""
     foreach line [split [read $file] \n] {
         if {[regexp {^Net: (\S+)} $line -> net] || [regexp {^  Pin:\s+(\S+)} $line -> pin]} {
             continue
         }
-        if {[regexp {Partial area ratio:\s+(\S+)} $line -> ratio]} {
-            continue
-        }
-        if {[regexp {^\s*Required ratio:\s+(\S+)} $line -> required] && $ratio ne "" && $required > 0
-                && [dict exists $clocks $net]
-                && ($ratio > $required * (1 - $margin / 100.0) || [string match *VIOLATED* $line])} {
+        if {[string match *VIOLATED* $line] && [dict exists $clocks $net]} {
             dict set pairs [list $net $pin] 1
-        }
-        if {[regexp {Cumulative} $line]} {
-            set ratio ""
         }
     }
     close $file
@@ -341,8 +331,9 @@ switch $step {
         # estimated from their own trees. Without it they fell back to wire-load models, and the repair drove
         # 700 um nets with clkbuf_1 (release-5's base: 40 slew and 9 capacitance misses after it, against 20 and 2).
         # With the estimates as the source, release-6 still left 17 slew pins on the base and 13 on the framing
-        # revision on nets that the repair did not change, although their extracted slew was over the limit. That
-        # it judges those nets on the estimates and not on the SPEF read below is our reading, not checked.
+        # revision on nets that the repair did not change, although their extracted slew was over the limit. It
+        # is not the estimates: on release-7's base the repair left the same 26 of 49 slew misses with the SPEF
+        # alone (runs/release-7.rst). The driver step below mends those nets; eco_electrical_repair is off.
         estimate_parasitics -placement
         read_extracted $env(IN)
         set initial [layout_state]
@@ -363,7 +354,8 @@ switch $step {
         # estimated from placement, as in the electrical repair. The estimate and the routes that follow differ:
         # on release-6's framing revision the first round's repair ended at +0.007 ns on its estimate and the
         # routes read -0.241 ns, so further rounds start from the routes (eco_timing_rounds). The second round
-        # took it to -0.068 ns on its routes, so the repair aims eco_setup_margin above zero on its estimate.
+        # took it to -0.068 ns on its routes, so the repair aims eco_setup_margin above zero on its estimate;
+        # on release-7's framing revision the two rounds with that margin ended at -0.100 ns on their routes.
         estimate_parasitics -placement
         read_extracted $env(IN)
         # A round with no setup or hold miss at any corner, shift paths included, changes nothing.
@@ -524,9 +516,9 @@ switch $step {
         # nets that no repair touched. Routed again in the same session after that, it kept every marker of the
         # stopped pass: release-5's base kept 2,772 through ten passes, while the same layout with the stopped
         # net cleared routed clean from a new session. So the stopped nets lose their wires here, the database is
-        # written, and the driver routes it again in a new session, a bounded number of times. The same pins
-        # stop every route of a stage (three reset pins on release-6's base, each costing a retry of 8 minutes),
-        # so the nets that stopped an earlier route of the stage lose their wires before each route (the file
+        # written, and the driver routes it again in a new session, a bounded number of times. The same reset
+        # pins stopped route after route of a stage (release-7's base: two in its first route, 405 and 457 s a
+        # try), so the nets that stopped an earlier route of the stage lose their wires before each route (the file
         # STOPPED, which the driver keeps).
         set name $env(ROUTE_NAME)
         set report $reports/eco_$name

@@ -89,3 +89,5 @@ Sign-off of the base
 - Own scripts: all five pass. The clock report reads clk 3.975 to 5.425 ns at ss (skew 1.450 ns) and 1.639 to 2.394 ns at ff (0.755 ns), the same as release-6's.
 
 The framing revision's sign-off did not run before this record was written; its last is release-6's.
+
+After the run, the antenna rounds' count of clock pins over the rule lost the margin argument that only the removed clock-diode step used, and ``flow/eco.tcl``'s comments took this record's findings. The count was run once on the base's saved round-0 antenna report, and gave the run's 18 clock pins; no layout ran with it.

@@ -27,7 +27,7 @@ Figures come from runs on this machine with signoff 1.6d.
 
 "Release-6" (framing) is recorded in `runs/release-6.rst`: its stages through the detailed route are release-5's (`b954291`), which release-7's gave again figure for figure, its ECO stage that of `3ba92e2`, and its sign-off ran on `5c2b290`.
 
-"CI run" is `.ci/run` with an empty HOME in a clean clone of `bb95430`, which passed in 44 minutes beside release-7's ECO stages. The commits after it change only documents, the picture, `runs/`, and `signoff/pending`'s layout rows, none of which CI reads.
+"CI run" is `.ci/run` with an empty HOME in a clean clone of `bb95430`, which passed in 44 minutes beside release-7's ECO stages. The commits after it change only documents, the picture, `runs/`, `signoff/pending`'s layout rows, and comments and the clock-pin count of the antenna rounds' summary line in `flow/eco.tcl`, none of which CI reads; that last change ran once, on a saved antenna report of release-7's base (18 clock pins, as in the run), not in a layout run.
 
 | Target | Goal | Base | Framing | Run |
 |---|---|---|---|---|
