@@ -88,6 +88,19 @@ Sign-off of the base
 - Worst setup +0.221 ns and worst hold +0.135 ns (``runs/signoff.csv``, written by this run).
 - Own scripts: all five pass. The clock report reads clk 3.975 to 5.425 ns at ss (skew 1.450 ns) and 1.639 to 2.394 ns at ff (0.755 ns), the same as release-6's.
 
-The framing revision's sign-off did not run before this record was written; its last is release-6's.
+Sign-off of the framing revision
+--------------------------------
+
+It ran later, as ``make VARIANT=framing revision-signoff THREADS=6 SIGNOFF_FLAGS=--record`` on ``bb95430`` in the same clone, on release-7's framing databases.
+That make ran in dry-run mode (``make -n``, which still runs a recipe that calls make), so the sign-off command ran and wrote ``runs/signoff.csv``, while the own scripts' targets only printed their commands.
+Those scripts then ran by hand on the same databases: ``tests/scan_shift.sh`` (8 chains), ``tests/clock_report.sh`` and ``flow/check_floorplan.tcl`` pass; the reset run and the reset structure check read the RTL, which has not changed since release-6, and their logs from this make read PASS.
+
+SIGNOFF OPEN for ``yamdrok_bicm-framing`` (26 pass, as release-6):
+
+- slack: setup -0.104 ns at ss on one endpoint, ``u_tables.ldpc_lookup_index[2]_reg/Q`` to ``u_tables.u_ldpc_rom.rate13_staged[1]_reg/D``, the same endpoint as release-6's -0.069 ns. Hold passes (+0.139 ns).
+- clocks: clock slew 226.5 ps at tt on ``u_enh.u_ldpc.prefix_carry_reg/CLK``, 1 of 10,529 clock pins (release-6: 225 ps, the same pin). Port skew passes.
+- electrical: 5 slew pins over at ss, worst ``max_length17457/A`` at 1.725 ns and ``u_core.u_ldpc.table_fifo[0][5]_reg/D`` at 1.714 ns, all on ``net17126``, whose driver the driver step took from buf_12 to buf_16; no capacitance pin over and none at tt or ff (release-6: 13 slew and 3 capacitance pins).
+- frozen, antennas (0), DRC, LVS, IR drop, power (166.9 mW), routing and the rest pass.
+- The clock report reads clk 4.103 to 5.011 ns at ss (skew 0.908 ns) and 1.639 to 2.033 ns at ff (0.394 ns).
 
 After the run, the antenna rounds' count of clock pins over the rule lost the margin argument that only the removed clock-diode step used, and ``flow/eco.tcl``'s comments took this record's findings. The count was run once on the base's saved round-0 antenna report, and gave the run's 18 clock pins; no layout ran with it.

@@ -14,16 +14,16 @@ yamdrok_bicm-base,synth_cells,45913
 yamdrok_bicm-base,timed_endpoints,54885
 yamdrok_bicm-base,wire_length_um,5.03115e+06
 yamdrok_bicm-framing,bench_cycles_per_cell,3.551
-yamdrok_bicm-framing,cell_area_um2,772062
+yamdrok_bicm-framing,cell_area_um2,769669
 yamdrok_bicm-framing,core_area_um2,6.50017e+06
 yamdrok_bicm-framing,die_area_um2,6.61158e+06
-yamdrok_bicm-framing,excepted_endpoints,22
+yamdrok_bicm-framing,excepted_endpoints,20
 yamdrok_bicm-framing,exceptions,7
-yamdrok_bicm-framing,hold_slack_ns,0.138468
+yamdrok_bicm-framing,hold_slack_ns,0.13876
 yamdrok_bicm-framing,max_delays_ns,6
 yamdrok_bicm-framing,period_ns,12.056
-yamdrok_bicm-framing,power_mw,167.002
-yamdrok_bicm-framing,setup_slack_ns,-0.069248
+yamdrok_bicm-framing,power_mw,166.948
+yamdrok_bicm-framing,setup_slack_ns,-0.103721
 yamdrok_bicm-framing,synth_cells,49838
-yamdrok_bicm-framing,timed_endpoints,57598
-yamdrok_bicm-framing,wire_length_um,5.40266e+06
+yamdrok_bicm-framing,timed_endpoints,57597
+yamdrok_bicm-framing,wire_length_um,5.40202e+06
