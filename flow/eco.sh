@@ -5,10 +5,10 @@
 # route, and every retry, starts a new one.
 #
 # Steps: the figures before; antenna rounds, each a repair and a route, until none is left or eco_antenna_rounds
-# have run; electrical repair on the extracted routes and its route (eco_electrical_repair); the drivers of nets
-# still over a slew or capacitance limit on the extracted routes, and their route; up to eco_timing_rounds of
-# setup and hold repair and its route (eco_timing_repair); each repair followed by antenna rounds again; the
-# figures after. IN and OUT are the stage's databases.
+# have run; electrical repair on the extracted routes and its route (eco_electrical_repair); up to two passes
+# over the drivers of nets still over a slew or capacitance limit on the extracted routes, each with its route;
+# up to eco_timing_rounds of setup and hold repair and its route (eco_timing_repair); each repair followed by
+# antenna rounds again; the figures after. IN and OUT are the stage's databases.
 set -euo pipefail
 
 setting() {
@@ -82,13 +82,16 @@ if [ "$electrical" = 1 ]; then
     antennas $next_round
 fi
 # Drivers of nets still over a slew or capacitance limit on their extracted routes (ECO_DRIVER_REPAIR=0 skips).
+# A second pass takes what the first one's changes left.
 if [ "${ECO_DRIVER_REPAIR:-1}" = 1 ]; then
-    status=$(step drivers "$current" "$work/drivers.odb")
-    case $status in
-        "route 0") current=$(route route_drivers "$work/drivers.odb"); antennas $next_round ;;
-        "clean 0") ;;
-        *) echo "eco.sh: drivers: status $status" >&2; exit 1 ;;
-    esac
+    for pass in 1 2; do
+        status=$(step drivers "$current" "$work/drivers_$pass.odb")
+        case $status in
+            "route 0") current=$(route "route_drivers_$pass" "$work/drivers_$pass.odb"); antennas $next_round ;;
+            "clean 0") break ;;
+            *) echo "eco.sh: drivers pass $pass: status $status" >&2; exit 1 ;;
+        esac
+    done
 fi
 # Timing rounds end early once one finds nothing to repair.
 if [ "$timing" = 1 ]; then

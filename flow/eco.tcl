@@ -386,16 +386,19 @@ switch $step {
         # SLEW AND CAPACITANCE BY THEIR DRIVERS, JUDGED ON THE EXTRACTED ROUTES ALONE
         # Release-6 left 17 slew pins over at ss on three nets of the base and 13 slew and 3 capacitance pins on
         # the framing revision's, on nets that the electrical repair had not changed. In this step no estimate is
-        # made, so every net is judged on its extracted parasitics, at every corner. The driver of each net with
-        # a pin over a limit takes the strongest master of its family (stronger_master); one that has no
-        # stronger master, such as a macro's output, gets a buf_8 at its pin that takes over the net's loads.
-        # Clock nets are left to the tree. Only the resized and new cells move.
+        # made, so every net is judged on its extracted parasitics, at every corner. A net whose loads are over
+        # a limit while its driver's pin is not gets a repeater for those loads; otherwise the driver takes the
+        # strongest master of its family (stronger_master), and one that has no stronger master, such as a
+        # macro's output, gets a buf_8 at its pin that takes over the net's loads. Clock nets are left to the
+        # tree. Only the resized and new cells move. flow/eco.sh runs the step twice, each with its route.
         read_extracted $env(IN)
         set clocks [dict create]
         foreach net [clock_nets] {
             dict set clocks [$net getName] 1
         }
         set drivers [dict create]
+        set driver_over [dict create]
+        set far_loads [dict create]
         set skipped {}
         foreach corner $::corners {
             foreach check {max_slew max_capacitance} {
@@ -426,6 +429,11 @@ switch $step {
                     }
                     dict lappend drivers [$net getName] "$corner $check $pin"
                     dict set driver_of [$net getName] $driver
+                    if {$iterm eq $driver} {
+                        dict set driver_over [$net getName] 1
+                    } elseif {![dict exists $far_loads [$net getName]] || $iterm ni [dict get $far_loads [$net getName]]} {
+                        dict lappend far_loads [$net getName] $iterm
+                    }
                 }
             }
         }
@@ -443,12 +451,34 @@ switch $step {
         global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
         set resized 0
         set buffered 0
+        set repeated 0
+        set dbu [$block getDbUnitsPerMicron]
         dict for {name misses} $drivers {
             set driver [dict get $driver_of $name]
             set inst [$driver getInst]
             set master [$inst getMaster]
             set stronger [stronger_master $master]
-            if {$stronger ne "" && ![$master isBlock]} {
+            if {![dict exists $driver_over $name]} {
+                # Only loads are over the limit and the driver's own pin is not: the wire's resistance sets
+                # their slew, which a stronger driver does not mend (release-7's net10845 kept 1.53 ns at
+                # ss after its driver was taken to buf_16). A repeater at the centre of those loads takes them.
+                set loads [dict get $far_loads $name]
+                set x 0.0
+                set y 0.0
+                foreach iterm $loads {
+                    set box [[$iterm getInst] getBBox]
+                    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                }
+                set x [expr {$x / [llength $loads]}]
+                set y [expr {$y / [llength $loads]}]
+                set pins [lmap iterm $loads {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+                insert_buffer -net $name -load_pins $pins -buffer_cell sky130_fd_sc_hd__buf_8 -location [list $x $y] \
+                    -buffer_name eco_repeat_$repeated -net_name eco_repeat_$repeated
+                puts $file [format "%s: buf_8 eco_repeat_%d* at (%.1f, %.1f) takes %d loads from %s (%s); %s" $name \
+                    $repeated $x $y [llength $loads] [$inst getName] [$master getName] [lsort -unique $misses]]
+                incr repeated
+            } elseif {$stronger ne "" && ![$master isBlock]} {
                 replace_cell [$inst getName] [$stronger getName]
                 if {[[$inst getMaster] getName] ne [$stronger getName]} {
                     error "replace_cell left [$inst getName] a [[$inst getMaster] getName]"
@@ -457,7 +487,6 @@ switch $step {
                 incr resized
             } else {
                 set box [$driver getBBox]
-                set dbu [$block getDbUnitsPerMicron]
                 insert_buffer -net $name -buffer_cell sky130_fd_sc_hd__buf_8 \
                     -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
@@ -469,7 +498,7 @@ switch $step {
         }
         close $file
         note "driver repair: [dict size $drivers] nets over a limit at some corner, $resized drivers resized,\
-            $buffered buffered, [llength [lsort -unique $skipped]] pins left (clock nets and ports)"
+            $buffered buffered, $repeated given a repeater, [llength [lsort -unique $skipped]] pins left (clock nets and ports)"
         settle $initial "driver repair"
         global_route -end_incremental -congestion_iterations $repair_route_iterations -allow_congestion
         note "[hand_on_congested_guides] congested guides handed on"

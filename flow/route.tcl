@@ -57,6 +57,27 @@ if {$env(ROUTE_STEP) eq "global"} {
     legalize
     global_route -end_incremental -congestion_iterations $repair_route_iterations -allow_congestion
 
+    # GLOBAL ROUTE AGAIN
+    # The incremental route after the repair also rips up and reroutes nets that it did not change, clock nets
+    # among them. On release-7's base it took clknet_5_1_0_clk_band_middle, a branch of the middle band's tree
+    # with eleven pins in 330 by 200 um, from 1,118 um of route to 3,188 um in a loop round the die's west
+    # edge, and clk skew on the global routes from 0.516 ns to 0.813 ns; the detailed route kept the loop, and
+    # sign-off read 1.450 ns. A full route of the repaired netlist gave the branch 1,049 um and the skew 0.518
+    # ns, with no overflow (runs/release-8.rst). The clock nets keep the layers set above.
+    tee -variable routing [list global_route -congestion_iterations 60 \
+        -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose]
+    if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $routing -> overflow]} {
+        error "no congestion report in the global router's output"
+    }
+    puts $summary "overflow after the second route $overflow"
+    if {$overflow > 0} {
+        error "the second global route leaves $overflow overflow, see $reports/congestion.rpt"
+    }
+    set out [open $reports/groute_usage.txt a]
+    puts $out "\nafter the repair, routed again:"
+    puts $out [string range $routing [string last "congestion report" $routing] end]
+    close $out
+
     # ANTENNAS
     with_hard_reserve {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30}
     check_placement -verbose
@@ -70,6 +91,11 @@ if {$env(ROUTE_STEP) eq "global"} {
     estimate_parasitics -global_routing
     puts $summary "after repair"
     timing_summary $summary
+    # Late arrivals at the slow corner on the global routes, to judge the tree before the detailed route.
+    source flow/clock_arrival.tcl
+    foreach clock {clk ctrl_clk} {
+        puts $summary [::clock_arrival::summary $clock late]
+    }
     close $summary
     tee -append -file $reports/groute_summary.txt report_design_area
     report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/groute_setup.txt
