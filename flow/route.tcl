@@ -57,13 +57,20 @@ if {$env(ROUTE_STEP) eq "global"} {
     legalize
     global_route -end_incremental -congestion_iterations $repair_route_iterations -allow_congestion
 
+    # ANTENNAS
+    with_hard_reserve {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30}
+    check_placement -verbose
+    global_connect
+
     # GLOBAL ROUTE AGAIN
-    # The incremental route after the repair also rips up and reroutes nets that it did not change, clock nets
-    # among them. On release-7's base it took clknet_5_1_0_clk_band_middle, a branch of the middle band's tree
-    # with eleven pins in 330 by 200 um, from 1,118 um of route to 3,188 um in a loop round the die's west
-    # edge, and clk skew on the global routes from 0.516 ns to 0.813 ns; the detailed route kept the loop, and
-    # sign-off read 1.450 ns. A full route of the repaired netlist gave the branch 1,049 um and the skew 0.518
-    # ns, with no overflow (runs/release-8.rst). The clock nets keep the layers set above.
+    # The incremental routes of the repairs also rip up and reroute nets that they did not change, clock nets
+    # among them. On release-7's base the timing repair's took clknet_5_1_0_clk_band_middle, a branch of the
+    # middle band's tree with eleven pins in 330 by 200 um, from 1,118 um of route to 3,188 um in a loop round
+    # the die's west edge, and clk skew on the global routes from 0.516 ns to 0.813 ns; the detailed route kept
+    # the loop, and sign-off read 1.450 ns. A full route of the repaired netlist gave the branch 1,049 um and
+    # the skew 0.518 ns with no overflow, but the antenna repair's incremental route after it laid the loop
+    # again (3,278 um, 1.156 ns). So the design is routed once more, in full, after both repairs, and the antenna
+    # check reads these routes (runs/release-8.rst). The clock nets keep the layers set above.
     tee -variable routing [list global_route -congestion_iterations 60 \
         -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose]
     if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $routing -> overflow]} {
@@ -78,10 +85,6 @@ if {$env(ROUTE_STEP) eq "global"} {
     puts $out [string range $routing [string last "congestion report" $routing] end]
     close $out
 
-    # ANTENNAS
-    with_hard_reserve {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30}
-    check_placement -verbose
-    global_connect
     check_antennas -report_file $reports/groute_antennas.txt
 
     puts $summary "[hand_on_congested_guides] congested guides handed on"
