@@ -119,13 +119,16 @@ foreach inst [$block getInsts] {
         lappend leaves $inst
     }
 }
-proc join_nearest_leaf {iterm} {
+proc join_nearest_leaf {iterm {candidates ""}} {
     global leaves dbu
+    if {$candidates eq ""} {
+        set candidates $leaves
+    }
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
-    foreach inst $leaves {
+    foreach inst $candidates {
         set box [$inst getBBox]
         set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -160,6 +163,34 @@ foreach inst [$block getInsts] {
 }
 foreach iterm $branch_registers {
     join_nearest_leaf $iterm
+}
+
+# The same holds below each clock gate, whose tree is its own: a register on a branch of a gate's tree joins
+# the nearest leaf of that tree, so that it stays behind its gate. On release-7's framing revision
+# u_enh.u_ldpc.prefix_carry_reg hung on a branch that also drove eleven leaf buffers over 500 um, and read
+# 226.5 ps of clock slew at tt against 150.
+foreach gated [lrange $tree_nets [llength $band_nets] end] {
+    set gate_leaves {}
+    set gate_branches {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp {^clkbuf_leaf_\d+_(.*)$} $name -> root] && $root eq $gated} {
+            lappend gate_leaves $inst
+        } elseif {[string match clkbuf_* $name] && [string range $name end-[string length $gated] end] eq "_$gated"} {
+            lappend gate_branches $inst
+        }
+    }
+    if {![llength $gate_leaves]} {
+        continue
+    }
+    foreach inst $gate_branches {
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm getIoType] eq "INPUT" && [$master isSequential] && ![$master isBlock] && ![string match *dlclkp* [$master getName]]} {
+                join_nearest_leaf $iterm $gate_leaves
+            }
+        }
+    }
 }
 
 # ROOT BUFFERS
