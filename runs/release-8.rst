@@ -37,11 +37,47 @@ So the loop comes from the incremental route after the repair, which also rips u
 The global router's result also depends on the thread count (1,573 against 1,118 um for this net from the same database), so runs are compared at the flow's 7 threads.
 The tree stage's balance was not the cause: on a clean route the tree's skew stays near the 0.451 ns of its estimate.
 
-The change
-----------
+The changes, and what they did to the antennas
+----------------------------------------------
 
-``flow/route.tcl`` routes the whole design globally once more after the repair's incremental route, and stops on any overflow, before the antenna repair.
+A first change (``56c8508``) routed the design in full after the repair's incremental route and before the antenna repair.
+Its global-route stage on the base gave clk skew 1.156 ns on the global routes (4.037 to 5.193 ns): the antenna repair's incremental route had laid the loop again (3,278 um), as the 7-thread trial above also showed once it reached its antenna step.
+The run was stopped in its detailed route.
+
+The second (``36443e0``) routed in full after both repairs, and the antenna check read that route.
 The stage's summary now also gives the clock arrivals on the global routes.
+Run as ``make VARIANT=base THREADS=7 backend handoff`` in release-7's clone, from release-7's ``4_2_cts.odb``:
+
+- global routes: no overflow after either full route; setup -0.167 ns at ss, hold +0.142 ns at ff; clk 4.132 to 4.658 ns at ss (skew 0.527 ns), ``clknet_5_1_0_clk_band_middle`` 1,097 um;
+- detailed route: no violation, in 35 minutes;
+- extracted with the kit's maximum rules, clk reads 3.970 to 4.660 ns at ss (mean 4.238, skew 0.690 ns), against 3.974 to 5.102 ns (skew 1.128 ns) at the same point of release-7. The latest register is 0.42 ns from the mean.
+
+But the antenna repair's diodes sat on routes that the full route then replaced: 754 nets broke the antenna rule after the detailed route (release-7: 194), 44 clock pins among them, and the ECO's first antenna round put 4,460 diodes on them and touched 1,332 nets.
+That round's route laid the 1,333 nets anew with no marker in 947 s (one DRT-1231 stop, cleared by the stage), and its database, extracted the same way, reads clk 3.934 to 4.609 ns at ss (mean 4.216, skew 0.674 ns): the ECO's incremental route gave the clock nets their diodes without a loop.
+Round 1 then found 86 nets (5 clock pins) over the rule.
+The stage was still running when this record was written; nothing after round 1 is recorded here.
+
+The framing revision
+--------------------
+
+Release-7's framing revision read 226.5 ps of clock slew at tt on ``u_enh.u_ldpc.prefix_carry_reg/CLK``, a register on ``clknet_1_1__leaf_u_enh.u_ldpc.ring_clk``, a branch of the LDPC ring's gated tree that also drove eleven leaf buffers over 497 um of half-perimeter (973 um of global route).
+The tree stage already moved registers from branches of the bands' trees to their nearest leaf; from ``9d4e622`` it does the same below each clock gate, choosing among that gate's leaves so that the register stays behind its gate.
+Release-7's base has no such register on any tree, so its tree is unchanged.
+
+The framing revision ran ``make VARIANT=framing THREADS=7 route`` on ``9d4e622`` in a clone whose build held release-7's databases through the scan stage, with the clone's files given an earlier time so that make kept those stages:
+
+- tree stage: ``u_enh.u_ldpc.prefix_carry_reg/CLK`` joined ``clkbuf_leaf_8_u_enh.u_ldpc.ring_clk``, 107 um away; clk skew 0.531 ns on the estimate after repair;
+- global routes: no overflow; setup -0.242 ns (TNS -0.784) at ss, hold +0.047 ns at ff; clk 4.360 to 5.193 ns at ss (skew 0.833 ns), the latest register on a leaf of 25 registers spread over 313 um in x in the north band (release-7's framing revision read 0.908 ns at sign-off, within the port window).
+
+The run was stopped in its detailed route to free the cores for the base, so the clock slew on its routes was not measured.
+
+Two trials not taken
+--------------------
+
+Both ran the stages' scripts from the working tree in scratch sessions, with the flow's environment and 7 threads, from release-7's ``4_1_scan.odb``; neither was committed.
+
+- Clock diodes in the tree stage, after the leaf hook-up and before the balance, at every buffer, inverter and gate input of a clock net spanning more than 250 um (714 diodes on 166 nets; 1,788 when the registers of long leaves were included, which took the estimated skew from 0.452 to 0.534 ns), with the antenna repair moved after the full route. On the global routes 2 nets broke the antenna rule, but clk skew was 0.827 ns (4.215 to 5.042 ns): ``clknet_5_1_0_clk_band_middle`` carried the loop again (1.05 ns across that net). Not taken.
+- The same, with the clock nets allowed every layer from met1 in the global route: see below if it finished.
 
 The driver step of the ECO
 --------------------------

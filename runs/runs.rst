@@ -386,8 +386,8 @@ One row for each run that decided something. Times are wall-clock on 8 threads.
      - 44%, 2,873,824 um2
      - ``release-7.rst``
    * - release-7, framing
-     - ``06776e8`` to the detailed route, ECO ``bb95430``
-     - every stage, GDS, views; no sign-off
+     - ``06776e8`` to the detailed route, ECO ``bb95430``, sign-off ``bb95430``
+     - every stage, GDS, views; sign-off -0.104, SIGNOFF OPEN
      - -0.415 on the global routes, -0.649 extracted, -0.100 after the ECO
      - -0.100
      - +0.148 (ff) after the ECO
@@ -395,6 +395,46 @@ One row for each run that decided something. Times are wall-clock on 8 threads.
      - 0 after ten passes and after every ECO route
      - 45%, 2,923,503 um2
      - ``release-7.rst``
+   * - release-8 trial, base
+     - ``56c8508`` from release-7's tree
+     - global route; stopped in the detailed route (clk skew 1.156 ns on the global routes)
+     - -0.169 on the global routes
+     - -0.169
+     - -0.145 (ff) on the global routes
+     - 0
+     - 
+     - 44%, 2,868,494 um2
+     - ``release-8.rst``
+   * - release-8, base
+     - ``36443e0`` from release-7's tree (its tree is the same on ``9d4e622``)
+     - detailed route, ECO's first antenna round; clk skew 0.690 ns extracted, 0.674 after that round
+     - -0.167 on the global routes
+     - -0.167
+     - +0.142 (ff) on the global routes
+     - 0
+     - 0
+     - 44%, 2,868,962 um2
+     - ``release-8.rst``
+   * - release-8, framing
+     - ``9d4e622`` from release-7's scan stage
+     - tree, global route; stopped in the detailed route (clk skew 0.833 ns on the global routes)
+     - -0.242 on the global routes
+     - -0.784
+     - +0.047 (ff) on the global routes
+     - 0
+     - 
+     - 45%, 2,918,111 um2
+     - ``release-8.rst``
+   * - clock-diode trial, base
+     - working tree after ``9d4e622``, not committed
+     - tree, global route (clk skew 0.827 ns on the global routes)
+     - -0.155 on the global routes
+     - -0.155
+     - +0.135 (ff) on the global routes
+     - 0
+     - 
+     - 44%, 2,870,590 um2
+     - ``release-8.rst``
 
 WNS and TNS are at ``ss_100C_1v60`` with 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, with ideal clocks before the tree and propagated ones after, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns unless a corner is named.
 Sign-off rows also time ``tt_025C_1v80``.

@@ -8,49 +8,51 @@ It ships in two revisions with the same outline and pins: the base takes baseban
 ![Routed layout of the base revision](doc/routed.png)
 
 The base revision of release-7 (picture from `flow/gds.py`, run release-7 on `bb95430`): met2 in magenta and met3 in cyan over the eight SRAMs, the south row holding the core layer's codeword buffers and both point tables, the north row the enhanced layer's buffers and the interleaver's FIFOs, with the capture-bus channel across the middle.
-`doc/routed_framing.png` shows the framing revision of release-6, with its framers in the reserve at the south-west corner, and `doc/placed.png` the base of release-5 after detailed placement, with the channel and the reserve hatched.
+`doc/routed_framing.png` shows the framing revision of release-7 (run release-7 on `bb95430`), with its framers in the reserve at the south-west corner, and `doc/placed.png` the base of release-5 after detailed placement, with the channel and the reserve hatched.
 
 ## Status
 
 Neither revision is signed off.
 Release-7 gives SIGNOFF OPEN for `yamdrok_bicm-base`: 26 checks pass, and clocks and electrical are open, each with a row in `signoff/pending`.
-Its slew misses fell from 17 pins to 2 (1.530 ns against 1.5 ns at ss, on one net), and its port-skew miss (0.731 ns at ss, against 0.5 ns) is now traced to one late branch of the clock tree that the detailed route already leaves.
-The framing revision's last sign-off is release-6's, SIGNOFF OPEN with slack, clocks and electrical open; release-7's framing layout did not reach its sign-off in this run.
+Its slew misses fell from 17 pins to 2 (1.530 ns against 1.5 ns at ss, on one net), and its port-skew miss (0.731 ns at ss, against 0.5 ns) comes from one branch of the clock tree that the global-route stage's incremental route laid in a loop round the die's west edge (`runs/release-8.rst`).
+Release-7 gives SIGNOFF OPEN for `yamdrok_bicm-framing` too: 26 checks pass, and slack (-0.104 ns on one endpoint), clocks (one clock pin at 226.5 ps at tt) and electrical (5 slew pins on one net) are open.
+Release-8's flow routes the design in full after the global-route stage's repairs: on the base, clk skew on the extracted detailed routes fell from 1.128 ns to 0.690 ns at ss, and to 0.674 ns after the ECO's first antenna round. Its ECO stage had not ended, and no release-8 layout has reached sign-off; the figures below are release-7's.
 
 ## Targets and results
 
 Figures come from runs on this machine with signoff 1.6d.
-"Release-7" (base) is recorded step by step in `runs/release-7.rst`. It is not one `make signoff` on one commit:
+"Release-7" is recorded step by step in `runs/release-7.rst`. It is not one `make signoff` on one commit:
 - every stage of both revisions through the detailed route ran as `make signoff THREADS=7` in a clean clone of `06776e8`;
 - the ECO stage ran on `bb95430` (after two earlier attempts on the same routed databases, recorded there), then the final stages, GDS and views by make in the same clone;
-- the base's sign-off ran as `make VARIANT=base revision-signoff SIGNOFF_FLAGS=--record` on `bb95430`.
+- the base's sign-off ran as `make VARIANT=base revision-signoff SIGNOFF_FLAGS=--record` on `bb95430`;
+- the framing revision's sign-off ran later on `bb95430` in the same clone, with `--record`, and its own scripts by hand on the same databases (the record says why).
 
-"Release-6" (framing) is recorded in `runs/release-6.rst`: its stages through the detailed route are release-5's (`b954291`), which release-7's gave again figure for figure, its ECO stage that of `3ba92e2`, and its sign-off ran on `5c2b290`.
+"Release-8" is the flow after release-7's findings (`runs/release-8.rst`): the global-route stage routes in full after its repairs, the ECO's driver step places repeaters, and a register on a branch of a clock gate's tree joins a leaf. On the base it has run through the detailed route and the ECO's first antenna round; it has no sign-off yet.
 
-"CI run" is `.ci/run` with an empty HOME in a clean clone of `bb95430`, which passed in 44 minutes beside release-7's ECO stages. The commits after it change only documents, the picture, `runs/`, `signoff/pending`'s layout rows, and comments and the clock-pin count of the antenna rounds' summary line in `flow/eco.tcl`, none of which CI reads; that last change ran once, on a saved antenna report of release-7's base (18 clock pins, as in the run), not in a layout run.
+"CI run" is `.ci/run` with an empty HOME in a clean clone of `56c8508`, which passed in 41 minutes beside release-8's layout runs. The commits after it change `flow/route.tcl` and `flow/cts.tcl`, which CI does not reach, and documents.
 
 | Target | Goal | Base | Framing | Run |
 |---|---|---|---|---|
-| Bench on RTL | every run passes | pass (bench check, 15 of 15 items) | 12 of 12 | base: release-7 sign-off; framing: release-6 sign-off |
-| Throughput (`bench_cycles_per_cell`) | 9.0 or fewer | 3.37 (13/15 4096NUC enhanced) | 3.551 (both layers 4096NUC 13/15 CRC-32, 2-byte ALP packets) | base: release-7 sign-off; framing: release-6 sign-off |
-| Mutants | the sign-off bars | pass, one survivor | pass, two survivors | base: release-7 sign-off; framing: release-6 sign-off |
-| Coverage (lines, branches) | 90%, 90% | pass | pass | base: release-7 sign-off; framing: release-6 sign-off |
+| Bench on RTL | every run passes | pass (bench check, 15 of 15 items) | pass (bench check, 16 of 16 items) | release-7 sign-offs |
+| Throughput (`bench_cycles_per_cell`) | 9.0 or fewer | 3.37 (13/15 4096NUC enhanced) | 3.551 (both layers 4096NUC 13/15 CRC-32, 2-byte ALP packets) | release-7 sign-offs |
+| Mutants | the sign-off bars | pass, one survivor | pass, two survivors | release-7 sign-offs |
+| Coverage (lines, branches) | 90%, 90% | pass | pass | release-7 sign-offs |
 | Logic cells after synthesis | planned 42,593 and 46,231 | 42,593 | 46,231 | release-6 (the RTL and synthesis are unchanged since) |
-| Die area | 6,600,000 to 6,612,000 um2 | 6,611,585 um2 | 6,611,585 um2 | base: release-7 sign-off; framing: release-6 sign-off |
-| Outline and pins of both revisions equal (`[frozen]`) | pass | | pass: outline, pins and pin order equal to the base's final database | release-6 framing sign-off |
+| Die area | 6,600,000 to 6,612,000 um2 | 6,611,585 um2 | 6,611,585 um2 | release-7 sign-offs |
+| Outline and pins of both revisions equal (`[frozen]`) | pass | | pass: outline, pins and pin order equal to the base's final database | release-7 framing sign-off |
 | Global route overflow | 0 | 0 | 0 | release-7 |
 | Detailed route and every ECO route | no violation | 0 | 0 | release-7 |
-| Antennas | none | pass, 0 nets | pass, 0 nets | base: release-7 sign-off; framing: release-6 sign-off (release-7's ECO: 0) |
-| Setup WNS (worst corner, ss_100C_1v60) | 0 or better | +0.221 ns | -0.069 ns on 1 endpoint of the LDPC ROM lookup (release-7's ECO: -0.100 ns on the flow's extraction) | base: release-7 sign-off; framing: release-6 sign-off |
-| Setup WNS, tt and ff | 0 or better | pass | +2.622 ns at tt, +3.551 ns at ff | base: release-7 sign-off; framing: release-6 sign-off |
-| Hold WNS (worst corner) | 0 or better | +0.135 ns | +0.138 ns at ff, +0.212 at tt, +0.507 at ss | base: release-7 sign-off; framing: release-6 sign-off |
-| Slew and capacitance | Liberty's and the SDC's limits | 2 slew pins over at ss on one net (1.530 ns), none at tt and ff; no capacitance pin over | 13 slew and 3 capacitance pins over at ss, 2 slew at tt (release-7's ECO: 5 slew, 0 capacitance at ss on the flow's extraction) | base: release-7 sign-off; framing: release-6 sign-off |
-| Clock slew at tt | 150 ps | pass | 225 ps on 1 of 10,529 clock pins | base: release-7 sign-off; framing: release-6 sign-off |
-| Port skew | sign-off's port window (0.5 ns at ss) | 0.731 ns at ss on 7 of 589 clk port registers (open, pending row) | pass (0.442 ns) | base: release-7 sign-off; framing: release-6 sign-off |
-| Power and IR drop | at most 3% static drop | pass, 159.4 mW on the bench workload | pass, 167.0 mW | base: release-7 sign-off; framing: release-6 sign-off |
-| DRC and LVS | clean | both pass | both pass | base: release-7 sign-off; framing: release-6 sign-off |
-| Own scripts (scan shift, reset run, reset structure, clock report, floorplan check) | every one passes | all five pass; clk 3.975 to 5.425 ns at ss (skew 1.450 ns, over the plan's 0.5 ns budget), 1.639 to 2.394 ns at ff | all five pass; clk 4.104 to 4.999 ns at ss (skew 0.895 ns), 1.640 to 2.029 ns at ff | base: release-7; framing: release-6 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: clocks, electrical | SIGNOFF OPEN: slack, clocks, electrical | base: release-7; framing: release-6 |
+| Antennas | none | pass, 0 nets | pass, 0 nets | release-7 sign-offs |
+| Setup WNS (worst corner, ss_100C_1v60) | 0 or better | +0.221 ns | -0.104 ns on 1 endpoint of the LDPC ROM lookup (release-6: -0.069 ns) | release-7 sign-offs |
+| Setup WNS, tt and ff | 0 or better | pass | pass | release-7 sign-offs |
+| Hold WNS (worst corner) | 0 or better | +0.135 ns | +0.139 ns | release-7 sign-offs |
+| Slew and capacitance | Liberty's and the SDC's limits | 2 slew pins over at ss on one net (1.530 ns), none at tt and ff; no capacitance pin over | 5 slew pins over at ss on one net (worst 1.725 ns), none at tt and ff; no capacitance pin over | release-7 sign-offs |
+| Clock slew at tt | 150 ps | pass | 226.5 ps on 1 of 10,529 clock pins | release-7 sign-offs |
+| Port skew | sign-off's port window (0.5 ns at ss) | 0.731 ns at ss on 7 of 589 clk port registers (open, pending row) | pass | release-7 sign-offs |
+| Power and IR drop | at most 3% static drop | pass, 159.4 mW on the bench workload | pass, 166.9 mW | release-7 sign-offs |
+| DRC and LVS | clean | both pass | both pass | release-7 sign-offs |
+| Own scripts (scan shift, reset run, reset structure, clock report, floorplan check) | every one passes | all five pass; clk 3.975 to 5.425 ns at ss (skew 1.450 ns, over the plan's 0.5 ns budget), 1.639 to 2.394 ns at ff | all five pass; clk 4.103 to 5.011 ns at ss (skew 0.908 ns), 1.639 to 2.033 ns at ff | release-7 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: clocks, electrical | SIGNOFF OPEN: slack, clocks, electrical | release-7 |
 
 Worst setup and hold at sign-off are the figures that `signoff run --record` wrote to `runs/signoff.csv`.
 
@@ -65,25 +67,26 @@ Closed:
 - Both layouts from one floorplan: the framing revision starts from the base's database after pin placement and keeps its outline, macros, grid and pins.
 - The enhanced outer encoder held in its band during placement, which took the base's worst global-route path before repair from -8.519 ns to -0.593 ns (`runs/trial-5.rst`).
 - Extraction with the kit's rules for each corner's process, which reads the same setup slack as sign-off (-1.662 against -1.663 ns on release-4).
-- The ECO stage on the routed database (`flow/eco.sh`, `flow/eco.tcl`), each step in an openroad session of its own. A route retried in the session that had stopped on DRT-1231 kept every marker; from a new session it routed clean (`runs/eco-2.rst`). The stage runs antenna rounds; a driver step that resizes or buffers the driver of each net still over a slew or capacitance limit, judged on the extracted routes alone; and up to two rounds of setup and hold repair, each followed by antenna rounds. The nets that stopped an earlier route of the stage lose their wires before each route: release-7's base stopped twice on DRT-1231 in its first route and never after. Every route of release-7's two ECO stages ended with no marker.
-- Antennas: none on the base at release-7's sign-off and none on the framing revision at release-6's (release-5: 205 nets on the base, 2 on the framing revision).
+- The ECO stage on the routed database (`flow/eco.sh`, `flow/eco.tcl`), each step in an openroad session of its own. A route retried in the session that had stopped on DRT-1231 kept every marker; from a new session it routed clean (`runs/eco-2.rst`). The stage runs antenna rounds; a driver step, run twice, that gives a repeater to the loads of a net whose loads alone are over a slew limit and otherwise resizes or buffers the driver of each net still over a slew or capacitance limit, judged on the extracted routes alone; and up to two rounds of setup and hold repair, each followed by antenna rounds. The nets that stopped an earlier route of the stage lose their wires before each route: release-7's base stopped twice on DRT-1231 in its first route and never after. Every route of release-7's two ECO stages ended with no marker.
+- Antennas: none on either revision at release-7's sign-offs (release-5: 205 nets on the base, 2 on the framing revision).
 - The base's setup and hold at every corner, its capacitance and its clock slew. Both revisions' routing, placement, grid, power, IR drop, netlist checks, DRC and LVS.
 - Hand-off views for both revisions (`make handoff`, `make handoff-all`).
 - The frozen check: the framing revision's outline, pins and pin order equal the base's.
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-- Base, port skew at ss: 0.731 ns on 7 of 589 clk port registers, against 0.5 ns, in release-6 and release-7 alike. The detailed route already leaves the clock late on one branch of the middle band's tree (clk 3.974 to 5.102 ns at ss there, skew 1.128 ns), and every register later than the mean by 0.5 ns hangs below it, the port registers among them. Three attempts in the ECO stage did not mend it: the antenna repair also routes the clock nets again (release-6, 1.451 ns of skew); marking the clock nets special stopped that repair with a segmentation fault; diodes at the clock pins before any other change took skew to 1.618 ns (`runs/release-7.rst`). The fix belongs in the tree stage, which balances on placement estimates.
-- Base, clk skew on the extracted routes: 1.450 ns at ss and 0.755 ns at ff (release-7, the same as release-6's 1.451 and 0.756) against the plan's budget of 0.5 ns (release-5: 0.660 and 0.356 ns). Hold and setup pass with it.
-- Base, slew at ss: 2 pins on one net, 1.530 ns against 1.5 ns, none at tt or ff (release-6: 17 pins on three nets). The driver step took the net's driver to buf_16; the net needs a repeater. The earlier reading, that the electrical repair judged these nets on placement estimates, was wrong: on the SPEF alone it left the same 26 of 49 misses (`runs/release-7.rst`).
-- Framing, setup at ss: -0.069 ns on one endpoint of the LDPC ROM lookup (release-5: -0.614 ns on 10), met at tt and ff. Three attempts:
+- Base, port skew at ss: 0.731 ns on 7 of 589 clk port registers, against 0.5 ns, in release-6 and release-7 alike. Every register later than the mean by 0.5 ns hangs below one branch of the middle band's tree, whose net `clknet_5_1_0_clk_band_middle` (eleven pins within 330 by 200 um) the global-route stage's incremental route, after its timing repair, laid in a loop of 3,188 um round the die's west edge. Three attempts in the ECO stage had not mended it (`runs/release-7.rst`). Release-8's global-route stage routes the design in full after its repairs: on the base the loop is gone and clk reads 3.970 to 4.660 ns at ss on the extracted detailed routes (skew 0.690 ns, latest register 0.42 ns from the mean), 0.674 ns after the ECO's first antenna round (`runs/release-8.rst`). Its sign-off has not run.
+- Base, clk skew on the extracted routes: 1.450 ns at ss and 0.755 ns at ff at release-7's sign-off, against the plan's budget of 0.5 ns; release-8 reads 0.674 ns at ss so far, still over that budget.
+- Base, slew at ss: 2 pins on one net, 1.530 ns against 1.5 ns, none at tt or ff (release-6: 17 pins on three nets). The net's driver was already buf_16 while its loads were over: the ECO's driver step now puts a repeater at such loads, which on release-7's routed base left no net over a limit on the flow's extraction (`runs/release-8.rst`); no sign-off has run with it.
+- Framing, setup at ss: -0.104 ns on one endpoint of the LDPC ROM lookup at release-7 (release-6: -0.069 ns; release-5: -0.614 ns on 10), met at tt and ff. Three attempts:
   - the lookups held together in placement (`runs/trial-7.rst`), which congested their band;
-  - a first round of setup repair on the extracted routes (-0.241 ns);
-  - a second round from those routes (-0.069 ns).
-- Framing, clock slew at tt on one clock pin (225 ps, release-5's tree). Slew and capacitance at ss (13 and 3 pins) and at tt (2 slew pins), for the same cause as the base's slew.
+  - setup repair on the extracted routes, one round and then two (-0.241 ns, -0.069 ns);
+  - two rounds aiming 0.1 ns above zero (release-7, -0.104 ns at sign-off).
+- Framing, clock slew at tt on one clock pin (226.5 ps at release-7): `u_enh.u_ldpc.prefix_carry_reg` hung on a branch of the LDPC ring's gated tree that also drives eleven leaf buffers. The tree stage now moves such a register to the nearest leaf of its gate's tree (release-8's tree stage on the framing revision put it on a leaf 107 um away); no framing layout has been routed in detail with it.
+- Framing, slew at ss: 5 pins on one net at release-7 (worst 1.725 ns), whose loads are over while its buf_16 driver is not; the driver step's repeater is meant for this case and has not run on the framing revision.
 - Two mutants survive with unfinished proofs, one in each revision's tables (`signoff/pending`); we take both to be equivalent, but have not proven it.
 - The constellation labelling is the plan's own rule, and for 1024NUC and 4096NUC at 16,200 bits the group-wise order is the project's own rule; that A/322 gives none at this length was read from public implementations, not from the standard's text.
-- Neither release-6 nor release-7 is one uninterrupted `make signoff` on one commit (see above, `runs/release-6.rst` and `runs/release-7.rst`). Release-7's framing layout ran its ECO stage but not its sign-off before this record was written.
+- Neither release-7 nor release-8 is one uninterrupted `make signoff` on one commit (see above, `runs/release-7.rst` and `runs/release-8.rst`). A full `make signoff` of both revisions takes longer than one working session here (about two hours to the detailed route and two to three for the ECO stage).
 - `signoff run --release` was not run, since neither revision passes.
 
 ## Building and testing
