@@ -54,8 +54,8 @@ Run as ``make VARIANT=base THREADS=7 backend handoff`` in release-7's clone, fro
 
 But the antenna repair's diodes sat on routes that the full route then replaced: 754 nets broke the antenna rule after the detailed route (release-7: 194), 44 clock pins among them, and the ECO's first antenna round put 4,460 diodes on them and touched 1,332 nets.
 That round's route laid the 1,333 nets anew with no marker in 947 s (one DRT-1231 stop, cleared by the stage), and its database, extracted the same way, reads clk 3.934 to 4.609 ns at ss (mean 4.216, skew 0.674 ns): the ECO's incremental route gave the clock nets their diodes without a loop.
-Round 1 then found 86 nets (5 clock pins) over the rule.
-The stage was still running when this record was written; nothing after round 1 is recorded here.
+Round 1 then found 86 nets (5 clock pins) over the rule and put 1,039 diodes on them; its route laid 198 nets anew with no marker in 852 s, and read clk 3.936 to 4.616 ns at ss (skew 0.680 ns, latest register 0.40 ns from the mean). Round 2 found 22 nets (1 clock pin).
+The stage was still running when this record was written; nothing after round 2's repair is recorded here.
 
 The framing revision
 --------------------
@@ -77,7 +77,10 @@ Two trials not taken
 Both ran the stages' scripts from the working tree in scratch sessions, with the flow's environment and 7 threads, from release-7's ``4_1_scan.odb``; neither was committed.
 
 - Clock diodes in the tree stage, after the leaf hook-up and before the balance, at every buffer, inverter and gate input of a clock net spanning more than 250 um (714 diodes on 166 nets; 1,788 when the registers of long leaves were included, which took the estimated skew from 0.452 to 0.534 ns), with the antenna repair moved after the full route. On the global routes 2 nets broke the antenna rule, but clk skew was 0.827 ns (4.215 to 5.042 ns): ``clknet_5_1_0_clk_band_middle`` carried the loop again (1.05 ns across that net). Not taken.
-- The same, with the clock nets allowed every layer from met1 in the global route: see below if it finished.
+- The same, with the clock nets allowed every layer from met1 in the global route: 1 net over the antenna rule on the global routes, clk skew 0.923 ns (4.174 to 5.097 ns), again with 1.08 ns across ``clknet_5_1_0_clk_band_middle``. Not taken.
+
+In both, the antenna repair's incremental route came last, and the branch read late again although its buffer inputs had diodes; in the flow taken, the full route comes last.
+Whether the incremental route rips the branch up for congestion or reroutes it for its own pins was not found.
 
 The driver step of the ECO
 --------------------------
