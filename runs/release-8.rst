@@ -62,7 +62,7 @@ The framing revision
 
 Release-7's framing revision read 226.5 ps of clock slew at tt on ``u_enh.u_ldpc.prefix_carry_reg/CLK``, a register on ``clknet_1_1__leaf_u_enh.u_ldpc.ring_clk``, a branch of the LDPC ring's gated tree that also drove eleven leaf buffers over 497 um of half-perimeter (973 um of global route).
 The tree stage already moved registers from branches of the bands' trees to their nearest leaf; from ``9d4e622`` it does the same below each clock gate, choosing among that gate's leaves so that the register stays behind its gate.
-Release-7's base has no such register on any tree, so its tree is unchanged.
+A query of release-7's base database after the tree stage found no such register on any tree, so the base's tree is unchanged.
 
 The framing revision ran ``make VARIANT=framing THREADS=7 route`` on ``9d4e622`` in a clone whose build held release-7's databases through the scan stage, with the clone's files given an earlier time so that make kept those stages:
 
