@@ -93,7 +93,7 @@ Sign-off of the framing revision
 
 It ran later, as ``make VARIANT=framing revision-signoff THREADS=6 SIGNOFF_FLAGS=--record`` on ``bb95430`` in the same clone, on release-7's framing databases.
 That make ran in dry-run mode (``make -n``, which still runs a recipe that calls make), so the sign-off command ran and wrote ``runs/signoff.csv``, while the own scripts' targets only printed their commands.
-Those scripts then ran by hand on the same databases: ``tests/scan_shift.sh`` (8 chains), ``tests/clock_report.sh`` and ``flow/check_floorplan.tcl`` pass; the reset run and the reset structure check read the RTL, which has not changed since release-6, and their logs from this make read PASS.
+Those scripts then ran by hand on the same databases: ``tests/scan_shift.sh`` (8 chains), ``tests/clock_report.sh`` and ``flow/check_floorplan.tcl`` pass; the reset run and the reset structure check read only the RTL, which has not changed since release-6, and pass by make (``make VARIANT=framing reset-sim reset-tree``) in a clone of ``9d4e622``.
 
 SIGNOFF OPEN for ``yamdrok_bicm-framing`` (26 pass, as release-6):
 
