@@ -55,7 +55,11 @@ Run as ``make VARIANT=base THREADS=7 backend handoff`` in release-7's clone, fro
 But the antenna repair's diodes sat on routes that the full route then replaced: 754 nets broke the antenna rule after the detailed route (release-7: 194), 44 clock pins among them, and the ECO's first antenna round put 4,460 diodes on them and touched 1,332 nets.
 That round's route laid the 1,333 nets anew with no marker in 947 s (one DRT-1231 stop, cleared by the stage), and its database, extracted the same way, reads clk 3.934 to 4.609 ns at ss (mean 4.216, skew 0.674 ns): the ECO's incremental route gave the clock nets their diodes without a loop.
 Round 1 then found 86 nets (5 clock pins) over the rule and put 1,039 diodes on them; its route laid 198 nets anew with no marker in 852 s, and read clk 3.936 to 4.616 ns at ss (skew 0.680 ns, latest register 0.40 ns from the mean). Round 2 found 22 nets (1 clock pin).
-The stage was still running when this record was written; nothing after round 2's repair is recorded here.
+Rounds 2 to 4 left 5, 4 and 4 nets; the fifth and last round left 4 nets over the rule, all into the D pins of capture-stage registers at the east edge (``u_cap.stage_east_q[22]``, ``[55]`` and two more), where the repair found no more room for diodes.
+The driver step then found no net over a slew or capacitance limit at any corner, and the timing round nothing to repair.
+The stage's figures after it, on the flow's extraction: setup +0.273 ns at ss, hold +0.063 ns at ff, no slew, capacitance or fanout pin over; 114,416 instances, 44% (2,883,954 um2); 95 minutes.
+The final stage followed. ``tests/clock_report.sh`` on the final database and its SPEF: clk 3.933 to 4.603 ns at ss (mean 4.212, skew 0.670 ns, latest register 0.39 ns from the mean) and 1.512 to 1.850 ns at ff (0.338 ns); release-7 read 1.450 and 0.755 ns. The skew is still over the plan's 0.5 ns budget.
+The sign-off of this database has not run: the four antenna nets above would keep it open.
 
 The framing revision
 --------------------

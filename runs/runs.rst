@@ -407,13 +407,13 @@ One row for each run that decided something. Times are wall-clock on 8 threads.
      - ``release-8.rst``
    * - release-8, base
      - ``36443e0`` from release-7's tree (its tree is the same on ``9d4e622``)
-     - detailed route, ECO's first antenna round; clk skew 0.690 ns extracted, 0.674 after that round
-     - -0.167 on the global routes
-     - -0.167
-     - +0.142 (ff) on the global routes
+     - every stage, GDS, views; no sign-off; clk skew 0.690 ns extracted, 0.670 on the final database; 4 antenna nets left
+     - -0.167 on the global routes, +0.273 after the ECO
      - 0
+     - +0.063 (ff) after the ECO
      - 0
-     - 44%, 2,868,962 um2
+     - 0 after every ECO route
+     - 44%, 2,883,954 um2
      - ``release-8.rst``
    * - release-8, framing
      - ``9d4e622`` from release-7's scan stage

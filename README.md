@@ -16,7 +16,7 @@ Neither revision is signed off.
 Release-7 gives SIGNOFF OPEN for `yamdrok_bicm-base`: 26 checks pass, and clocks and electrical are open, each with a row in `signoff/pending`.
 Its slew misses fell from 17 pins to 2 (1.530 ns against 1.5 ns at ss, on one net), and its port-skew miss (0.731 ns at ss, against 0.5 ns) comes from one branch of the clock tree that the global-route stage's incremental route laid in a loop round the die's west edge (`runs/release-8.rst`).
 Release-7 gives SIGNOFF OPEN for `yamdrok_bicm-framing` too: 26 checks pass, and slack (-0.104 ns on one endpoint), clocks (one clock pin at 226.5 ps at tt) and electrical (5 slew pins on one net) are open.
-Release-8's flow routes the design in full after the global-route stage's repairs: on the base, clk skew on the extracted detailed routes fell from 1.128 ns to 0.690 ns at ss, and read 0.674 and 0.680 ns after the ECO's first two antenna rounds. Its ECO stage had not ended, and no release-8 layout has reached sign-off; the figures below are release-7's.
+Release-8's flow routes the design in full after the global-route stage's repairs: on the base, clk skew on the extracted detailed routes fell from 1.128 ns to 0.690 ns at ss, and to 0.670 ns on the final database (0.338 ns at ff). Its ECO stage ended with setup +0.273 ns and hold +0.063 ns on the flow's extraction, no slew or capacitance pin over, and 4 nets over the antenna rule after its last round. No release-8 layout has reached sign-off; the figures below are release-7's.
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ Figures come from runs on this machine with signoff 1.6d.
 - the base's sign-off ran as `make VARIANT=base revision-signoff SIGNOFF_FLAGS=--record` on `bb95430`;
 - the framing revision's sign-off ran later on `bb95430` in the same clone, with `--record`, and its own scripts by hand on the same databases (the record says why).
 
-"Release-8" is the flow after release-7's findings (`runs/release-8.rst`): the global-route stage routes in full after its repairs, the ECO's driver step places repeaters, and a register on a branch of a clock gate's tree joins a leaf. On the base it has run through the detailed route and the ECO's first antenna rounds; it has no sign-off yet.
+"Release-8" is the flow after release-7's findings (`runs/release-8.rst`): the global-route stage routes in full after its repairs, the ECO's driver step places repeaters, and a register on a branch of a clock gate's tree joins a leaf. On the base it has run through the final database, GDS and views; it has no sign-off yet.
 
 "CI run" is `.ci/run` with an empty HOME in a clean clone of `56c8508`, which passed in 41 minutes beside release-8's layout runs. The commits after it change `flow/route.tcl` and `flow/cts.tcl`, which CI does not reach, and documents.
 
