@@ -86,7 +86,7 @@ Open (each sign-off miss has a row in `signoff/pending`):
 - Framing, slew at ss: 5 pins on one net at release-7 (worst 1.725 ns), whose loads are over while its buf_16 driver is not; the driver step's repeater is meant for this case and has not run on the framing revision.
 - Two mutants survive with unfinished proofs, one in each revision's tables (`signoff/pending`); we take both to be equivalent, but have not proven it.
 - The constellation labelling is the plan's own rule, and for 1024NUC and 4096NUC at 16,200 bits the group-wise order is the project's own rule; that A/322 gives none at this length was read from public implementations, not from the standard's text.
-- Neither release-7 nor release-8 is one uninterrupted `make signoff` on one commit (see above, `runs/release-7.rst` and `runs/release-8.rst`). A full `make signoff` of both revisions takes longer than one working session here (about two hours to the detailed route and two to three for the ECO stage).
+- Neither release-7 nor release-8 is one uninterrupted `make signoff` on one commit (see above, `runs/release-7.rst` and `runs/release-8.rst`). On this machine a full `make signoff` of both revisions takes about two hours to the detailed route, one and a half to three for the ECO stage, and an hour for each sign-off.
 - `signoff run --release` was not run, since neither revision passes.
 
 ## Building and testing
