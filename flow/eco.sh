@@ -70,6 +70,20 @@ antennas() {
     next_round=$((round + 1))
 }
 
+# Up to the given number of passes of one repair step, each followed by its route and antenna rounds, until
+# a pass finds nothing to repair.
+repairs() {
+    local name=$1 passes=$2 pass status
+    for ((pass = 1; pass <= passes; pass++)); do
+        status=$(step "$name" "$current" "$work/${name}_$pass.odb")
+        case $status in
+            "route 0") current=$(route "route_${name}_$pass" "$work/${name}_$pass.odb"); antennas $next_round ;;
+            "clean 0") break ;;
+            *) echo "eco.sh: $name pass $pass: status $status" >&2; exit 1 ;;
+        esac
+    done
+}
+
 current=$IN
 step before "$current" - >/dev/null
 # Diodes first, so that the repairs see their load; the repairs' new nets then get rounds of their own.
@@ -81,28 +95,14 @@ if [ "$electrical" = 1 ]; then
     current=$(route route_electrical "$work/electrical.odb")
     antennas $next_round
 fi
-# Drivers of nets still over a slew or capacitance limit on their extracted routes (ECO_DRIVER_REPAIR=0 skips).
-# A second pass takes what the first one's changes left.
+# Drivers of nets still over a slew or capacitance limit on their extracted routes (ECO_DRIVER_REPAIR=0 skips),
+# in two passes, the second taking what the first one's changes left; then the timing rounds. Each kind ends
+# early once a pass finds nothing to repair.
 if [ "${ECO_DRIVER_REPAIR:-1}" = 1 ]; then
-    for pass in 1 2; do
-        status=$(step drivers "$current" "$work/drivers_$pass.odb")
-        case $status in
-            "route 0") current=$(route "route_drivers_$pass" "$work/drivers_$pass.odb"); antennas $next_round ;;
-            "clean 0") break ;;
-            *) echo "eco.sh: drivers pass $pass: status $status" >&2; exit 1 ;;
-        esac
-    done
+    repairs drivers 2
 fi
-# Timing rounds end early once one finds nothing to repair.
 if [ "$timing" = 1 ]; then
-    for ((pass = 1; pass <= ${ECO_TIMING_ROUNDS:-$(setting eco_timing_rounds)}; pass++)); do
-        status=$(step timing "$current" "$work/timing_$pass.odb")
-        case $status in
-            "route 0") current=$(route "route_timing_$pass" "$work/timing_$pass.odb"); antennas $next_round ;;
-            "clean 0") break ;;
-            *) echo "eco.sh: timing round $pass: status $status" >&2; exit 1 ;;
-        esac
-    done
+    repairs timing "${ECO_TIMING_ROUNDS:-$(setting eco_timing_rounds)}"
 fi
 cp "$current" "$OUT"
 step after "$OUT" - >/dev/null

@@ -23,19 +23,28 @@ if {$env(ROUTE_STEP) eq "global"} {
     # GLOBAL ROUTE
     # Congestion is judged here, and any overflow stops the stage. On the fixed outline 30 extra iterations
     # took under eight minutes in all and left 25 overflow in one hot spot, so 60 are allowed.
+    # Routes the whole design, adds the router's congestion report to groute_usage.txt under a title, and stops
+    # on any overflow. Returns the overflow.
+    proc route_in_full {title} {
+        global reports
+        tee -variable routing [list global_route -congestion_iterations 60 \
+            -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose]
+        set out [open $reports/groute_usage.txt a]
+        puts $out $title
+        puts $out [string range $routing [string last "congestion report" $routing] end]
+        close $out
+        if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $routing -> overflow]} {
+            error "no congestion report in the global router's output"
+        }
+        puts "$title overflow $overflow"
+        if {$overflow > 0} {
+            error "$title leaves $overflow overflow, see $reports/congestion.rpt"
+        }
+        return $overflow
+    }
     pin_access
-    tee -variable routing [list global_route -congestion_iterations 60 \
-        -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose]
-    set out [open $reports/groute_usage.txt w]
-    puts $out [string range $routing [string last "congestion report" $routing] end]
-    close $out
-    if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $routing -> overflow]} {
-        error "no congestion report in the global router's output"
-    }
-    puts "global route overflow $overflow"
-    if {$overflow > 0} {
-        error "global route leaves $overflow overflow, see $reports/congestion.rpt"
-    }
+    file delete $reports/groute_usage.txt
+    set overflow [route_in_full "global route"]
 
     # TIMING
     # Repair on the global routes in this session, whose routes the incremental route reuses. It is the last
@@ -71,19 +80,10 @@ if {$env(ROUTE_STEP) eq "global"} {
     # the skew 0.518 ns with no overflow, but the antenna repair's incremental route after it laid the loop
     # again (3,278 um, 1.156 ns). So the design is routed once more, in full, after both repairs, and the antenna
     # check reads these routes (runs/release-8.rst). The clock nets keep the layers set above.
-    tee -variable routing [list global_route -congestion_iterations 60 \
-        -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose]
-    if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $routing -> overflow]} {
-        error "no congestion report in the global router's output"
-    }
-    puts $summary "overflow after the second route $overflow"
-    if {$overflow > 0} {
-        error "the second global route leaves $overflow overflow, see $reports/congestion.rpt"
-    }
-    set out [open $reports/groute_usage.txt a]
-    puts $out "\nafter the repair, routed again:"
-    puts $out [string range $routing [string last "congestion report" $routing] end]
-    close $out
+    # Routed in full last, the antenna repair's diodes sit on routes that this route replaces: release-8's base
+    # had 754 nets over the antenna rule after the detailed route, against 194 for release-7, which the ECO's
+    # antenna rounds take.
+    puts $summary "overflow after the second route [route_in_full {after the repairs, global route again}]"
 
     check_antennas -report_file $reports/groute_antennas.txt
 

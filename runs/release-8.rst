@@ -94,3 +94,9 @@ The driver step now gives such a net a repeater (buf_8) at the centre of the loa
 The step runs twice, each pass with its route, so the second pass sees the first one's changes on new extraction.
 Tried on release-7's base ``5_3_eco.odb``: one repeater at (542.8, 666.4) took the two loads; the route laid 2 nets anew with no marker in 922 s; the second pass found no net over a limit at any corner on the flow's extraction.
 The same case stands in release-7's framing revision: ``net17126``'s five loads are over at ss while its buf_16 driver is not.
+
+After the runs
+--------------
+
+``flow/route.tcl``'s two full global routes became one procedure, ``route_in_full``, and ``flow/eco.sh``'s driver passes and timing rounds one function, ``repairs``; the commands, their order and their checks are the same.
+Each was run with stubs in place of the router and the steps (a clean pass ends the passes, two passes at most, an unknown status and any overflow stop), not in a layout run.

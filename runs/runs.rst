@@ -435,6 +435,26 @@ One row for each run that decided something. Times are wall-clock on 8 threads.
      - 
      - 44%, 2,870,590 um2
      - ``release-8.rst``
+   * - clock-diode trial with clock nets on met1 to met5, base
+     - working tree after ``9d4e622``, not committed
+     - tree, global route (clk skew 0.923 ns on the global routes)
+     - -0.138 on the global routes
+     - -0.138
+     - -0.159 (ff) on the global routes
+     - 0
+     - 
+     - 44%, 2,870,367 um2
+     - ``release-8.rst``
+   * - driver-step trial, base
+     - ``56c8508``'s driver step on release-7's ``5_3_eco.odb``
+     - one repeater, its route, a second pass: no net over a slew or capacitance limit
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``release-8.rst``
 
 WNS and TNS are at ``ss_100C_1v60`` with 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, with ideal clocks before the tree and propagated ones after, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns unless a corner is named.
 Sign-off rows also time ``tt_025C_1v80``.
