@@ -219,6 +219,29 @@ proc clock_nets {} {
     return [dict values $found]
 }
 
+# The routing layer above the named one.
+proc next_routing_layer {name} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    return [[[ord::get_db_tech] findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]] getName]
+}
+
+# Nets that an antenna report gives over a rule.
+proc antenna_net_names {report} {
+    set file [open $report]
+    set names {}
+    set net ""
+    foreach line [split [read $file] \n] {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+            continue
+        }
+        if {[string match *VIOLATED* $line]} {
+            lappend names $net
+        }
+    }
+    close $file
+    return [lsort -unique $names]
+}
+
 # Clock pins that an antenna report gives over a rule, as {net pin} pairs.
 proc clock_antenna_pins {report} {
     set clocks [dict create]
@@ -536,6 +559,49 @@ switch $step {
         lassign [layout_changes $state] counts touched
         note "round $round: [dict get $counts added] diodes, [dict get $counts moved] cells moved,\
             [llength $touched] nets touched, [destroy_wires $touched] more of them lose their wires"
+        # A net over the rule after the previous round's diodes and route too gets new global routes from met2 up.
+        # The router lays a net that lost its wires along its old guides, so a net whose guides put a long met1
+        # piece on a gate breaks the rule round after round, whatever diodes it gets: release-8's base kept 4
+        # such nets through rounds 1 to 5, into D pins of the east capture-stage registers, with 530 to 750 um
+        # of met1 guide along the channel at y 941 to 1090 um, which holds no cells, so that met1 is free there.
+        # The diodes beside each register joined the net through met2 and did not count for the piece on the
+        # gate (side-area ratio 2,361 on met1 against 400). The global router, run in full on a routed database,
+        # routes only the nets that have no wires, and writes guides for those alone; an incremental route marked
+        # none of them changed. So once their wires are gone it routes them, with signal layers from met2 up;
+        # the nets that this round's diodes took wires from are among them.
+        set previous $reports/eco_antennas_[expr {$round - 1}].txt
+        if {$round > 0 && [file exists $previous]} {
+            set again {}
+            set now [antenna_net_names $reports/eco_antennas_$round.txt]
+            foreach name [antenna_net_names $previous] {
+                if {$name in $now} {
+                    lappend again $name
+                }
+            }
+            if {[llength $again]} {
+                destroy_wires $again
+                set unwired 0
+                foreach net [$block getNets] {
+                    incr unwired [expr {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getTermCount] > 1}]
+                }
+                set_routing_layers -signal [next_routing_layer $min_routing_layer]-$max_routing_layer \
+                    -clock $min_clock_layer-$max_routing_layer
+                global_route -congestion_iterations $repair_route_iterations -allow_congestion
+                set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+                    -clock $min_clock_layer-$max_routing_layer
+                set low 0
+                foreach name $again {
+                    foreach guide [[$block findNet $name] getGuides] {
+                        incr low [expr {[[$guide getLayer] getName] eq $min_routing_layer
+                            && max([[$guide getBox] dx], [[$guide getBox] dy]) > 20 * [$block getDbUnitsPerMicron]}]
+                    }
+                }
+                note "round $round: [llength $again] nets over the rule in round [expr {$round - 1}] too\
+                    ([join $again {, }]) and $unwired nets without wires get global routes from\
+                    [next_routing_layer $min_routing_layer] up, [hand_on_congested_guides] congested guides handed\
+                    on; $low of their $min_routing_layer guides are over 20 um long"
+            }
+        }
         write_db $env(OUT)
         status route
     }
