@@ -314,6 +314,126 @@ proc stronger_master {master} {
     return $best
 }
 
+# Rebuilds runs of repeaters on the worst path to each endpoint whose setup slack is below the given one. The placement stage's electrical
+# repair lays a net from a weak driver far across the block as a run of small buffers a few tens of um apart:
+# on release-8's framing revision, a222oi_1 _51014_ in u_tables reached its and4 760 um away through 24
+# buffers (clkbuf_1 to buf_2, 26 to 31 um apart, 0.009 pF each), 5.3 ns of the path that missed setup by
+# 0.242 ns on the global routes. The repair spaced them by the capacitance that the first driver may carry
+# (with weak buffers barred it gave the same spacing with buf_6), and the timing repair neither removes nor
+# resizes such a run. A run of at least min_run buffers, each driving only the next, whose ends lie more than
+# 200 um apart is removed, and buf_8 repeaters take its place: one beside the run's driver and one every
+# repeater_spacing um of the run's length, each at the removed buffer nearest that point, which lay on the
+# run's route. Returns the number of runs rebuilt.
+proc rebuild_repeater_chains {slack min_run repeater_spacing} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set rebuilt 0
+    set seen [dict create]
+    set clocks [dict create]
+    foreach net [clock_nets] {
+        dict set clocks [$net getName] 1
+    }
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $slack -sort_by_slack] {
+        # The path lists its pins from the endpoint back.
+        set items {}
+        foreach pin [lreverse [[$path_end path] pins]] {
+            set iterm [printed_iterm [get_full_name $pin]]
+            if {$iterm ne "NULL"} {
+                lappend items $iterm
+            }
+        }
+        # Runs of buffers: pairs of input and output pins on one instance whose output net has one load.
+        set run {}
+        set runs {}
+        for {set i 0} {$i < [llength $items]} {incr i} {
+            set iterm [lindex $items $i]
+            set inst [$iterm getInst]
+            set next [lindex $items [expr {$i + 1}]]
+            set buffer [expr {[$iterm isInputSignal] && $next ne "" && [$next getInst] eq $inst
+                && [regexp {__(buf|clkbuf|dlymetal6s2s|dlymetal6s4s|dlymetal6s6s|clkdlybuf4s\d+|dlygate4sd\d+)_\d+$} \
+                    [[$inst getMaster] getName]]
+                && [llength [lmap load [[$next getNet] getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]] == 1
+                && ![llength [[$next getNet] getBTerms]] && ![dict exists $clocks [[$next getNet] getName]]}]
+            if {$buffer} {
+                lappend run [list [lindex $items [expr {$i - 1}]] $inst [lindex $items [expr {$i + 2}]]]
+                incr i
+                continue
+            }
+            if {[llength $run] >= $min_run} {
+                lappend runs $run
+            }
+            set run {}
+        }
+        foreach run $runs {
+            set driver [lindex $run 0 0]
+            set load [lindex $run end 2]
+            set names [lmap element $run {[lindex $element 1] getName}]
+            if {$driver eq "" || $load eq "" || [dict exists $seen [lindex $names 0]]} {
+                continue
+            }
+            lassign [$driver getAvgXY] - dx dy
+            lassign [$load getAvgXY] - lx ly
+            set span [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]
+            if {$span <= 200} {
+                continue
+            }
+            set places [lmap element $run {[lindex $element 1] getLocation}]
+            foreach name $names {
+                dict set seen $name 1
+            }
+            # Length along the run, from the driver, at each removed buffer.
+            set along {}
+            set total 0.0
+            lassign [list $dx $dy] px py
+            foreach place $places {
+                lassign $place x y
+                set total [expr {$total + (abs($x - $px) + abs($y - $py)) / double($dbu)}]
+                lappend along $total
+                lassign $place px py
+            }
+            set total [expr {$total + (abs($lx - $px) + abs($ly - $py)) / double($dbu)}]
+            set count [expr {max(1, int(ceil($total / $repeater_spacing)))}]
+            set sites {}
+            for {set k 0} {$k < $count} {incr k} {
+                set target [expr {$k * $total / $count}]
+                set best 0
+                for {set j 1} {$j < [llength $along]} {incr j} {
+                    if {abs([lindex $along $j] - $target) < abs([lindex $along $best] - $target)} {
+                        set best $j
+                    }
+                }
+                if {[lsearch -exact $sites $best] < 0} {
+                    lappend sites $best
+                }
+            }
+            set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+            # remove_buffers with no name, or one that matches nothing, removes every buffer, the clock tree's too.
+            if {[llength $names] < $min_run || [llength [lmap name $names {expr {[$block findInst $name] eq "NULL" ? 1 : [continue]}}]]} {
+                error "repeater run after $driver_name: names [join $names { }] do not all name instances"
+            }
+            remove_buffers {*}$names
+            set net [$driver getNet]
+            if {$net eq "NULL" || [$load getNet] ne $net} {
+                error "rebuilding the run after $driver_name: its driver and load are not on one net"
+            }
+            # From the load back to the driver, each new repeater takes every load of the driver's net.
+            foreach j [lreverse $sites] {
+                lassign [lindex $places $j] x y
+                set name eco_chain_${rebuilt}_$j
+                insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_8 \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                    -buffer_name $name -net_name $name
+                set net [$driver getNet]
+            }
+            note [format "repeater run after %s: %d buffers over %.0f um removed, %d buf_8 placed" $driver_name \
+                [llength $names] $total [llength $sites]]
+            incr rebuilt
+        }
+    }
+    return $rebuilt
+}
+
 # Legalises the new and resized cells with every other cell locked, and removes the wires of every net whose
 # pins changed or moved, so that the incremental global route gives them guides and the router lays them anew.
 proc settle {initial what} {
@@ -396,6 +516,9 @@ switch $step {
         }
         set initial [layout_state]
         global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
+        # Runs of small repeaters first, which the repair itself neither removes nor resizes (see the procedure):
+        # on release-8's framing revision one such run was 5.3 ns of the worst path on its global routes.
+        note "timing repair: [rebuild_repeater_chains $eco_setup_margin 4 400] repeater runs rebuilt"
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $repair_setup_passes -verbose
         repair_timing -hold -hold_margin $repair_hold_margin -verbose
         set_case_analysis 0 [get_ports scan_en]
