@@ -455,6 +455,26 @@ One row for each run that decided something. Times are wall-clock on 8 threads.
      - 0
      - 
      - ``release-8.rst``
+   * - antenna-layer trial, base
+     - ``b61efbb``'s antenna round on release-8's ``5_3_eco.odb``, in a scratch session
+     - one round from met2 up and its route: no net over the antenna rule
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``release-9.rst``
+   * - release-9, base
+     - ``e08cebf`` from release-8's detailed route
+     - sign-off: SIGNOFF PASS, every own script passing
+     - +0.145
+     - 0
+     - +0.057 (ff)
+     - 0
+     - 0
+     - 44%, 731,564 um2 of cells (sign-off's figure)
+     - ``release-9.rst``
 
 WNS and TNS are at ``ss_100C_1v60`` with 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, with ideal clocks before the tree and propagated ones after, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns unless a corner is named.
 Sign-off rows also time ``tt_025C_1v80``.

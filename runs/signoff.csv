@@ -1,18 +1,18 @@
 name,figure,value
 yamdrok_bicm-base,bench_cycles_per_cell,3.37
-yamdrok_bicm-base,cell_area_um2,719991
+yamdrok_bicm-base,cell_area_um2,731564
 yamdrok_bicm-base,core_area_um2,6.50017e+06
 yamdrok_bicm-base,die_area_um2,6.61158e+06
 yamdrok_bicm-base,excepted_endpoints,20
 yamdrok_bicm-base,exceptions,7
-yamdrok_bicm-base,hold_slack_ns,0.134951
+yamdrok_bicm-base,hold_slack_ns,0.057453
 yamdrok_bicm-base,max_delays_ns,6
 yamdrok_bicm-base,period_ns,12.056
-yamdrok_bicm-base,power_mw,159.442
-yamdrok_bicm-base,setup_slack_ns,0.221196
+yamdrok_bicm-base,power_mw,159.3
+yamdrok_bicm-base,setup_slack_ns,0.145031
 yamdrok_bicm-base,synth_cells,45913
 yamdrok_bicm-base,timed_endpoints,54885
-yamdrok_bicm-base,wire_length_um,5.03115e+06
+yamdrok_bicm-base,wire_length_um,5.00286e+06
 yamdrok_bicm-framing,bench_cycles_per_cell,3.551
 yamdrok_bicm-framing,cell_area_um2,769669
 yamdrok_bicm-framing,core_area_um2,6.50017e+06

@@ -7,16 +7,15 @@ It ships in two revisions with the same outline and pins: the base takes baseban
 
 ![Routed layout of the base revision](doc/routed.png)
 
-The base revision of release-7 (picture from `flow/gds.py`, run release-7 on `bb95430`): met2 in magenta and met3 in cyan over the eight SRAMs, the south row holding the core layer's codeword buffers and both point tables, the north row the enhanced layer's buffers and the interleaver's FIFOs, with the capture-bus channel across the middle.
+The base revision of release-9 (picture from `flow/gds.py`, run release-9 on `e08cebf`): met2 in magenta and met3 in cyan over the eight SRAMs, the south row holding the core layer's codeword buffers and both point tables, the north row the enhanced layer's buffers and the interleaver's FIFOs, with the capture-bus channel across the middle.
 `doc/routed_framing.png` shows the framing revision of release-7 (run release-7 on `bb95430`), with its framers in the reserve at the south-west corner, and `doc/placed.png` the base of release-5 after detailed placement, with the channel and the reserve hatched.
 
 ## Status
 
-Neither revision is signed off.
-Release-7 gives SIGNOFF OPEN for `yamdrok_bicm-base`: 26 checks pass, and clocks and electrical are open, each with a row in `signoff/pending`.
-Its slew misses fell from 17 pins to 2 (1.530 ns against 1.5 ns at ss, on one net), and its port-skew miss (0.731 ns at ss, against 0.5 ns) comes from one branch of the clock tree that the global-route stage's incremental route laid in a loop round the die's west edge (`runs/release-8.rst`).
-Release-7 gives SIGNOFF OPEN for `yamdrok_bicm-framing` too: 26 checks pass, and slack (-0.104 ns on one endpoint), clocks (one clock pin at 226.5 ps at tt) and electrical (5 slew pins on one net) are open.
-Release-8's flow routes the design in full after the global-route stage's repairs: on the base, clk skew on the extracted detailed routes fell from 1.128 ns to 0.690 ns at ss, and to 0.670 ns on the final database (0.338 ns at ff). Its ECO stage ended with setup +0.273 ns and hold +0.063 ns on the flow's extraction, no slew or capacitance pin over, and 4 nets over the antenna rule after its last round. No release-8 layout has reached sign-off; the figures below are release-7's.
+The base revision is signed off: release-9 gives `SIGNOFF PASS yamdrok_bicm-base` (28 checks pass; lock, frozen, rebuilt, levels, faults and record are not applicable there), and every own script passes (`runs/release-9.rst`).
+Its setup slack is +0.145 ns and its hold slack +0.057 ns at sign-off; port skew 0.387 ns against 0.5 ns; no antenna, slew or capacitance miss.
+The plan's own clock-skew budget (0.5 ns at ss) is still missed: 0.691 ns on the clock report.
+The framing revision is not signed off: release-7 gives SIGNOFF OPEN for `yamdrok_bicm-framing` (26 checks pass; slack, clocks and electrical open), and its release-9 run is recorded in `runs/release-9.rst`.
 
 ## Targets and results
 
@@ -27,32 +26,34 @@ Figures come from runs on this machine with signoff 1.6d.
 - the base's sign-off ran as `make VARIANT=base revision-signoff SIGNOFF_FLAGS=--record` on `bb95430`;
 - the framing revision's sign-off ran later on `bb95430` in the same clone, with `--record`, and its own scripts by hand on the same databases (the record says why).
 
-"Release-8" is the flow after release-7's findings (`runs/release-8.rst`): the global-route stage routes in full after its repairs, the ECO's driver step places repeaters, and a register on a branch of a clock gate's tree joins a leaf. On the base it has run through the final database, GDS and views; it has no sign-off yet.
+"Release-8" is the flow after release-7's findings (`runs/release-8.rst`): the global-route stage routes in full after its repairs, the ECO's driver step places repeaters, and a register on a branch of a clock gate's tree joins a leaf.
+
+"Release-9" (`runs/release-9.rst`) adds two ECO changes: antenna rounds route again from met2 up a net that diodes have not mended, and the timing step rebuilds runs of small repeaters. It is not one `make signoff` on one commit either: each revision's ECO stage and everything after it ran by make on the release-9 commit, from release-8's databases through the detailed route, in the clones that had built them. The base's run: `make VARIANT=base THREADS=7 handoff`, then `make VARIANT=base THREADS=7 revision-signoff SIGNOFF_FLAGS=--record` on `e08cebf`.
 
 "CI run" is `.ci/run` with an empty HOME in a clean clone of `56c8508`, which passed in 41 minutes beside release-8's layout runs. The commits after it change `flow/route.tcl` and `flow/cts.tcl`, which CI does not reach, and documents.
 
-| Target | Goal | Base | Framing | Run |
-|---|---|---|---|---|
-| Bench on RTL | every run passes | pass (bench check, 15 of 15 items) | pass (bench check, 16 of 16 items) | release-7 sign-offs |
-| Throughput (`bench_cycles_per_cell`) | 9.0 or fewer | 3.37 (13/15 4096NUC enhanced) | 3.551 (both layers 4096NUC 13/15 CRC-32, 2-byte ALP packets) | release-7 sign-offs |
-| Mutants | the sign-off bars | pass, one survivor | pass, two survivors | release-7 sign-offs |
-| Coverage (lines, branches) | 90%, 90% | pass | pass | release-7 sign-offs |
-| Logic cells after synthesis | planned 42,593 and 46,231 | 42,593 | 46,231 | release-6 (the RTL and synthesis are unchanged since) |
-| Die area | 6,600,000 to 6,612,000 um2 | 6,611,585 um2 | 6,611,585 um2 | release-7 sign-offs |
-| Outline and pins of both revisions equal (`[frozen]`) | pass | | pass: outline, pins and pin order equal to the base's final database | release-7 framing sign-off |
-| Global route overflow | 0 | 0 | 0 | release-7 |
-| Detailed route and every ECO route | no violation | 0 | 0 | release-7 |
-| Antennas | none | pass, 0 nets | pass, 0 nets | release-7 sign-offs |
-| Setup WNS (worst corner, ss_100C_1v60) | 0 or better | +0.221 ns | -0.104 ns on 1 endpoint of the LDPC ROM lookup (release-6: -0.069 ns) | release-7 sign-offs |
-| Setup WNS, tt and ff | 0 or better | pass | pass | release-7 sign-offs |
-| Hold WNS (worst corner) | 0 or better | +0.135 ns | +0.139 ns | release-7 sign-offs |
-| Slew and capacitance | Liberty's and the SDC's limits | 2 slew pins over at ss on one net (1.530 ns), none at tt and ff; no capacitance pin over | 5 slew pins over at ss on one net (worst 1.725 ns), none at tt and ff; no capacitance pin over | release-7 sign-offs |
-| Clock slew at tt | 150 ps | pass | 226.5 ps on 1 of 10,529 clock pins | release-7 sign-offs |
-| Port skew | sign-off's port window (0.5 ns at ss) | 0.731 ns at ss on 7 of 589 clk port registers (open, pending row) | pass | release-7 sign-offs |
-| Power and IR drop | at most 3% static drop | pass, 159.4 mW on the bench workload | pass, 166.9 mW | release-7 sign-offs |
-| DRC and LVS | clean | both pass | both pass | release-7 sign-offs |
-| Own scripts (scan shift, reset run, reset structure, clock report, floorplan check) | every one passes | all five pass; clk 3.975 to 5.425 ns at ss (skew 1.450 ns, over the plan's 0.5 ns budget), 1.639 to 2.394 ns at ff | all five pass; clk 4.103 to 5.011 ns at ss (skew 0.908 ns), 1.639 to 2.033 ns at ff | release-7 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: clocks, electrical | SIGNOFF OPEN: slack, clocks, electrical | release-7 |
+| Target | Goal | Base: release-9 sign-off (`e08cebf`) | Framing: release-7 sign-off (`bb95430`) |
+|---|---|---|---|
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (28 pass) | SIGNOFF OPEN: slack, clocks, electrical |
+| Bench on RTL | every run passes | pass (15 of 15 items) | pass (16 of 16 items) |
+| Throughput (`bench_cycles_per_cell`) | 9.0 or fewer | 3.37 (13/15 4096NUC enhanced) | 3.551 (both layers 4096NUC 13/15 CRC-32, 2-byte ALP packets) |
+| Mutants | the sign-off bars | pass, one survivor | pass, two survivors |
+| Coverage (lines, branches) | 90%, 90% | pass (97.96%, 97.61%) | pass |
+| Logic cells after synthesis | planned 42,593 and 46,231 | 42,593 | 46,231 |
+| Die area | 6,600,000 to 6,612,000 um2 | 6,611,585 um2 | 6,611,585 um2 |
+| Outline and pins of both revisions equal (`[frozen]`) | pass | | pass: outline, pins and pin order equal to the base's final database |
+| Global route overflow | 0 | 0 | 0 |
+| Detailed route and every ECO route | no violation | 0 | 0 |
+| Antennas | none | pass, 0 nets | pass, 0 nets |
+| Setup WNS (worst corner, ss_100C_1v60) | 0 or better | +0.145 ns | -0.104 ns on 1 endpoint of the LDPC ROM lookup (release-6: -0.069 ns) |
+| Setup WNS, tt and ff | 0 or better | +2.569 ns, +3.535 ns | pass |
+| Hold WNS (worst corner) | 0 or better | +0.057 ns (ff) | +0.139 ns |
+| Slew and capacitance | Liberty's and the SDC's limits | pass at every corner | 5 slew pins over at ss on one net (worst 1.725 ns), none at tt and ff; no capacitance pin over |
+| Clock slew at tt | 150 ps | pass (141.1 ps) | 226.5 ps on 1 of 10,529 clock pins |
+| Port skew | sign-off's port window (0.5 ns at ss) | pass (0.387 ns) | pass |
+| Power and IR drop | at most 3% static drop | pass: 159.3 mW on the bench workload, 0.47% drop | pass, 166.9 mW |
+| DRC and LVS | clean | both pass | both pass |
+| Own scripts (scan shift, reset run, reset structure, clock report, floorplan check) | every one passes | all five pass; clk 3.936 to 4.627 ns at ss (skew 0.691 ns, over the plan's 0.5 ns budget), 1.513 to 1.853 ns at ff | all five pass; clk 4.103 to 5.011 ns at ss (skew 0.908 ns), 1.639 to 2.033 ns at ff |
 
 Worst setup and hold at sign-off are the figures that `signoff run --record` wrote to `runs/signoff.csv`.
 
@@ -69,15 +70,16 @@ Closed:
 - Extraction with the kit's rules for each corner's process, which reads the same setup slack as sign-off (-1.662 against -1.663 ns on release-4).
 - The ECO stage on the routed database (`flow/eco.sh`, `flow/eco.tcl`), each step in an openroad session of its own. A route retried in the session that had stopped on DRT-1231 kept every marker; from a new session it routed clean (`runs/eco-2.rst`). The stage runs antenna rounds; a driver step, run twice, that gives a repeater to the loads of a net whose loads alone are over a slew limit and otherwise resizes or buffers the driver of each net still over a slew or capacitance limit, judged on the extracted routes alone; and up to two rounds of setup and hold repair, each followed by antenna rounds. The nets that stopped an earlier route of the stage lose their wires before each route: release-7's base stopped twice on DRT-1231 in its first route and never after. Every route of release-7's two ECO stages ended with no marker.
 - Antennas: none on either revision at release-7's sign-offs (release-5: 205 nets on the base, 2 on the framing revision).
-- The base's setup and hold at every corner, its capacitance and its clock slew. Both revisions' routing, placement, grid, power, IR drop, netlist checks, DRC and LVS.
+- The base revision's sign-off: SIGNOFF PASS at release-9, with every own script passing (`runs/release-9.rst`).
+- Both revisions' routing, placement, grid, power, IR drop, netlist checks, DRC and LVS.
 - Hand-off views for both revisions (`make handoff`, `make handoff-all`).
 - The frozen check: the framing revision's outline, pins and pin order equal the base's.
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-- Base, port skew at ss: 0.731 ns on 7 of 589 clk port registers, against 0.5 ns, in release-6 and release-7 alike. Every register later than the mean by 0.5 ns hangs below one branch of the middle band's tree, whose net `clknet_5_1_0_clk_band_middle` (eleven pins within 330 by 200 um) the global-route stage's incremental route, after its timing repair, laid in a loop of 3,188 um round the die's west edge. Three attempts in the ECO stage had not mended it (`runs/release-7.rst`). Release-8's global-route stage routes the design in full after its repairs: on the base the loop is gone and clk reads 3.970 to 4.660 ns at ss on the extracted detailed routes (skew 0.690 ns, latest register 0.42 ns from the mean), 0.674 ns after the ECO's first antenna round (`runs/release-8.rst`). Its sign-off has not run.
-- Base, clk skew on the extracted routes: 1.450 ns at ss and 0.755 ns at ff at release-7's sign-off, against the plan's budget of 0.5 ns; release-8 reads 0.674 ns at ss so far, still over that budget.
-- Base, slew at ss: 2 pins on one net, 1.530 ns against 1.5 ns, none at tt or ff (release-6: 17 pins on three nets). The net's driver was already buf_16 while its loads were over: the ECO's driver step now puts a repeater at such loads, which on release-7's routed base left no net over a limit on the flow's extraction (`runs/release-8.rst`); no sign-off has run with it.
+- Base, clk skew against the plan's budget of 0.5 ns at ss: 0.691 ns on release-9's clock report (1.450 ns at release-7), 0.340 ns at ff. Sign-off's clock check passes (port skew 0.387 ns against 0.5 ns); the plan's budget is the project's own, and its miss has no sign-off row.
+- Both revisions' placement stage lays long nets from weak drivers as runs of small buffers a few tens of um apart (`runs/release-9.rst`); the ECO's timing step rebuilds such runs on paths that miss setup, and the placement stage does not yet avoid them.
+- The global routes put long signal runs on met1 in the cell-free capture-bus channel, which breaks the antenna rule at gates that a met1 piece reaches; the ECO's antenna rounds route such nets again from met2 up once diodes have not mended them, and the global-route stage does not yet avoid them.
 - Framing, setup at ss: -0.104 ns on one endpoint of the LDPC ROM lookup at release-7 (release-6: -0.069 ns; release-5: -0.614 ns on 10), met at tt and ff. Three attempts:
   - the lookups held together in placement (`runs/trial-7.rst`), which congested their band;
   - setup repair on the extracted routes, one round and then two (-0.241 ns, -0.069 ns);
@@ -86,8 +88,8 @@ Open (each sign-off miss has a row in `signoff/pending`):
 - Framing, slew at ss: 5 pins on one net at release-7 (worst 1.725 ns), whose loads are over while its buf_16 driver is not; the driver step's repeater is meant for this case and has not run on the framing revision.
 - Two mutants survive with unfinished proofs, one in each revision's tables (`signoff/pending`); we take both to be equivalent, but have not proven it.
 - The constellation labelling is the plan's own rule, and for 1024NUC and 4096NUC at 16,200 bits the group-wise order is the project's own rule; that A/322 gives none at this length was read from public implementations, not from the standard's text.
-- Neither release-7 nor release-8 is one uninterrupted `make signoff` on one commit (see above, `runs/release-7.rst` and `runs/release-8.rst`). On this machine a full `make signoff` of both revisions takes about two hours to the detailed route, one and a half to three for the ECO stage, and an hour for each sign-off.
-- `signoff run --release` was not run, since neither revision passes.
+- None of release-7, release-8 and release-9 is one uninterrupted `make signoff` on one commit (see above and their records). On this machine a full `make signoff` of both revisions takes about two hours to the detailed route, one and a half to three for the ECO stage, and an hour for each sign-off.
+- `signoff run --release` was not run: it is for when both revisions pass.
 
 ## Building and testing
 
