@@ -515,10 +515,20 @@ switch $step {
             exit
         }
         set initial [layout_state]
-        global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
         # Runs of small repeaters first, which the repair itself neither removes nor resizes (see the procedure):
-        # on release-8's framing revision one such run was 5.3 ns of the worst path on its global routes.
-        note "timing repair: [rebuild_repeater_chains $eco_setup_margin 4 400] repeater runs rebuilt"
+        # on release-8's framing revision one such run was 5.3 ns of the worst path on its global routes. Inside
+        # an incremental global route on the routed database, remove_buffers stopped with GRT-0703 (release-9's
+        # framing revision), so the runs are rebuilt before it; their nets lose their wires, and a global route of
+        # the nets without wires gives them guides, as in the antenna rounds. The new repeaters are legalised with
+        # the repair's cells.
+        set runs [rebuild_repeater_chains $eco_setup_margin 4 400]
+        if {$runs} {
+            lassign [layout_changes $initial] - touched
+            destroy_wires $touched
+            global_route -congestion_iterations $repair_route_iterations -allow_congestion
+        }
+        note "timing repair: $runs repeater runs rebuilt"
+        global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $repair_setup_passes -verbose
         repair_timing -hold -hold_margin $repair_hold_margin -verbose
         set_case_analysis 0 [get_ports scan_en]
