@@ -10,7 +10,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_FLAGS ?=   # --record renews runs/signoff.csv
 
 .PHONY: scan cts groute route eco final gds backend handoff handoff-all scan-shift reset-sim clock-report final-floorplan \
-	signoff revision-signoff
+	signoff signoff-base signoff-framing revision-signoff
 
 backend: $(GDS) $(REPORTS)/routed.png
 
@@ -139,19 +139,34 @@ final-floorplan: $(FINAL)
 
 # SIGN-OFF
 # Both revisions from a clean checkout, then the sign-off command in both modes and the project's own scripts on
-# each. The framing revision starts from the base's pins, so the base goes first that far, and the two layouts
-# then run side by side at THREADS each (LAYOUT_JOBS=1 runs them one after the other where memory is short).
-# Each step runs whatever the one before gave, and the target fails if any of them failed.
+# each. The framing revision starts from the base's pins, so the base goes first that far, and the two revisions
+# then run side by side at THREADS each (LAYOUT_JOBS=1 runs them one after the other where memory is short),
+# each through its hand-off views and then its sign-off, so that the base's sign-off does not wait for the
+# framing revision's layout. The framing revision's frozen check reads the base's final database, so its
+# sign-off waits for the base's to end, pass or fail. Each step runs whatever the one before gave, and the
+# target fails if any of them failed.
 LAYOUT_JOBS ?= 2
+BASE_DONE = $(BASE_BUILD)/signoff.done
 
 signoff:
 	$(MAKE) --no-print-directory VARIANT=base io_place
+	@rm -f $(BASE_DONE)
+	$(MAKE) --no-print-directory -k -j$(LAYOUT_JOBS) signoff-base signoff-framing
+
+signoff-base:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j$(LAYOUT_JOBS) handoff-base handoff-framing || status=1; \
-	for variant in base framing; do \
-		echo "== sign-off of $$variant"; \
-		$(MAKE) --no-print-directory VARIANT=$$variant revision-signoff || status=1; \
-	done; \
+	$(MAKE) --no-print-directory VARIANT=base handoff || status=1; \
+	echo "== sign-off of base"; \
+	$(MAKE) --no-print-directory VARIANT=base revision-signoff || status=1; \
+	touch $(BASE_DONE); \
+	exit $$status
+
+signoff-framing:
+	@status=0; \
+	$(MAKE) --no-print-directory VARIANT=framing handoff || status=1; \
+	while [ $(LAYOUT_JOBS) -gt 1 ] && [ ! -f $(BASE_DONE) ]; do sleep 60; done; \
+	echo "== sign-off of framing"; \
+	$(MAKE) --no-print-directory VARIANT=framing revision-signoff || status=1; \
 	exit $$status
 
 handoff-%:

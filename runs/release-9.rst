@@ -73,3 +73,61 @@ Figures that ``--record`` wrote to ``runs/signoff.csv``: setup +0.145 ns (ss), h
 From the run's report: port skew 0.387 ns, clock skew 0.660 ns, clock slew 141.1 ps, IR drop 0.47% (8.4 mV), 0 router violations, 0 DRC violations.
 The own scripts all passed: scan shift (8 chains), reset run (289 capture-bus checks), reset structure, clock report (clk 3.936 to 4.627 ns at ss, skew 0.691 ns; 1.513 to 1.853 ns at ff, skew 0.340 ns) and the floorplan check on the final database.
 The plan's clock skew budget of 0.5 ns at ss is still missed (0.691 ns on the clock report); sign-off's clock check, which holds port registers to 0.5 ns of the mean, passes.
+
+Framing revision
+----------------
+
+The framing revision's ECO ran from release-8's detailed route (44 minutes, no violation, ``5fe5bf5`` in its clone; the route stage is unchanged since ``9d4e622``).
+
+First attempt, ``5fe5bf5``.
+Before the stage, on the flow's extraction: setup -0.852 ns at ss (TNS -3.388 ns), hold +0.024 ns at ff, 5 slew and 1 capacitance pins over at ss, 759 nets over the antenna rule (51 clock pins).
+The antenna rounds took them to 72, 44, 14, 10 and 6 nets; the nets over in two rounds running, routed again from met2 up, were by then mostly address inputs of the SRAMs (met3 and met5 side-area ratios of 12,680 to 19,888 against 12,537 to 16,536 with their diodes), and they needed three more rounds after the driver step (6, 3, 2, then none).
+The driver step put one buf_8 after a driver.
+The timing step then stopped: ``remove_buffers`` inside the incremental global route gave ``[ERROR GRT-0703] No segment was found in the routing that connects to the pin position.``, which a scratch session on the last round's database reproduced.
+``d0ddb9a`` rebuilds the runs before the incremental route, takes their nets' wires, and gives them guides by a global route of the nets without wires; a scratch session on the same database then ran through its incremental route.
+
+Second attempt, ``d0ddb9a``.
+So as not to repeat two hours of antenna rounds whose code had not changed, the stage ran again on the database that the first attempt's last antenna round had written (``route_8_0.odb``, copied out of the stage's work folder), as ``make VARIANT=framing THREADS=7 ROUTED=<that database> handoff``.
+Its first antenna round found no net over the rule, and its driver step nothing to repair, so the steps before the timing step added nothing to what the first attempt had done.
+Before the stage, on the flow's extraction: setup -0.926 ns at ss (TNS -2.761 ns), hold +0.017 ns at ff; 3 slew pins over at ss, all on clock nets, which the driver step leaves to the tree (see "Clock root" below).
+The timing step rebuilt 6 runs of repeaters on paths under its margin:
+
+===================  ==============  =========  =====
+Run after            buffers          length     buf_8
+===================  ==============  =========  =====
+``_51014_/Y``        22               861 um     3
+``_73395_/Y``        10               347 um     1
+``_73874_/Y``        4                299 um     1
+``_74003_/Y``        12               837 um     3
+``_72418_/Y``        7                940 um     3
+``_72676_/Y``        4                799 um     2
+===================  ==============  =========  =====
+
+The setup repair that followed found 5 endpoints under its margin and ended at +0.141 ns on its estimate (4 cells resized, 1 buffer); the hold repair, whose margin is 0.15 ns, put 175 hold buffers on 179 endpoints, most of them scan inputs.
+The step touched 386 nets (189 cells added, 59 removed, 4 resized, 4 moved).
+Its route ended after its ten passes with 19 markers (14 shorts, 5 spacing), all within x = 24 to 38 um, y = 939 to 958 um: the west end of the capture-bus channel, where the new buffers' nets meet the capture inputs and a middle-band clock branch.
+The next antenna round (52 nets over the rule, 131 diodes) and its route followed.
+That route laid the 84 nets anew with no marker (873 s); the 19 markers of the timing route were gone with it.
+Round 2 found 2 nets (23 diodes), round 3 none.
+The second timing round rebuilt no run, added 3 cells and resized 2; its route ended with no marker (677 s), and round 4 found no antenna net.
+After the stage (75 minutes), on the flow's extraction: setup +0.118 ns at ss, hold +0.150 ns at ff, no capacitance or fanout pin over, and 3 slew pins over at ss, all on the clock root; 120,427 instances, 2,937,559 um2 (45%).
+
+Clock root
+----------
+
+The 3 slew pins are the loads of ``clk_root18723``, the net from the clock port's buffer (clkbuf_16 at (2,114, 12) um, the south edge) to the three band heads: ``clk_band_north_head/A`` at 1.67 ns, ``clk_band_middle_head/A`` and a diode on the net at 1.51 ns, against 1.5 ns at ss (extracted alone with the slow rules on the ECO's input database).
+The net carries 0.449 pF of wire to the north head 1.75 mm away.
+It was over before the ECO too: release-8's framing detailed route reads 1.64 ns at ``clk_band_north_head/A``.
+The base's root net (0.481 pF) passes at its sign-off.
+The driver step leaves clock nets to the tree, and the tree stage drives all three heads from one buffer; a repeater on the way to the north head, placed in the tree stage, is the change this needs, and it has not been made.
+
+Framing sign-off
+----------------
+
+After the stage, ``make VARIANT=framing THREADS=7 revision-signoff SIGNOFF_FLAGS=--record`` in the same clone gave ``SIGNOFF FAIL yamdrok_bicm-framing: 25 passed; failed: frozen, slack, clocks; open: electrical``.
+Slack and clocks failed only because their rows were still in ``signoff/pending``, which the command fails where the item passes: setup +0.120 ns at ss, hold +0.141 ns, port skew 0.402 ns, clock skew 0.775 ns, clock slew 141.2 ps at tt. Both rows are removed.
+Electrical stayed open on the 3 clock-root pins above.
+The frozen check failed; its log was not read before the clone's build folder was lost, and that folder had been laid out for the framing revision's runs, so whether it held the base's final database that the check reads is not known. Release-5's first framing sign-off failed the same way when the base's final database was being rebuilt (``runs/release-5.rst``), and release-7's passed. A row in ``signoff/pending`` keeps the miss until a sign-off of both revisions on one build passes it.
+The figures that ``--record`` wrote went to the clone's ``runs/signoff.csv`` and were lost with it, so ``runs/signoff.csv`` keeps release-7's framing rows.
+Power 167.1 mW, IR drop 0.49%, cell area 783,725 um2, 120,427 instances, 46,231 logic cells (from the run's report, read while the clone was there).
+The own scripts all passed: clock report skew 0.809 ns at ss and 0.432 ns at ff.
