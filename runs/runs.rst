@@ -475,6 +475,16 @@ One row for each run that decided something. Times are wall-clock on 8 threads.
      - 0
      - 44%, 731,564 um2 of cells (sign-off's figure)
      - ``release-9.rst``
+   * - release-9, framing
+     - ``d0ddb9a`` from release-8's detailed route (the ECO's first attempt on ``5fe5bf5`` stopped with GRT-0703)
+     - sign-off: SIGNOFF FAIL on frozen (log not read), slack and clocks (pending rows on passing items); electrical open on 3 clock-root pins
+     - +0.120
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 45%, 783,725 um2 of cells (sign-off's figure)
+     - ``release-9.rst``
 
 WNS and TNS are at ``ss_100C_1v60`` with 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, with ideal clocks before the tree and propagated ones after, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns unless a corner is named.
 Sign-off rows also time ``tt_025C_1v80``.

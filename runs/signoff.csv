@@ -1,29 +1,29 @@
 name,figure,value
 yamdrok_bicm-base,bench_cycles_per_cell,3.37
-yamdrok_bicm-base,cell_area_um2,731564
+yamdrok_bicm-base,cell_area_um2,731469
 yamdrok_bicm-base,core_area_um2,6.50017e+06
 yamdrok_bicm-base,die_area_um2,6.61158e+06
 yamdrok_bicm-base,excepted_endpoints,20
 yamdrok_bicm-base,exceptions,7
-yamdrok_bicm-base,hold_slack_ns,0.057453
+yamdrok_bicm-base,hold_slack_ns,0.07744
 yamdrok_bicm-base,max_delays_ns,6
 yamdrok_bicm-base,period_ns,12.056
-yamdrok_bicm-base,power_mw,159.3
-yamdrok_bicm-base,setup_slack_ns,0.145031
+yamdrok_bicm-base,power_mw,159.361
+yamdrok_bicm-base,setup_slack_ns,0.147707
 yamdrok_bicm-base,synth_cells,45913
 yamdrok_bicm-base,timed_endpoints,54885
-yamdrok_bicm-base,wire_length_um,5.00286e+06
+yamdrok_bicm-base,wire_length_um,5.00307e+06
 yamdrok_bicm-framing,bench_cycles_per_cell,3.551
-yamdrok_bicm-framing,cell_area_um2,769669
+yamdrok_bicm-framing,cell_area_um2,779974
 yamdrok_bicm-framing,core_area_um2,6.50017e+06
 yamdrok_bicm-framing,die_area_um2,6.61158e+06
-yamdrok_bicm-framing,excepted_endpoints,20
+yamdrok_bicm-framing,excepted_endpoints,22
 yamdrok_bicm-framing,exceptions,7
-yamdrok_bicm-framing,hold_slack_ns,0.13876
+yamdrok_bicm-framing,hold_slack_ns,0.141609
 yamdrok_bicm-framing,max_delays_ns,6
 yamdrok_bicm-framing,period_ns,12.056
-yamdrok_bicm-framing,power_mw,166.948
-yamdrok_bicm-framing,setup_slack_ns,-0.103721
+yamdrok_bicm-framing,power_mw,166.492
+yamdrok_bicm-framing,setup_slack_ns,0.048329
 yamdrok_bicm-framing,synth_cells,49838
-yamdrok_bicm-framing,timed_endpoints,57597
-yamdrok_bicm-framing,wire_length_um,5.40202e+06
+yamdrok_bicm-framing,timed_endpoints,57598
+yamdrok_bicm-framing,wire_length_um,5.38804e+06
