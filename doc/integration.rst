@@ -214,11 +214,33 @@ In release-4 the clocks reach the registers with these delays from the pins, whi
 Release-4 meets hold, removal and the antenna rules, and misses setup at ss by 1.663 ns on 76 endpoints inside the enhanced outer encoder and ``superpos``, slew at ss on 257 pins and clock slew at tt on 862 clock pins.
 Its views therefore serve floorplanning and hold checks at the top, and not setup sign-off.
 
-The latest databases are release-6's (``runs/release-6.rst``), whose ``make VARIANT=... handoff`` built the same set of views for both revisions; their read-back was not repeated.
-Their known misses at sign-off:
+The latest databases are release-10's (``runs/release-10.rst``): one ``make signoff`` in a clean clone of ``0eebe06`` built both revisions and their hand-off views with ``make VARIANT=... handoff``; their read-back was not repeated.
+Clock arrivals at the registers on those final databases (``tests/clock_report.sh``):
 
-- Base: port skew at ss, 0.731 ns on 7 of 589 ``clk`` port registers against 0.5 ns, from antenna diodes that the ECO stage put on clock nets (clk spreads over 3.976 to 5.427 ns at ss); slew at ss on 17 pins, up to 1.659 ns. Setup, hold, antennas and clock slew pass.
-- Framing revision: setup at ss, -0.069 ns on one endpoint inside ``u_tables``; clock slew at tt on one pin (225 ps); slew at ss on 13 pins and at tt on 2, capacitance at ss on 3. Hold, antennas and port skew pass.
+.. list-table::
+   :header-rows: 1
 
-A top that takes the base's views should allow for the port-register spread at ss, and neither revision's views serve setup sign-off at ss.
-The block's own static drop is 0.46% of the supply at its met5 feed points, so the chip's grid has 2.54% of the 3% limit for its own drop.
+   * - Clock
+     - Base, ss_100C_1v60 (min to max)
+     - Base, ff_n40C_1v95
+     - Framing, ss_100C_1v60
+     - Framing, ff_n40C_1v95
+   * - ``clk``
+     - 3.955 to 4.609 ns
+     - 1.522 to 1.863 ns
+     - 4.112 to 4.965 ns
+     - 1.657 to 2.036 ns
+   * - ``ctrl_clk``
+     - 3.883 to 4.112 ns
+     - 1.422 to 1.525 ns
+     - 4.015 to 4.230 ns
+     - 1.476 to 1.582 ns
+
+Known misses and margins at release-10's sign-off:
+
+- Base: no sign-off miss; setup +0.148 ns at ss, hold +0.077 ns at ff, port skew 0.380 ns against 0.5 ns.
+- Framing revision: no sign-off check failed but on the two pending rows that the run still held, whose items passed (see ``runs/release-10.rst`` for the sign-off after their removal); setup +0.048 ns at ss, hold +0.142 ns at ff, port skew 0.276 ns.
+- Both: the clock spread at ss (0.654 and 0.853 ns) is over the plan's own budget of 0.5 ns; sign-off's port window passes.
+
+A top that takes either revision's views should allow for the port-register spread at ss, and for the framing revision's small setup margin at ss.
+The block's own static drop at its met5 feed points is 0.47% of the supply for the base and 0.49% for the framing revision at release-10's sign-offs, so the chip's grid has 2.51% of the 3% limit for its own drop.

@@ -485,6 +485,26 @@ One row for each run that decided something. Times are wall-clock on 8 threads.
      - 0
      - 45%, 783,725 um2 of cells (sign-off's figure)
      - ``release-9.rst``
+   * - release-10, base
+     - one ``make signoff`` in a clean clone of ``0eebe06``; sign-off again on ``8e66413``
+     - every stage, GDS, views, sign-off: SIGNOFF PASS, every own script passing; ``--release`` PASS
+     - -0.593 on the global routes before repair, -0.169 after; +0.148 at sign-off
+     - 0
+     - +0.077 (ff)
+     - 0
+     - 0
+     - 44%, 731,469 um2 of cells (sign-off's figure)
+     - ``release-10.rst``
+   * - release-10, framing
+     - the same run
+     - every stage, GDS, views, sign-off: 28 pass, frozen and electrical failing on their pending rows only; on ``8e66413`` SIGNOFF PASS; ``--release`` PASS
+     - -0.560 on the global routes before repair, -0.512 after; +0.048 at sign-off
+     - 0
+     - +0.142 (ff)
+     - 0
+     - 0
+     - 45%, 779,974 um2 of cells (sign-off's figure)
+     - ``release-10.rst``
 
 WNS and TNS are at ``ss_100C_1v60`` with 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, with ideal clocks before the tree and propagated ones after, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns unless a corner is named.
 Sign-off rows also time ``tt_025C_1v80``.
