@@ -93,7 +93,7 @@ Sign-off on 8e66413
 
 ``8e66413`` removes the two rows and changes only documents against ``0eebe06``.
 The clone was checked out at it; ``doc/plan.rst``, which the framing revision's source copy reads, was dated back to the clone's checkout time so that make did not copy the sources again, and a dry run of each revision's ``handoff`` showed no stage to run but the source copy's empty rules.
-``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` then found every stage up to date and ran the sign-offs and own scripts, and ``signoff run SIGNOFF_FILE --release -j 7`` ran beside it for each revision with an ``--out`` of its own:
+``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` then found every stage up to date and ran the sign-offs and own scripts, and ``signoff run`` with ``--release -j 7`` on each revision's configuration ran beside it for each revision with an ``--out`` of its own:
 
 - base, make: ``SIGNOFF PASS yamdrok_bicm-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, the same figures, and every own script passing;
 - base, ``--release``: ``SIGNOFF PASS yamdrok_bicm-base: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (the record check compared the figures with ``runs/signoff.csv``, 16 of 16);
