@@ -147,6 +147,9 @@ final-floorplan: $(FINAL)
 # target fails if any of them failed.
 LAYOUT_JOBS ?= 2
 BASE_DONE = $(BASE_BUILD)/signoff.done
+# The longest the framing revision's sign-off waits for the base's to end, so that a base make that was stopped
+# or never started fails the target instead of hanging it.
+BASE_WAIT_MINUTES ?= 360
 
 signoff:
 	$(MAKE) --no-print-directory VARIANT=base io_place
@@ -164,7 +167,13 @@ signoff-base:
 signoff-framing:
 	@status=0; \
 	$(MAKE) --no-print-directory VARIANT=framing handoff || status=1; \
-	while [ $(LAYOUT_JOBS) -gt 1 ] && [ ! -f $(BASE_DONE) ]; do sleep 60; done; \
+	waited=0; \
+	while [ $(LAYOUT_JOBS) -gt 1 ] && [ ! -f $(BASE_DONE) ]; do \
+		if [ $$waited -ge $(BASE_WAIT_MINUTES) ]; then \
+			echo "framing sign-off not run: the base's sign-off had not ended after $(BASE_WAIT_MINUTES) minutes"; exit 1; \
+		fi; \
+		sleep 60; waited=$$((waited + 1)); \
+	done; \
 	echo "== sign-off of framing"; \
 	$(MAKE) --no-print-directory VARIANT=framing revision-signoff || status=1; \
 	exit $$status

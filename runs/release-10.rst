@@ -101,3 +101,5 @@ The clone was checked out at it; ``doc/plan.rst``, which the framing revision's 
 - framing, make: the sign-off ran beside the framing ``--release`` run and the kernel's out-of-memory killer stopped it (``Out of memory: Killed process ... (python3) ... anon-rss:16144244kB``) after its 19th check, power, with all 19 passing; the own scripts that followed all passed, and the target ended with ``make: *** [flow/backend.mk:154: signoff] Error 2`` for want of a verdict.
 
 Two sign-off runs of the framing revision side by side do not fit in this machine's 48 GB. A ``make signoff`` on ``8e66413`` whose framing sign-off runs alone was not repeated.
+
+After the run, the framing revision's wait in ``make signoff`` for the base's sign-off got a bound (``BASE_WAIT_MINUTES``, 360 minutes), past which the target fails instead of waiting on; before it, a base make that had been stopped would have left the framing sign-off waiting without end. The bound was tried on the recipe's shell loop alone (a wait of 0 minutes fails with its message; a present marker passes); no ``make signoff`` has run with it.

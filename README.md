@@ -27,7 +27,7 @@ Figures come from runs on this machine with signoff 1.6d.
 
 "Release-10" (`runs/release-10.rst`) is one `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of `0eebe06`, with `build/` linked to an empty folder: every stage of both revisions, their hand-off views, and the sign-off command and the own scripts on each, in 2 hours 50 minutes.
 Its base sign-off gave `SIGNOFF PASS yamdrok_bicm-base` (29 pass). Its framing sign-off passed 28 checks and failed frozen and electrical only on the two rows that `signoff/pending` still held for them, whose items passed ("nothing fails under the pending row ... remove the row").
-`8e66413` removes those rows and changes only documents against `0eebe06`. In the same clone, checked out at `8e66413`, `make signoff THREADS=7 SIGNOFF_FLAGS=--record` found every stage up to date (`doc/plan.rst`, which the framing revision copies, was dated back to the clone's checkout so that the sources were not copied again) and ran the two sign-offs and the own scripts again: `SIGNOFF PASS` for the base; the framing sign-off was stopped by the out-of-memory killer while the framing revision's `signoff run --release`, with an `--out` of its own, ran beside it (see Status).
+`8e66413` removes those rows and changes only documents against `0eebe06`. In the same clone, checked out at `8e66413`, `make signoff THREADS=7 SIGNOFF_FLAGS=--record` found every stage up to date (`doc/plan.rst`, which the framing revision copies, was dated back to the clone's checkout so that the sources were not copied again) and ran the two sign-offs and the own scripts again, with `signoff run --release` on each revision beside it; the Status above gives the verdicts.
 
 Earlier releases are in `runs/`: release-7 to release-9 were not one `make signoff` on one commit, and each record says how its stages were run.
 
