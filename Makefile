@@ -31,7 +31,7 @@ endif
 LOGS = $(BUILD)/logs
 REPORTS = $(BUILD)/reports
 RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-FLOW = flow/settings.tcl flow/kit.tcl $(SDC)
+FLOW = $(call stamps,flow/settings.tcl flow/kit.tcl $(SDC))
 PLACED = $(BUILD)/3_4_placed.odb
 FRONT_CHECKS = lock,design,bench,mutants,coverage
 
@@ -48,6 +48,27 @@ define stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
+# CONTENT STAMPS
+# A stage depends on stamps of the committed and copied files that it reads, not on the files themselves. A stamp
+# holds one file's SHA-256 and is written again only when that changes, so that a checkout, a copy or a touch that
+# renews a file's date without changing its content sends no stage round again. Build results (databases,
+# netlists, views) stay prerequisites by date: each is written only when its stage runs. A stamp that is new is
+# written by whichever make gets there first, so that two makes side by side (make signoff) leave it alone.
+STAMPS ?= build/stamps
+stamps = $(patsubst %,$(STAMPS)/%.sha,$(1))
+
+$(STAMPS)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@new=$@.$$$$; sha256sum $< > $$new || { rm -f $$new; exit 1; }; \
+	if [ ! -f $@ ]; then mv -n $$new $@; rm -f $$new; \
+	elif cmp -s $$new $@; then rm -f $$new; \
+	else mv -f $$new $@; fi
+
+# Stamps that a pattern rule names are kept, not deleted as intermediate files.
+.PRECIOUS: $(STAMPS)/%.sha
+
+FORCE:
+
 .PHONY: all views synth floorplan pdn io_place global_place resize detail_place place image feed-points \
 	check-floorplan early design-checks reset-tree ci framing-ci clean
 
@@ -56,7 +77,7 @@ all: place check-floorplan
 # KIT VIEWS
 views: $(KIT_COPY)/views.done
 
-$(KIT_COPY)/views.done: flow/macro_views.tcl
+$(KIT_COPY)/views.done: $(call stamps,flow/macro_views.tcl)
 	@mkdir -p $(KIT_COPY)
 	SRAM_VIEWS=$(SRAM_VIEWS) tclsh flow/macro_views.tcl
 	@touch $@
@@ -64,7 +85,7 @@ $(KIT_COPY)/views.done: flow/macro_views.tcl
 # SYNTHESIS
 synth: $(BUILD)/1_synth.v
 
-$(BUILD)/1_synth.v: $(RTL) $(DESIGN_JSON) flow/synth.tcl $(KIT_COPY)/views.done
+$(BUILD)/1_synth.v: $(call stamps,$(RTL) $(DESIGN_JSON) flow/synth.tcl) $(KIT_COPY)/views.done
 	$(call stage,1_synth,NETLIST=$@ yosys -c flow/synth.tcl)
 	@cat $(REPORTS)/synth_cells.txt
 
@@ -76,10 +97,10 @@ else
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
 
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW)
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v $(call stamps,flow/floorplan.tcl) $(FLOW)
 	$(call stage,2_1_floorplan,NETLIST=$< OUT=$@ openroad -no_init -exit flow/floorplan.tcl)
 
-$(BUILD)/2_2_pdn.odb: $(BUILD)/2_1_floorplan.odb flow/pdn.tcl $(FLOW)
+$(BUILD)/2_2_pdn.odb: $(BUILD)/2_1_floorplan.odb $(call stamps,flow/pdn.tcl) $(FLOW)
 	$(call stage,2_2_pdn,IN=$< OUT=$@ openroad -no_init -exit flow/pdn.tcl)
 endif
 
@@ -90,16 +111,16 @@ resize: $(BUILD)/3_3_resized.odb
 detail_place: $(PLACED)
 place: $(PLACED) $(REPORTS)/placed.png
 
-$(BUILD)/3_1_io.odb: $(BUILD)/2_2_pdn.odb flow/io_place.tcl $(FLOW)
+$(BUILD)/3_1_io.odb: $(BUILD)/2_2_pdn.odb $(call stamps,flow/io_place.tcl) $(FLOW)
 	$(call stage,3_1_io,IN=$< OUT=$@ openroad -no_init -exit flow/io_place.tcl)
 
-$(BUILD)/3_2_global.odb: $(BUILD)/3_1_io.odb flow/global_place.tcl $(FLOW)
+$(BUILD)/3_2_global.odb: $(BUILD)/3_1_io.odb $(call stamps,flow/global_place.tcl) $(FLOW)
 	$(call stage,3_2_global,IN=$< OUT=$@ openroad -no_init -exit flow/global_place.tcl)
 
-$(BUILD)/3_3_resized.odb: $(BUILD)/3_2_global.odb flow/resize.tcl $(FLOW)
+$(BUILD)/3_3_resized.odb: $(BUILD)/3_2_global.odb $(call stamps,flow/resize.tcl) $(FLOW)
 	$(call stage,3_3_resize,IN=$< OUT=$@ openroad -no_init -exit flow/resize.tcl)
 
-$(PLACED): $(BUILD)/3_3_resized.odb flow/detail_place.tcl $(FLOW)
+$(PLACED): $(BUILD)/3_3_resized.odb $(call stamps,flow/detail_place.tcl) $(FLOW)
 	$(call stage,3_4_detail,IN=$< OUT=$@ openroad -no_init -exit flow/detail_place.tcl)
 	@cat $(REPORTS)/place_summary.txt
 
@@ -108,7 +129,7 @@ $(PLACED): $(BUILD)/3_3_resized.odb flow/detail_place.tcl $(FLOW)
 # PICTURES
 image: $(REPORTS)/placed.png
 
-$(REPORTS)/placed.png: $(PLACED) flow/image.tcl
+$(REPORTS)/placed.png: $(PLACED) $(call stamps,flow/image.tcl)
 	$(call stage,image,IN=$< BOXES=$(REPORTS)/placed_boxes.txt OUT=$@ openroad -no_init -exit flow/image.tcl)
 
 # Sign-off's power.sources: the ends of the met5 straps on the west and east edges.

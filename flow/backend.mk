@@ -17,7 +17,7 @@ backend: $(GDS) $(REPORTS)/routed.png
 # SCAN
 scan: $(SCANNED)
 
-$(SCANNED): $(PLACED) flow/scan_stitch.tcl $(FLOW)
+$(SCANNED): $(PLACED) $(call stamps,flow/scan_stitch.tcl) $(FLOW)
 	$(call stage,4_1_scan,IN=$< OUT=$@ openroad -no_init -exit flow/scan_stitch.tcl)
 	@head -8 $(REPORTS)/scan_chains.txt
 	@cat $(REPORTS)/scan_summary.txt
@@ -25,7 +25,7 @@ $(SCANNED): $(PLACED) flow/scan_stitch.tcl $(FLOW)
 # CLOCK TREE
 cts: $(CLOCKED)
 
-$(CLOCKED): $(SCANNED) flow/cts.tcl $(FLOW)
+$(CLOCKED): $(SCANNED) $(call stamps,flow/cts.tcl) $(FLOW)
 	$(call stage,4_2_cts,IN=$< OUT=$@ openroad -no_init -exit flow/cts.tcl)
 	@cat $(REPORTS)/cts_clocks.txt $(REPORTS)/cts_summary.txt
 
@@ -33,32 +33,32 @@ $(CLOCKED): $(SCANNED) flow/cts.tcl $(FLOW)
 groute: $(GROUTED)
 route: $(ROUTED)
 
-$(GROUTED): $(CLOCKED) flow/route.tcl $(FLOW)
+$(GROUTED): $(CLOCKED) $(call stamps,flow/route.tcl) $(FLOW)
 	$(call stage,5_1_groute,ROUTE_STEP=global IN=$< OUT=$@ openroad -no_init -exit flow/route.tcl)
 	@cat $(REPORTS)/groute_summary.txt
 
-$(ROUTED): $(GROUTED) flow/route.tcl $(FLOW)
+$(ROUTED): $(GROUTED) $(call stamps,flow/route.tcl) $(FLOW)
 	$(call stage,5_2_route,ROUTE_STEP=detailed IN=$< OUT=$@ openroad -no_init -exit flow/route.tcl)
 	@grep -c "^violation type" $(REPORTS)/route_drc.rpt || true
 
 # ECO ON THE ROUTED DATABASE
 eco: $(REPAIRED)
 
-$(REPAIRED): $(ROUTED) flow/eco.sh flow/eco.tcl flow/extract.tcl $(FLOW)
+$(REPAIRED): $(ROUTED) $(call stamps,flow/eco.sh flow/eco.tcl flow/extract.tcl) $(FLOW)
 	$(call stage,5_3_eco,IN=$< OUT=$@ flow/eco.sh)
 	@cat $(REPORTS)/eco_summary.txt
 
 # FINAL DATABASE, DEF AND NETLIST
 final: $(FINAL)
 
-$(FINAL) $(SPEF) &: $(REPAIRED) flow/final.tcl $(FLOW)
+$(FINAL) $(SPEF) &: $(REPAIRED) $(call stamps,flow/final.tcl) $(FLOW)
 	$(call stage,6_final,IN=$< OUT=$(FINAL) DEF=$(BUILD)/6_final.def NETLIST=$(BUILD)/6_final.v SPEF=$(SPEF) openroad -no_init -exit flow/final.tcl)
 	@cat $(REPORTS)/final_summary.txt
 
 # GDS AND PICTURE
 gds: $(GDS)
 
-$(GDS) $(REPORTS)/routed.png &: $(FINAL) flow/gds.py
+$(GDS) $(REPORTS)/routed.png &: $(FINAL) $(call stamps,flow/gds.py)
 	$(call stage,6_gds,DEF=$(BUILD)/6_final.def OUT=$(GDS) IMAGE=$(REPORTS)/routed.png klayout -zz -r flow/gds.py)
 
 # HAND-OFF VIEWS
@@ -84,32 +84,32 @@ $(HANDOFF)/$(TOP)_$(SLOW_CORNER).spef: RULES = $(RCX_RULES).max.calibre
 $(HANDOFF)/$(TOP)_$(TYPICAL_CORNER).spef: RULES = $(RCX_RULES).nom.calibre
 $(HANDOFF)/$(TOP)_$(FAST_CORNER).spef: RULES = $(RCX_RULES).min.calibre
 
-$(HANDOFF)/$(TOP)_%.spef: $(FINAL) flow/extract.tcl
+$(HANDOFF)/$(TOP)_%.spef: $(FINAL) $(call stamps,flow/extract.tcl)
 	@mkdir -p $(HANDOFF)
 	$(call stage,handoff_extract_$*,IN=$< SPEF=$@ RULES=$(RULES) openroad -threads $(THREADS) -no_init -exit flow/extract.tcl)
 
-$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_supplies.v &: $(FINAL) flow/handoff_layout.tcl
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_supplies.v &: $(FINAL) $(call stamps,flow/handoff_layout.tcl)
 	@mkdir -p $(HANDOFF)
 	$(call stage,handoff_layout,IN=$< LEF=$(HANDOFF)/$(TOP).lef NETLIST=$(HANDOFF)/$(TOP).v \
 		SUPPLY_NETLIST=$(HANDOFF)/$(TOP)_supplies.v openroad -threads $(THREADS) -no_init -exit flow/handoff_layout.tcl)
 
 # One SDC a mode, written out so that it reads without the sign-off command's helper.
-$(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(FINAL) $(HANDOFF)/$(TOP)_$(SLOW_CORNER).spef flow/handoff_sdc.tcl $(FLOW) \
+$(HANDOFF)/$(TOP)_%.sdc: $(STAMPS)/constraints/%.sdc.sha $(FINAL) $(HANDOFF)/$(TOP)_$(SLOW_CORNER).spef $(call stamps,flow/handoff_sdc.tcl) $(FLOW) \
 		$(KIT_COPY)/views.done
-	$(call stage,handoff_sdc_$*,CORNERS=slow IN=$(FINAL) SPEF=$(HANDOFF)/$(TOP)_$(SLOW_CORNER).spef SDC=$< SDC_OUT=$@ \
+	$(call stage,handoff_sdc_$*,CORNERS=slow IN=$(FINAL) SPEF=$(HANDOFF)/$(TOP)_$(SLOW_CORNER).spef SDC=constraints/$*.sdc SDC_OUT=$@ \
 		openroad -no_init -exit flow/handoff_sdc.tcl)
 
 # Functional-mode models, one session a corner with only its Liberty loaded, because with several corners in one
 # session the fast model takes the slow clock-to-output. The writer counts the clock port's driving cell into the
 # clock insertion (40 ps at ff), which would hide hold at the top, so the models read a copy of the SDC without it.
-$(BUILD)/timing_model.sdc: $(SDC)
-	grep -v '^set_driving_cell' $< > $@
+$(BUILD)/timing_model.sdc: $(call stamps,$(SDC))
+	grep -v '^set_driving_cell' $(SDC) > $@
 
 $(HANDOFF)/$(TOP)_$(SLOW_CORNER).lib: CORNER = slow
 $(HANDOFF)/$(TOP)_$(TYPICAL_CORNER).lib: CORNER = typical
 $(HANDOFF)/$(TOP)_$(FAST_CORNER).lib: CORNER = fast
 
-$(HANDOFF)/$(TOP)_%.lib: $(FINAL) $(HANDOFF)/$(TOP)_%.spef $(BUILD)/timing_model.sdc flow/handoff_model.tcl $(FLOW) \
+$(HANDOFF)/$(TOP)_%.lib: $(FINAL) $(HANDOFF)/$(TOP)_%.spef $(BUILD)/timing_model.sdc $(call stamps,flow/handoff_model.tcl) $(FLOW) \
 		$(KIT_COPY)/views.done
 	$(call stage,handoff_model_$*,CORNERS=$(CORNER) IN=$(FINAL) SPEF=$(HANDOFF)/$(TOP)_$*.spef SDC=$(BUILD)/timing_model.sdc \
 		LIBRARY=$(TOP)_$* LIBERTY=$@ openroad -no_init -exit flow/handoff_model.tcl)
@@ -131,7 +131,7 @@ reset-sim: $(PATCHED)
 	$(RESET_SIM)
 
 clock-report: $(FINAL) $(SPEF)
-	tests/clock_report.sh $(FINAL) $(SPEF)
+	CLOCK_REPORT_OUT=$(REPORTS)/clock_report tests/clock_report.sh $(FINAL) $(SPEF)
 
 final-floorplan: $(FINAL)
 	$(call stage,check_final,IN=$(FINAL) openroad -no_init -exit flow/check_floorplan.tcl)

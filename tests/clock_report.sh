@@ -1,6 +1,6 @@
 #!/bin/sh
 # Clock insertion delay and skew of the final database, one corner a session.
-# Usage: tests/clock_report.sh [DATABASE [SPEF]]
+# Usage: tests/clock_report.sh [DATABASE [SPEF]]; the logs go to CLOCK_REPORT_OUT (build/clock_report if unset).
 set -e
 cd "$(dirname "$0")/.."
 
@@ -8,7 +8,7 @@ build=build/yamdrok_bicm-base
 export DB=${1:-$build/6_final.odb}
 export SPEF=${2:-$build/6_final.spef}
 export SDC=constraints/func.sdc
-out=build/clock_report
+out=${CLOCK_REPORT_OUT:-build/clock_report}
 mkdir -p $out
 
 for file in "$DB" "$SPEF"; do

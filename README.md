@@ -116,7 +116,8 @@ Other targets (`VARIANT=framing` selects the framing revision, in `build/yamdrok
 
 `build/` may be a link to a folder outside the checkout.
 Every result is rebuilt from committed files.
-A stage is redone when one of its inputs is newer than its database, and every stage reads `flow/settings.tcl`, so a build folder that outlives a change to it is built again from the floorplan.
+A stage is redone when the content of a committed file that it reads changes, or when the database before it was built again: each stage depends on stamps in `build/stamps` that hold the SHA-256 of those files and are written again only when the content changes, so that a checkout or a touch that only renews a file's date rebuilds nothing. A build folder made before the stamps were introduced is built again once. Every stage reads `flow/settings.tcl`, so a build folder that outlives a change to it is built again from the floorplan.
+`make -n` lists every stage, since a dry run does not compute the stamps.
 
 Tools needed: the sign-off command `signoff` (1.6d), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, GNU patch, Tcl (`tclsh`, for the ECO stage's settings), Python 3 with NumPy, and the sky130A kit with `sky130_fd_sc_hd` and `sky130_sram_macros` under `$PDK_ROOT`.
 Only `SIGNOFF PASS` from `signoff` counts as signed off.
