@@ -214,7 +214,7 @@ In release-4 the clocks reach the registers with these delays from the pins, whi
 Release-4 meets hold, removal and the antenna rules, and misses setup at ss by 1.663 ns on 76 endpoints inside the enhanced outer encoder and ``superpos``, slew at ss on 257 pins and clock slew at tt on 862 clock pins.
 Its views therefore serve floorplanning and hold checks at the top, and not setup sign-off.
 
-The latest databases are release-10's (``runs/release-10.rst``): one ``make signoff`` in a clean clone of ``0eebe06`` built both revisions and their hand-off views with ``make VARIANT=... handoff``; their read-back was not repeated.
+The latest databases are release-11's (``runs/release-11.rst``): one ``make signoff`` in a clean clone of ``63ee720`` built both revisions and their hand-off views with ``make VARIANT=... handoff`` and signed both off at the release bars. Their final DEF and netlist are byte for byte release-10's (``runs/release-10.rst``), so release-10's figures below hold for them; the views' read-back was not repeated.
 Clock arrivals at the registers on those final databases (``tests/clock_report.sh``):
 
 .. list-table::
@@ -236,11 +236,11 @@ Clock arrivals at the registers on those final databases (``tests/clock_report.s
      - 4.015 to 4.230 ns
      - 1.476 to 1.582 ns
 
-Known misses and margins at release-10's sign-off:
+Known misses and margins at release-11's sign-offs (``SIGNOFF PASS`` for both revisions, at the release bars):
 
 - Base: no sign-off miss; setup +0.148 ns at ss, hold +0.077 ns at ff, port skew 0.380 ns against 0.5 ns.
-- Framing revision: no sign-off check failed but on the two pending rows that the run still held, whose items passed (see ``runs/release-10.rst`` for the sign-off after their removal); setup +0.048 ns at ss, hold +0.142 ns at ff, port skew 0.276 ns.
+- Framing revision: no sign-off miss; setup +0.048 ns at ss, hold +0.142 ns at ff, port skew 0.276 ns; its outline, pins and pin order equal the base's final database of the same build.
 - Both: the clock spread at ss (0.654 and 0.853 ns) is over the plan's own budget of 0.5 ns; sign-off's port window passes.
 
 A top that takes either revision's views should allow for the port-register spread at ss, and for the framing revision's small setup margin at ss.
-The block's own static drop at its met5 feed points is 0.47% of the supply for the base and 0.49% for the framing revision at release-10's sign-offs, so the chip's grid has 2.51% of the 3% limit for its own drop.
+The block's own static drop at its met5 feed points is 0.47% of the supply for the base and 0.49% for the framing revision at release-11's sign-offs (release-10's too), so the chip's grid has 2.51% of the 3% limit for its own drop.

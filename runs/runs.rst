@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Times are wall-clock on 8 threads.
+One row for each run that decided something. Times are wall-clock on 8 threads, and on 7 threads a revision for release-10 and release-11.
 
 .. list-table::
    :header-rows: 1
@@ -505,6 +505,26 @@ One row for each run that decided something. Times are wall-clock on 8 threads.
      - 0
      - 45%, 779,974 um2 of cells (sign-off's figure)
      - ``release-10.rst``
+   * - release-11, base
+     - one ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of ``63ee720`` (every stage built by a first invocation whose sign-offs stopped on ``--record`` with ``--release``)
+     - every stage, GDS, views, sign-off at the release bars: SIGNOFF PASS (30), every own script passing; DEF and netlist equal release-10's
+     - +0.148 at sign-off
+     - 0
+     - +0.077 (ff)
+     - 0
+     - 0
+     - 44%, 731,469 um2 of cells (sign-off's figure)
+     - ``release-11.rst``
+   * - release-11, framing
+     - the same run
+     - every stage, GDS, views, sign-off at the release bars: SIGNOFF PASS (31, frozen included), every own script passing; DEF and netlist equal release-10's
+     - +0.048 at sign-off
+     - 0
+     - +0.142 (ff)
+     - 0
+     - 0
+     - 45%, 779,974 um2 of cells (sign-off's figure)
+     - ``release-11.rst``
 
 WNS and TNS are at ``ss_100C_1v60`` with 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, with ideal clocks before the tree and propagated ones after, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns unless a corner is named.
 Sign-off rows also time ``tt_025C_1v80``.

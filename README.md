@@ -7,39 +7,35 @@ It ships in two revisions with the same outline and pins: the base takes baseban
 
 ![Routed layout of the base revision](doc/routed.png)
 
-The base revision of release-10 (picture from `flow/gds.py`, run release-10 on `0eebe06`): met2 in magenta and met3 in cyan over the eight SRAMs, the south row holding the core layer's codeword buffers and both point tables, the north row the enhanced layer's buffers and the interleaver's FIFOs, with the capture-bus channel across the middle.
+The base revision of release-10 (picture from `flow/gds.py`, run release-10 on `0eebe06`; release-11 on `63ee720` drew the same picture, byte for byte): met2 in magenta and met3 in cyan over the eight SRAMs, the south row holding the core layer's codeword buffers and both point tables, the north row the enhanced layer's buffers and the interleaver's FIFOs, with the capture-bus channel across the middle.
 `doc/routed_framing.png` shows the framing revision from the same run, with its framers in the reserve at the south-west corner, and `doc/placed.png` the base of release-5 after detailed placement, with the channel and the reserve hatched.
 
 ## Status
 
-Both revisions have `SIGNOFF PASS` at release-10, on `8e66413`, from the layouts of one `make signoff` in a clean clone (`runs/release-10.rst`):
+Both revisions are signed off at release-11: one `make signoff THREADS=7 SIGNOFF_FLAGS=--release` in a clean clone of `63ee720` gave `SIGNOFF PASS yamdrok_bicm-base` (30 checks) and `SIGNOFF PASS yamdrok_bicm-framing` (31 checks, the frozen check of outline, pins and pin order included), both at the release bars, with every own script passing on both and the target ending with status 0 (`runs/release-11.rst`).
 
-- base: `make signoff THREADS=7 SIGNOFF_FLAGS=--record` gives `SIGNOFF PASS yamdrok_bicm-base` (29 checks pass) with every own script passing, and `signoff run --release` gives `SIGNOFF PASS` (30 checks, the record check included);
-- framing: `signoff run --release` gives `SIGNOFF PASS yamdrok_bicm-framing` (31 checks, frozen and record included), and every own script passes. The framing sign-off inside that `make signoff` did not end: it ran beside the `--release` run of the same revision, and the kernel's out-of-memory killer stopped it after its 19th check (power, all 19 passing), so that make target ended with an error. A `make signoff` whose framing sign-off runs alone has not been repeated on `8e66413`.
-
-The layouts were built by one `make signoff` in a clean clone of `0eebe06`, the commit before, which differs from `8e66413` only in documents and in the two `signoff/pending` rows that its own sign-off showed to be passing.
 The base's setup slack at ss is +0.148 ns and hold +0.077 ns at ff; the framing revision's +0.048 ns and +0.142 ns.
 The plan's own clock-skew budget (0.5 ns at ss) is still missed on both: 0.654 ns and 0.853 ns on the clock reports.
+Two mutants survive with unfinished proofs and keep their rows in `signoff/pending`; the sign-off's mutant checks pass with them.
 
 ## Targets and results
 
 Figures come from runs on this machine with signoff 1.6d.
 
-"Release-10" (`runs/release-10.rst`) is one `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of `0eebe06`, with `build/` linked to an empty folder: every stage of both revisions, their hand-off views, and the sign-off command and the own scripts on each, in 2 hours 50 minutes.
-Its base sign-off gave `SIGNOFF PASS yamdrok_bicm-base` (29 pass). Its framing sign-off passed 28 checks and failed frozen and electrical only on the two rows that `signoff/pending` still held for them, whose items passed ("nothing fails under the pending row ... remove the row").
-`8e66413` removes those rows and changes only documents against `0eebe06`. In the same clone, checked out at `8e66413`, `make signoff THREADS=7 SIGNOFF_FLAGS=--record` found every stage up to date (`doc/plan.rst`, which the framing revision copies, was dated back to the clone's checkout so that the sources were not copied again) and ran the two sign-offs and the own scripts again, with `signoff run --release` on each revision beside it; the Status above gives the verdicts.
+"Release-11" (`runs/release-11.rst`) is one `make signoff THREADS=7 SIGNOFF_FLAGS=--release` in a clean clone of `63ee720`, with `build/` linked to an empty folder. A first invocation with `SIGNOFF_FLAGS="--record --release"` built every stage of both revisions and their hand-off views in 2 hours 8 minutes, and its sign-offs stopped at once because the command does not take those two flags together; the second found every stage up to date and ran both sign-offs and the own scripts in about an hour.
+Its final DEF and netlist are byte for byte those of release-10 (`runs/release-10.rst`, one `make signoff` on `0eebe06`), so the flow repeats exactly at a fixed thread count, and `runs/signoff.csv`, which the release bars' record check compares with, is still release-10's.
 
 Earlier releases are in `runs/`: release-7 to release-9 were not one `make signoff` on one commit, and each record says how its stages were run.
 
-"CI run" is `.ci/run` with an empty HOME in a clean clone of `d0ddb9a`, which passed in 35.6 minutes. The commits after it change `flow/cts.tcl` and the Makefile's `signoff` target, which CI does not reach, and documents.
+"CI run" is `.ci/run` with an empty HOME in a clean clone of `63ee720`, which passed in 21.8 minutes at the lowest priority beside release-11's layout run; CI's own run of `.ci/run` on `2ecbfe0` took 18.3 minutes.
 
-| Target | Goal | Base: release-10 sign-off | Framing: release-10 sign-off |
+| Target | Goal | Base: release-11 sign-off | Framing: release-11 sign-off |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (29 pass); `--release`: SIGNOFF PASS (30 pass) | `--release`: SIGNOFF PASS (31 pass); the `make signoff` run of it was stopped by the out-of-memory killer after 19 passing checks; on `0eebe06`: 28 pass, frozen and electrical failing only on their pending rows |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS at the release bars (30 pass) | SIGNOFF PASS at the release bars (31 pass) |
 | Bench on RTL | every run passes | pass (15 of 15 items) | pass (16 of 16 items) |
 | Throughput (`bench_cycles_per_cell`) | 9.0 or fewer | 3.37 (13/15 4096NUC enhanced) | 3.551 (both layers 4096NUC 13/15 CRC-32, 2-byte ALP packets) |
 | Mutants | the sign-off bars | pass, one survivor | pass, two survivors |
-| Coverage (lines, branches) | 90%, 90% | pass (97.96%, 97.61%) | pass |
+| Coverage (lines, branches) | 90%, 90% | pass (97.96%, 97.61%) | pass (99.86%, 99.85%) |
 | Logic cells after synthesis | planned 42,593 and 46,231 | 42,593 | 46,231 |
 | Die area | 6,600,000 to 6,612,000 um2 | 6,611,585 um2 | 6,611,585 um2 |
 | Outline and pins of both revisions equal (`[frozen]`) | pass | | pass: outline, pins and pin order equal to the base's final database of the same build |
@@ -57,7 +53,7 @@ Earlier releases are in `runs/`: release-7 to release-9 were not one `make signo
 | Own scripts (scan shift, reset run, reset structure, clock report, floorplan check) | every one passes | all five pass; clk 3.955 to 4.609 ns at ss (skew 0.654 ns, over the plan's 0.5 ns budget), 1.522 to 1.863 ns at ff | all five pass; clk 4.112 to 4.965 ns at ss (skew 0.853 ns, over the plan's budget), 1.657 to 2.036 ns at ff |
 | Cell area (sign-off) | | 731,469 um2 | 779,974 um2 |
 
-Worst setup and hold at sign-off are the figures that `signoff run --record` wrote to `runs/signoff.csv`.
+Worst setup and hold at sign-off equal the figures that release-10's `signoff run --record` wrote to `runs/signoff.csv`.
 
 ## Closed and open
 
@@ -71,24 +67,25 @@ Closed:
 - The enhanced outer encoder held in its band during placement, which took the base's worst global-route path before repair from -8.519 ns to -0.593 ns (`runs/trial-5.rst`).
 - Extraction with the kit's rules for each corner's process, which reads the same setup slack as sign-off (-1.662 against -1.663 ns on release-4).
 - The ECO stage on the routed database (`flow/eco.sh`, `flow/eco.tcl`), each step in an openroad session of its own. A route retried in the session that had stopped on DRT-1231 kept every marker; from a new session it routed clean (`runs/eco-2.rst`). The stage runs antenna rounds; a driver step, run twice, that gives a repeater to the loads of a net whose loads alone are over a slew limit and otherwise resizes or buffers the driver of each net still over a slew or capacitance limit, judged on the extracted routes alone; and up to two rounds of setup and hold repair, each followed by antenna rounds. The nets that stopped an earlier route of the stage lose their wires before each route: release-7's base stopped twice on DRT-1231 in its first route and never after. Every route of release-7's two ECO stages ended with no marker.
-- Antennas: none on either revision at release-10's sign-offs (747 and 738 nets after the detailed routes, mended by the ECO's rounds).
-- The base revision's sign-off: SIGNOFF PASS from one `make signoff` in a clean clone at release-10, with every own script passing (`runs/release-10.rst`).
-- The framing revision's setup (+0.048 ns at ss), clock slew, port skew and electrical checks at release-10's sign-off; its clock root has a trunk repeater for each band head, which took the root's worst slew at ss from 1.67 ns to 0.648 ns on the detailed route.
+- Antennas: none on either revision at release-10's and release-11's sign-offs (747 and 738 nets after the detailed routes, mended by the ECO's rounds).
+- Both revisions' sign-off: SIGNOFF PASS at the release bars from one `make signoff` in a clean clone at release-11, with every own script passing (`runs/release-11.rst`).
+- The framing revision's clock root has a trunk repeater for each band head, which took the root's worst slew at ss from 1.67 ns to 0.648 ns on the detailed route (release-10).
+- Stages are rebuilt on the content of the files they read, not their dates (`build/stamps`).
 - Both revisions' routing, placement, grid, power, IR drop, netlist checks, DRC and LVS.
 - Hand-off views for both revisions (`make handoff`, `make handoff-all`).
-- The frozen check: the framing revision's outline, pins and pin order equal the base's final database of the same build (release-10).
+- The frozen check: the framing revision's outline, pins and pin order equal the base's final database of the same build (release-10 and release-11).
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-- Both revisions, clk skew against the plan's budget of 0.5 ns at ss: 0.654 ns (base) and 0.853 ns (framing) on release-10's clock reports, 0.341 and 0.379 ns at ff. Sign-off's clock check passes (port skew 0.380 and 0.276 ns against 0.5 ns); the plan's budget is the project's own, and its miss has no sign-off row.
-- The framing revision's setup margin at ss is thin: +0.048 ns at release-10's sign-off (+0.052 ns on the flow's extraction after the ECO).
+- Both revisions, clk skew against the plan's budget of 0.5 ns at ss: 0.654 ns (base) and 0.853 ns (framing) on release-11's clock reports, 0.341 and 0.379 ns at ff. Sign-off's clock check passes (port skew 0.380 and 0.276 ns against 0.5 ns); the plan's budget is the project's own, and its miss has no sign-off row.
+- The framing revision's setup margin at ss is thin: +0.048 ns at release-11's sign-off (+0.052 ns on the flow's extraction after the ECO).
 - Both revisions' placement stage lays long nets from weak drivers as runs of small buffers a few tens of um apart (`runs/release-9.rst`); the ECO's timing step rebuilds such runs on paths that miss setup (4 on release-10's framing revision), and the placement stage does not yet avoid them.
-- The global routes put long signal runs on met1 in the cell-free capture-bus channel, which breaks the antenna rule at gates that a met1 piece reaches; the ECO's antenna rounds route such nets again from met2 up once diodes have not mended them, and the global-route stage does not yet avoid them. The detailed routes leave over 700 nets over the antenna rule on each revision, which the ECO's rounds take in 49 and 66 minutes.
-- `make signoff` starts the framing revision's sign-off only after the base's has ended, which costs about half an hour; the two share the clock report's output folder.
-- Two mutants survive with unfinished proofs, one in each revision's tables (`signoff/pending`); we take both to be equivalent, but have not proven it.
+- The global routes put long signal runs on met1 in the cell-free capture-bus channel, which breaks the antenna rule at gates that a met1 piece reaches; the ECO's antenna rounds route such nets again from met2 up once diodes have not mended them, and the global-route stage does not yet avoid them. The detailed routes leave over 700 nets over the antenna rule on each revision, which the ECO's rounds take in most of its 45 and 60 minutes (release-11).
+- `make signoff` starts the framing revision's sign-off only after the base's has ended, which costs about half an hour; two sign-offs of one revision side by side do not fit in this machine's 48 GB (release-10).
+- Two mutants survive with unfinished proofs (`signoff/pending`): one in the LDPC address table's default arm, in both revisions, and one in the framing revision's spare-byte table; we take both to be equivalent, but have not proven it.
 - The constellation labelling is the plan's own rule, and for 1024NUC and 4096NUC at 16,200 bits the group-wise order is the project's own rule; that A/322 gives none at this length was read from public implementations, not from the standard's text.
-- The framing revision's sign-off inside `make signoff` on `8e66413` was stopped by the out-of-memory killer (16 GB) because a second sign-off of the same revision ran beside it; the target's own framing verdict on that commit is therefore missing, and two sign-off runs of one revision should not run side by side on this 48 GB machine.
-- On this machine a full `make signoff` of both revisions takes about 2 hours 50 minutes: an hour to the detailed route, 50 to 70 minutes for the ECO stage, and half an hour for each sign-off, the framing revision's after the base's (release-10).
+- On this machine a full `make signoff` of both revisions takes about 3 hours 10 minutes: an hour to the detailed route, 45 to 60 minutes for the ECO stage, and half an hour for each sign-off, the framing revision's after the base's (release-11, adding its two invocations' times).
+- `runs/signoff.csv` is release-10's record; no `--record` run was made on `63ee720`, whose sign-off figures are the same (the record check passed 16 of 16 on each revision).
 
 ## Building and testing
 
