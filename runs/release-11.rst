@@ -24,7 +24,7 @@ How the run was made
 A clean clone of ``63ee720`` beside the working checkout, with ``build/`` a link to an empty folder.
 The first ``make signoff THREADS=7 SIGNOFF_FLAGS="--record --release"``, started at 20:18, built every stage of both revisions and their hand-off views by 22:26, and its two sign-offs then stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``: the command does not take ``--record`` and ``--release`` together. The own scripts all passed on both revisions.
 The second, ``make signoff THREADS=7 SIGNOFF_FLAGS=--release`` in the same clone, found every stage up to date from its stamps and ran only the two sign-offs, the framing revision's after the base's, and the own scripts.
-``runs/signoff.csv``, which the release bars' record check compares with, is release-10's; it was not written again, since release-11's layouts equal release-10's (below).
+The release bars' record check compared with release-10's ``runs/signoff.csv``. After the make, ``signoff run --record -j 7`` on each revision's configuration, one after the other with an ``--out`` of its own, gave ``SIGNOFF PASS yamdrok_bicm-base: 29 passed`` and ``SIGNOFF PASS yamdrok_bicm-framing: 30 passed`` (record not applicable in a recording run) and wrote ``runs/signoff.csv`` byte for byte as committed.
 
 Stage times (``logs/times.txt``), base and framing: synthesis 36 and 48 s, global placement 451 and 452 s, resizing 296 and 329 s, scan 290 and 350 s, tree 240 and 257 s, global route 636 and 615 s, detailed route 1,125 and 1,219 s, ECO 2,729 and 3,619 s, final database 142 and 165 s; each revision's hand-off views took about 3.5 minutes.
 
@@ -60,4 +60,3 @@ What stays open
 - The framing revision's setup margin at ss is thin (+0.048 ns).
 - The plan's own clock skew budget of 0.5 ns at ss is missed on both revisions (0.654 and 0.853 ns on the clock reports); sign-off's port window passes.
 - The two mutant survivors keep their rows in ``signoff/pending``.
-- The release bars' record check read release-10's ``runs/signoff.csv``; no run wrote it from ``63ee720``.

@@ -23,7 +23,7 @@ Two mutants survive with unfinished proofs and keep their rows in `signoff/pendi
 Figures come from runs on this machine with signoff 1.6d.
 
 "Release-11" (`runs/release-11.rst`) is one `make signoff THREADS=7 SIGNOFF_FLAGS=--release` in a clean clone of `63ee720`, with `build/` linked to an empty folder. A first invocation with `SIGNOFF_FLAGS="--record --release"` built every stage of both revisions and their hand-off views in 2 hours 8 minutes, and its sign-offs stopped at once because the command does not take those two flags together; the second found every stage up to date and ran both sign-offs and the own scripts in about an hour.
-Its final DEF and netlist are byte for byte those of release-10 (`runs/release-10.rst`, one `make signoff` on `0eebe06`), so the flow repeats exactly at a fixed thread count, and `runs/signoff.csv`, which the release bars' record check compares with, is still release-10's.
+Its final DEF and netlist are byte for byte those of release-10 (`runs/release-10.rst`, one `make signoff` on `0eebe06`), so the flow repeats exactly at a fixed thread count. After it, `signoff run --record -j 7` on each revision in the same clone, one after the other, gave `SIGNOFF PASS` (29 and 30 checks, record not applicable) and wrote `runs/signoff.csv` byte for byte as release-10 had.
 
 Earlier releases are in `runs/`: release-7 to release-9 were not one `make signoff` on one commit, and each record says how its stages were run.
 
@@ -53,7 +53,7 @@ Earlier releases are in `runs/`: release-7 to release-9 were not one `make signo
 | Own scripts (scan shift, reset run, reset structure, clock report, floorplan check) | every one passes | all five pass; clk 3.955 to 4.609 ns at ss (skew 0.654 ns, over the plan's 0.5 ns budget), 1.522 to 1.863 ns at ff | all five pass; clk 4.112 to 4.965 ns at ss (skew 0.853 ns, over the plan's budget), 1.657 to 2.036 ns at ff |
 | Cell area (sign-off) | | 731,469 um2 | 779,974 um2 |
 
-Worst setup and hold at sign-off equal the figures that release-10's `signoff run --record` wrote to `runs/signoff.csv`.
+Worst setup and hold at sign-off are the figures in `runs/signoff.csv`, which release-10's and release-11's `--record` runs wrote alike.
 
 ## Closed and open
 
@@ -85,7 +85,6 @@ Open (each sign-off miss has a row in `signoff/pending`):
 - Two mutants survive with unfinished proofs (`signoff/pending`): one in the LDPC address table's default arm, in both revisions, and one in the framing revision's spare-byte table; we take both to be equivalent, but have not proven it.
 - The constellation labelling is the plan's own rule, and for 1024NUC and 4096NUC at 16,200 bits the group-wise order is the project's own rule; that A/322 gives none at this length was read from public implementations, not from the standard's text.
 - On this machine a full `make signoff` of both revisions takes about 3 hours 10 minutes: an hour to the detailed route, 45 to 60 minutes for the ECO stage, and half an hour for each sign-off, the framing revision's after the base's (release-11, adding its two invocations' times).
-- `runs/signoff.csv` is release-10's record; no `--record` run was made on `63ee720`, whose sign-off figures are the same (the record check passed 16 of 16 on each revision).
 
 ## Building and testing
 
