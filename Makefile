@@ -49,7 +49,7 @@ define stage
 endef
 
 # CONTENT STAMPS
-# A stage depends on stamps of the committed and copied files that it reads, not on the files themselves. A stamp
+# A stage depends on stamps of the committed and copied files that its rule names, not on the files themselves. A stamp
 # holds one file's SHA-256 and is written again only when that changes, so that a checkout, a copy or a touch that
 # renews a file's date without changing its content sends no stage round again. Build results (databases,
 # netlists, views) stay prerequisites by date: each is written only when its stage runs. A stamp that is new is

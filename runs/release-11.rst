@@ -9,7 +9,7 @@ What changed before the run
 
 ``63ee720`` changes how make decides that a stage is out of date, and nothing that a stage does:
 
-- Each stage depends on stamps (``build/stamps``) of the committed and copied files that it reads instead of on the files. A stamp holds one file's SHA-256 and is written again only when that changes, so a checkout or a touch that only renews a file's date rebuilds nothing. The framing revision's copy of the sources no longer redates its files.
+- Each stage depends on stamps (``build/stamps``) of the committed and copied files that its rule names, instead of on the files. A stamp holds one file's SHA-256 and is written again only when that changes, so a checkout or a touch that only renews a file's date rebuilds nothing. The framing revision's copy of the sources no longer redates its files.
 - ``tests/clock_report.sh`` writes its logs where ``CLOCK_REPORT_OUT`` says; ``make clock-report`` gives each revision its own ``reports/clock_report`` folder, where both had shared ``build/clock_report``.
 - ``.ci/run`` installs ``diffutils`` and ``coreutils`` by name (``cmp`` and ``sha256sum``).
 
@@ -20,6 +20,8 @@ A first version deleted the copied framing sources after the build, as make's in
 
 How the run was made
 --------------------
+
+A first ``make signoff THREADS=7 SIGNOFF_FLAGS="--record --release"`` in a clean clone of ``2ecbfe0``, started at 19:49, was stopped by hand during the global routes (about 27 minutes in) so that the release would be built from ``63ee720`` instead; it decided nothing.
 
 A clean clone of ``63ee720`` beside the working checkout, with ``build/`` a link to an empty folder.
 The first ``make signoff THREADS=7 SIGNOFF_FLAGS="--record --release"``, started at 20:18, built every stage of both revisions and their hand-off views by 22:26, and its two sign-offs then stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``: the command does not take ``--record`` and ``--release`` together. The own scripts all passed on both revisions.
@@ -49,7 +51,7 @@ Framing revision
 
 The ECO stage repeated release-10's rounds (738 antenna nets after the detailed route, 0 after round 8; the timing step's four rebuilt runs of repeaters; 1 and then 0 antenna nets after it; setup +0.052 ns at ss and hold +0.142 ns at ff on the flow's extraction) in 60 minutes.
 
-Sign-off (after the base's, 33 minutes, ``--release``): ``SIGNOFF PASS yamdrok_bicm-framing: 31 passed; not applicable: rebuilt, levels, faults`` (frozen: outline, pins and pin order equal to the base's final database of the same build; record 16 of 16).
+Sign-off (after the base's, about 31 minutes, ``--release``): ``SIGNOFF PASS yamdrok_bicm-framing: 31 passed; not applicable: rebuilt, levels, faults`` (frozen: outline, pins and pin order equal to the base's final database of the same build; record 16 of 16).
 From its report: setup +0.048 ns (ss), +2.597 ns (tt), +3.543 ns (ff); hold +0.142 ns (ff), +0.223 ns (tt), +0.458 ns (ss); port skew 0.276 ns, clock skew 0.808 ns, clock slew 141.9 ps at tt; power 166.5 mW, IR drop 0.49% (8.7 mV); cell area 779,974 um2, 46,231 logic cells, 67,439 placed cells, die 6,611,585 um2; 0 router and 0 DRC violations; mutants 93.3% with two survivors (``bicm_pkg.sv`` line 43 in the patched copy, and the base's ``ldpc_rom.sv`` line 1397).
 The own scripts all passed: scan shift (8 chains), reset run (289 capture-bus checks), reset structure, clock report (clk 4.112 to 4.965 ns at ss, skew 0.853 ns; 1.657 to 2.036 ns at ff, skew 0.379 ns), floorplan check on the final database.
 The make target ended with status 0.

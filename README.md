@@ -82,7 +82,7 @@ Open (each sign-off miss has a row in `signoff/pending`):
 - Both revisions' placement stage lays long nets from weak drivers as runs of small buffers a few tens of um apart (`runs/release-9.rst`); the ECO's timing step rebuilds such runs on paths that miss setup (4 on release-10's framing revision), and the placement stage does not yet avoid them.
 - The global routes put long signal runs on met1 in the cell-free capture-bus channel, which breaks the antenna rule at gates that a met1 piece reaches; the ECO's antenna rounds route such nets again from met2 up once diodes have not mended them, and the global-route stage does not yet avoid them. The detailed routes leave over 700 nets over the antenna rule on each revision, which the ECO's rounds take in most of its 45 and 60 minutes (release-11).
 - `make signoff` starts the framing revision's sign-off only after the base's has ended, which costs about half an hour; two sign-offs of one revision side by side do not fit in this machine's 48 GB (release-10).
-- Two mutants survive with unfinished proofs (`signoff/pending`): one in the LDPC address table's default arm, in both revisions, and one in the framing revision's spare-byte table; we take both to be equivalent, but have not proven it.
+- Two mutants survive with unfinished proofs (`signoff/pending`): one in the 11/15 LDPC address table's case (taken to be its default arm), in both revisions, and one in the framing revision's spare-byte table; we take both to be equivalent, but have not proven it.
 - The constellation labelling is the plan's own rule, and for 1024NUC and 4096NUC at 16,200 bits the group-wise order is the project's own rule; that A/322 gives none at this length was read from public implementations, not from the standard's text.
 - On this machine a full `make signoff` of both revisions takes about 3 hours 10 minutes: an hour to the detailed route, 45 to 60 minutes for the ECO stage, and half an hour for each sign-off, the framing revision's after the base's (release-11, adding its two invocations' times).
 
@@ -112,7 +112,7 @@ Other targets (`VARIANT=framing` selects the framing revision, in `build/yamdrok
 
 `build/` may be a link to a folder outside the checkout.
 Every result is rebuilt from committed files.
-A stage is redone when the content of a committed file that it reads changes, or when the database before it was built again: each stage depends on stamps in `build/stamps` that hold the SHA-256 of those files and are written again only when the content changes, so that a checkout or a touch that only renews a file's date rebuilds nothing. A build folder made before the stamps were introduced is built again once. Every stage reads `flow/settings.tcl`, so a build folder that outlives a change to it is built again from the floorplan.
+A stage is redone when the content of a committed file that its rule names changes, or when the database before it was built again: each stage depends on stamps in `build/stamps` that hold the SHA-256 of those files and are written again only when the content changes, so that a checkout or a touch that only renews a file's date rebuilds nothing. A build folder made before the stamps were introduced is built again once. Every stage reads `flow/settings.tcl`, so a build folder that outlives a change to it is built again from the floorplan.
 `make -n` lists every stage, since a dry run does not compute the stamps.
 
 Tools needed: the sign-off command `signoff` (1.6d), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, GNU patch, Tcl (`tclsh`, for the ECO stage's settings), Python 3 with NumPy, and the sky130A kit with `sky130_fd_sc_hd` and `sky130_sram_macros` under `$PDK_ROOT`.
