@@ -19,11 +19,14 @@ SDC = $(SOURCE)/constraints/func.sdc
 CONFIG = signoff/$(TOP)-framing.toml
 RESET_SIM = $(SOURCE)/tests/reset_sim.sh
 RESERVE = open
+# The tree stage gives a clock root's loads farther than this, in um, a trunk repeater (flow/cts.tcl).
+TRUNK_REACH = 600
 else
 SDC = constraints/func.sdc
 CONFIG = signoff/$(TOP).toml
 RESET_SIM = tests/reset_sim.sh
 RESERVE = kept
+TRUNK_REACH =
 endif
 LOGS = $(BUILD)/logs
 REPORTS = $(BUILD)/reports
@@ -33,7 +36,7 @@ PLACED = $(BUILD)/3_4_placed.odb
 FRONT_CHECKS = lock,design,bench,mutants,coverage
 
 export PLATFORM_DIR CELL_LIBS SRAM_VIEWS TECH_LEF CELL_LEF SLOW_CORNER TYPICAL_CORNER FAST_CORNER SRAMS SRAM_CORNER DONT_USE THREADS
-export TOP DESIGN_JSON KIT_COPY SDC REPORTS RESERVE
+export TOP DESIGN_JSON KIT_COPY SDC REPORTS RESERVE TRUNK_REACH
 export TMPDIR = /tmp
 
 # Runs one stage with its log, and adds its time to the build's record.
@@ -117,7 +120,7 @@ $(BUILD)/3_2_global.odb: $(BUILD)/3_1_io.odb $(call stamps,flow/global_place.tcl
 $(BUILD)/3_3_resized.odb: $(BUILD)/3_2_global.odb $(call stamps,flow/resize.tcl) $(FLOW)
 	$(call stage,3_3_resize,IN=$< OUT=$@ openroad -no_init -exit flow/resize.tcl)
 
-$(PLACED): $(BUILD)/3_3_resized.odb $(call stamps,flow/detail_place.tcl flow/spare_cells.tcl) $(FLOW)
+$(PLACED): $(BUILD)/3_3_resized.odb $(call stamps,flow/detail_place.tcl) $(FLOW)
 	$(call stage,3_4_detail,IN=$< OUT=$@ openroad -no_init -exit flow/detail_place.tcl)
 	@cat $(REPORTS)/place_summary.txt
 

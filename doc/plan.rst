@@ -580,7 +580,7 @@ Besides the sign-off command, the project's own scripts check what it does not:
    * - ``tests/clock_report.sh``
      - insertion delay and skew of both clocks on the final database, one corner a session, with the ``clk`` spread split by band, failing above the ``clk`` skew budget at ss
    * - ``flow/check_floorplan.tcl``
-     - utilization, macro rows, orientation and keep-outs, the channel, the reserve, the capture-bus registers, pin edges, layers, scan flops, and the spare-cell islands' contents, tie-offs, keep-outs and reach
+     - utilization, macro rows, orientation and keep-outs, the channel, the reserve, the capture-bus registers, pin edges, layers and scan flops
    * - ``tests/proofs/run.sh``
      - ``make proofs``: the equivalence proofs below; ``make proofs-negative``: the same proofs on changes that do differ, each of which must fail
 
@@ -646,177 +646,8 @@ The channel's inner islands are left to the bus repeaters in global placement fo
 Placement is timing- and routability-driven at a target density of 0.25, which spreads the logic into the north and south bands.
 The readers' multiplexers above the south row are the densest wiring of the block, and at 0.35 without the routability pass they packed so tightly that the detailed route stalled there on met1 shorts.
 Global routing keeps back 45% of met1 and 35% of met2 for pin access, and 10% of met3 to met5.
-
-The placement stage's electrical repair spaces a long net's repeaters by the load that the net's own driver may carry.
-A weak gate or an SRAM output far from its loads therefore got a run of small buffers 30 to 200 um apart, up to 22 of them over 771 um on release-11's base, where a buf_8 every few hundred um would do.
-After the repair, each run of four or more buffers or inverters, each driving only the next and standing less than 250 um apart on average, is taken out, a buf_8 goes beside the run's driver, and the repair runs again, at most twice.
-The capture bus's repeaters stand about 380 um apart and its registers are fixed, so they are left alone.
-The placement summary counts the runs that remain.
-
-The antenna rule that binds here is the side-area ratio of 400, on met3 above all, whose thick wire collects 1.69 um2 of sidewall for every um of length.
-Diodes are placed on the last global routes, with up to five iterations, so that the detailed route follows the routes they were sized for.
-Diodes alone serve, because the detailed router does not keep to the jumpers that the repair can also lay on the global routes.
-Met1 gets no routing capacity between the channel's islands, where there are no rows, so the nets that cross the channel take met2 and met3.
-The ECO's antenna rounds mend what the detailed route still leaves (``runs/antennas-1.rst``).
 Rows shorter than 14 um beside a macro are removed, since they would get no tap.
 Pins are spread over the part of each edge that faces their logic: ``pkt_`` and ``cap_in_`` west, ``cell_`` and ``cap_out_`` east, ``ddr_`` north over the FIFOs, and ``csr_``, clocks, resets and scan south.
-
-Spare cells
------------
-
-Both revisions carry islands of spare cells, so that a small functional fix after hand-off can be made in metal alone.
-Without them the smallest such fix would need new base layers.
-
-One island holds eleven cells and the tie cell for their inputs:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Count
-     - Instance names
-   * - ``sdfrtp_1``
-     - 2
-     - ``spare_<band>_<n>_flop0``, ``flop1``
-   * - ``nand2_1``
-     - 1
-     - ``spare_<band>_<n>_nand0``
-   * - ``nor2_1``
-     - 1
-     - ``spare_<band>_<n>_nor0``
-   * - ``a21oi_1``
-     - 1
-     - ``spare_<band>_<n>_aoi0``
-   * - ``o21ai_1``
-     - 1
-     - ``spare_<band>_<n>_oai0``
-   * - ``xor2_1``
-     - 1
-     - ``spare_<band>_<n>_xor0``
-   * - ``mux2_1``
-     - 1
-     - ``spare_<band>_<n>_mux0``
-   * - ``inv_2``
-     - 2
-     - ``spare_<band>_<n>_inv0``, ``inv1``
-   * - ``buf_8``
-     - 1
-     - ``spare_<band>_<n>_buf0``
-   * - ``conb_1``
-     - 1
-     - ``spare_<band>_<n>_tie``, driving ``spare_<band>_<n>_low`` and ``spare_<band>_<n>_high``
-
-The band is ``south``, ``middle`` or ``north``, split at the middle of each macro row as the clock bands are, and islands are numbered from west to east within their band.
-A query on ``spare_*`` at the top finds them all, and ``spare_north_*_flop*`` the flops of one band.
-The RTL's own ``u_cti.spare_*`` registers sit one level down and do not match.
-
-Mix
-~~~
-
-The mix follows the base netlist's 42,593 logic cells, grouped by what a fix would use them for:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Cells
-     - Share
-     - Share of 11
-     - Per island
-   * - flip-flops (``dfrtp``, ``dfstp``, ``dfxtp``, ``edfxtp``)
-     - 10,041
-     - 23.6%
-     - 2.6
-     - 2
-   * - NAND, 2 to 4 inputs
-     - 6,783
-     - 15.9%
-     - 1.8
-     - 1
-   * - NOR, 2 to 4 inputs
-     - 4,814
-     - 11.3%
-     - 1.2
-     - 1
-   * - ``a21oi``, ``o21ai`` and their ``b`` forms
-     - 7,515
-     - 17.6%
-     - 1.9
-     - 2
-   * - XOR and XNOR
-     - 5,309
-     - 12.5%
-     - 1.4
-     - 1
-   * - multiplexers
-     - 1,969
-     - 4.6%
-     - 0.5
-     - 1
-   * - inverters
-     - 619
-     - 1.5%
-     - 0.2
-     - 2
-   * - other complex gates
-     - 5,543
-     - 13.0%
-     - 1.4
-     - 0
-
-We depart from the shares in three places.
-Inverters get two, because a late fix most often turns a polarity, and an inverter also makes AND, OR and XNOR of the NAND, NOR and XOR.
-The multiplexer is kept because with a flop it forms an enable register, the netlist's most common register (5,893 ``edfxtp``).
-The other complex gates are built from the island's gates.
-Each island also has a ``buf_8``, the cell that the ECO's repeaters use, to drive a long new wire.
-The flops are ``sdfrtp_1``, the scan twin of the ``dfrtp`` that the reset registers use. With inverters on its data pins a spare flop also serves as a set register.
-
-With 59 islands the base carries 649 spare cells, 1.52% of its 42,593 logic cells, and 59 tie cells.
-The framing revision has 61 islands, 671 cells (1.45% of its 46,231) and 61 tie cells.
-
-Placement
-~~~~~~~~~
-
-The islands are placed by ``flow/spare_cells.tcl`` in the detailed placement stage, after global placement and repair, and legalised with the rest.
-
-- Every register of the three bands and of the reserve must lie within 250 um, in a straight line, of an island's centre (the mean of its cells' centres).
-- Islands go where the registers are. While a register is farther than 230 um from every island, the farthest such register is taken, and an island goes to the median of the uncovered registers within 230 um of it, or halfway to that median if it lies more than 115 um away. The 20 um kept back covers the moves of legalisation.
-- Each island is then moved to the nearest point clear of the macros and their 4 um halos, the capture-bus channel and every blockage, which in the base includes the reserve, by a margin of 16 um (half an island's width and the halo). The channel's rows stay for the bus repeaters.
-- The cells of an island are laid out in rows 24 um wide, about three rows in all, and the detailed placer moves each to its nearest free site.
-
-On the base's placement of release-11 the worst register lies 226.3 um from its nearest island, and in the framing revision 229.7 um.
-``flow/check_floorplan.tcl`` holds every island to the mix, its tie cell, its keep-outs and the 250 um reach, on the placed and on the final database.
-
-Tie-offs, clock and scan
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Every input is tied to its island's ``conb_1``, low, except the flops' ``RESET_B``, which is tied high.
-Outputs are left open.
-The gates, the tie cell and its two nets are ``dont_touch``, so that no repair resizes, buffers or removes them.
-
-The flops are not ``dont_touch``, because the tree stage rewires their clock pins, which a ``dont_touch`` cell refuses.
-Their clock pins are joined to ``clk`` at placement, and the tree stage takes them off before the tree is built and joins each to its nearest leaf afterwards, as it does the SRAM clock pins.
-We tried them as sinks of the tree builder first. The trees then came out different, and ``clk`` skew on the placement estimate went from 0.451 ns to 0.750 ns and on the global routes from 0.527 ns to 1.074 ns, with the latest leaves in ``u_cti`` away from any spare flop.
-We join the clock rather than tie it for two reasons.
-A flop with a tied clock pin is unclocked, which the flow's constraint check stops on.
-A used flop would also need a wire from a leaf after hand-off, whose load no run had timed.
-On a leaf, a used flop already has its band's latency, and a fix rewires only its data pins.
-
-The spare flops are scan flops but are not stitched.
-The scan stage passes over ``spare_*``, so their ``SCD`` and ``SCE`` stay tied low and the chain lengths do not change.
-A used spare flop joins the chain of its clock in metal, next to its nearest chain flop: its ``SCD`` takes that flop's ``Q``, the following flop's ``SCD`` takes the spare's ``Q``, and its ``SCE`` joins ``scan_en``.
-The chain report then needs the new order, and ``tests/scan_shift.sh`` must pass with the new length.
-A used flop left out of the chains is a register that the scan test does not reach.
-
-Sign-off figures
-~~~~~~~~~~~~~~~~
-
-Sign-off counts the spares and their ties in ``placed_cells`` and ``cell_area_um2``, which leave out only fill, decap and tap cells.
-No goal bounds either figure.
-The base's goals are on bench cycles and die area, and the framing revision's ``logic_cells`` goal is counted on the synthesised netlist, which holds no spares.
-From the cells' sizes the spares add, in the base, 708 placed cells to release-11's 62,788 and 7,456 um2 to its 731,469 um2 (1.0%), and in the framing revision 732 cells to 67,439 and 7,709 um2 to 779,974 um2 (1.0%).
-``cell_area_um2`` is among the figures that sign-off compares with ``runs/signoff.csv`` within 2%, so the record stays within its window.
-These are our estimates, since no sign-off has run on a layout with spares.
 
 Clock tree
 ----------
@@ -825,56 +656,24 @@ Both clock pins are on the south edge, and a large buffer at each pin drives the
 The macro rows cut the die into three bands of logic, so ``clk`` has one head buffer for each band, at the centre of that band's registers, and the tree builder builds one tree below each head.
 No branch of a band tree crosses a macro row, and a register in a gap between macros joins the band nearer its height.
 Leaves hold up to 24 sinks within 60 um and the trees use ``clkbuf_16``, ``clkbuf_8`` and ``clkbuf_4`` on met3 to met5.
-The SRAM clock pins and the spare flops' clock pins are taken off before the tree and join the nearest leaf of the band trees afterwards, as does any register that the builder left on a branch above the leaves, so that all of them see the registers' latency.
+The SRAM clock pins are taken off before the tree and join the nearest leaf of the band trees afterwards, as does any register that the builder left on a branch above the leaves, so that both see the registers' latency.
 ``ctrl_clk`` has a tree of its own for the 198 registers of ``csr``.
+In the framing revision, whose new logic at the west edge moves the band heads' centres, every load of a root buffer more than 600 um from it (Manhattan) is driven by a ``clkbuf_16`` trunk repeater of its own, halfway along and clear of the macros by 10 um: release-9's framing revision read 1.67 ns of slew at ss at the north head's input, 1.75 mm from the root buffer, against the 1.5 ns limit. The base's root buffer drives its three heads directly, as at its sign-off.
 
-Trunk
-~~~~~
-
-The ``clk`` root buffer reaches each band head through a leg of its own, and every leg has the same number of ``clkbuf_16`` repeaters and the same length of wire.
-Both revisions build the trunk in the same way, from the head positions in the database.
-
-- A leg runs north from the root buffer to its head's height and then along the band to the head. It crosses each macro row through the gap that leads most directly to its head, because the router takes a clock wire round a macro rather than over it.
-- Every leg is as long as the way from the root to the farthest head. A shorter leg runs on past its head and back inside its band, where no macro stands, with a repeater on the turn so that the router cannot cut the corner.
-- No segment is longer than 1,100 um, since release-10's framing trunk drove 1,136 um from a ``clkbuf_16`` within the slew limit at ss.
-- A repeater that would stand within 10 um of a macro moves along its leg to the nearest clear point, which keeps the leg's length.
-- ``ctrl_clk`` gets as many ``clkbuf_16`` in series beside its root buffer, so that the two clocks keep similar insertion delays at every corner.
-
-The way to the north head is about 2,300 um long, so each leg has two repeaters and three segments of about 765 um.
-The legs match in length and in repeaters but not in direction, since the north leg runs mostly north on met4 and the south leg mostly along its band, so on the routes their ends can still differ by about 0.1 ns.
-The legs add about 0.8 ns of insertion delay at ss against a single root net.
-That delay is common to the registers of one band, but it is divergent between bands, where the 5% derates cost a path about 0.08 ns more than before.
-
-Balance
-~~~~~~~
-
-The trees are balanced on the placement estimate with ``clkbuf_4`` delay buffers: each band against the latest band, with the buffers ahead of its head, each clock gate's output and each leaf more than 0.1 ns early against the mean of its clock, and the ``ctrl_clk`` root against the mean of ``clk``.
-A ``clkbuf_4`` adds 0.1 to 0.25 ns at ss depending on its load, so a buffer that leaves its branch later than it was early is taken out again.
+The trees are balanced on the placement estimate with ``clkbuf_4`` delay buffers at the head of an early branch: each band against the latest band, each clock gate's output and each leaf more than 0.1 ns early against the mean of its clock, and the ``ctrl_clk`` root against the mean of ``clk``.
 A single tree across the whole die, built over the macros and legalised afterwards, zig-zagged through both rows (a branch went from the north row down to the middle band and back up, some 900 um), and spread its arrivals over 1.245 ns at ss on release-3's extracted routes.
-
-Skew budget
-~~~~~~~~~~~
 
 The skew budget for ``clk`` is 0.5 ns at ss on the extracted routes, across all registers.
 
 - Sign-off allows the registers on port paths 500 ps from the mean arrival, so a skew under 0.5 ns keeps every port register inside that window however the port registers fall.
 - Sign-off derates cells and nets by 5% early and late, so the divergent part of the tree, about 3 ns at ss, costs each path about 0.3 ns of margin on top of the skew. Shallower band trees reduce that part.
-- Hold is repaired with buffers at ff, where the skew scales to about half of its ss value (0.341 ns against 0.654 ns on release-11's base), so the budget keeps hold repair to the paths between far-apart registers. There is no separate budget at ff, where sign-off checks hold itself.
+- Hold is repaired with buffers at ff, where the skew scales to about half of its ss value (0.571 ns against 1.245 ns in release-3), so the budget keeps hold repair to the paths between far-apart registers.
+- The budget splits into 0.2 ns between bands and gated branches after balancing, 0.2 ns between the leaves of one band, and 0.1 ns for the difference between the estimate and the extracted routes.
 
-A register's arrival is its band's mean plus its offset inside the band, so the budget splits into two parts:
-
-- 0.15 ns between bands, as the spread of the band means. The equal legs hold the trunk ends within about 0.03 ns, and a band's delay buffers leave its mean at most half a ``clkbuf_4`` step (about 0.12 ns) from the latest band.
-- 0.35 ns inside a band, as the spread between its earliest and latest register. The leaves are balanced to 0.1 ns of the mean on the estimate, and the rest is left for the difference between the estimate and the extracted routes.
-
-That difference is what limits the budget.
-A band tree is as wide as the die, so its farthest leaves hang on some 1.5 mm of branch below the head, and the estimate used for balancing does not see how those routes load their buffers.
-On release-11's base the south band spread 0.436 ns on the estimate, 0.527 ns on the global routes and 0.654 ns on the extracted routes, while the three heads stayed within 0.091 ns.
-The leaf balance only delays early leaves, so it cannot bring a late leaf back.
-With the trunk, the band means stay within 0.041 ns (base) and 0.011 ns (framing) on the global routes, but the widest band still spreads over 0.492 ns and 0.436 ns there, so the budget inside a band is not yet met (run record "Clock trunk").
-
-``tests/clock_report.sh`` reports insertion delay and skew of both clocks on every final database, one corner a session, with each band's trunk end, head, mean and spread, and fails when the ``clk`` skew at ss is over 0.5 ns.
+``tests/clock_report.sh`` reports insertion delay and skew of both clocks on every final database, one corner a session, with each band's head, mean and spread, and fails when the ``clk`` skew at ss is over 0.5 ns.
 
 On release-4's extracted routes the band trees give ``clk`` 3.996 to 4.587 ns at ss, a skew of 0.591 ns, against 1.245 ns in release-3, and 0.304 ns at ff.
+The budget is missed by 0.09 ns.
 Release-4's leaf balance put its ``clkbuf_4`` on the leaf net itself, where it drove up to 25 clock pins and broke the 150 ps clock slew limit at tt on 862 pins, so the delay buffer now goes ahead of the leaf buffer, which still drives the registers.
 
 Power grid
@@ -887,62 +686,6 @@ The block is fed where its met5 straps meet the chip's ring at the east and west
 
 The limit is a static drop of 3% on each of ``VPWR`` and ``VGND``, 54 mV at the typical corner's 1.8 V, with 6 mW for each active macro.
 Since the chip's own grid adds its drop to the block's, the 3% is the block's share, and the chip budget must hold its own drop to the rest.
-
-Decoupling capacitance
-~~~~~~~~~~~~~~~~~~~~~~
-
-Decap cells are placed by ``flow/decap.tcl`` at the start of the detailed-route step, so the router wires around them.
-Decaps placed after the route broke spacing to the wires, so the final stage still fills with plain filler, now around the decaps.
-The cells go where the local current is highest:
-
-- the rows within 10 um of every SRAM's capture registers (``p0_rdata`` and ``p1_rdata`` in the wrappers), which all switch half a cycle after the macro's clock edge
-- the rows within 10 um of the LDPC rotators' stage registers (``window_*`` and ``slice_3`` in ``u_core.u_ldpc`` and ``u_enh.u_ldpc``), the densest logic of the block
-- the rows within 30 um of the three ``clk`` band heads
-
-In each free gap of those rows the cells are laid from ``decap_12`` down to ``decap_3``, widest first, and placed ``FIRM``.
-No decap goes into the channel's island rows, a macro halo or a blockage, so the base's reserve stays empty.
-
-Whitespace reserve
-^^^^^^^^^^^^^^^^^^
-
-The ECO stage places cells into the routed layout: release-11's added 6,325 ``diode_2`` and two ``buf_8`` in the base, and 6,245 diodes and nine ``buf_8`` in the framing revision.
-At 2.50 um2 each the diodes take about 15,800 um2, and each goes beside the gate pin that it protects.
-So every gap keeps 4 sites (1.84 um, room for two diodes) free at each end, beside the cells there, and no decap goes outside the regions above.
-On release-11's base global route the regions have 112,609 um2 of free sites, of which the decaps take 74,728 um2 and leave 37,881 um2, more than twice the diode area that the whole ECO placed.
-Outside the regions the rows keep all their free sites, 2.91 mm2 in all.
-On the base with spares and decaps, the ECO's first four antenna rounds placed 4,271, 1,058, 690 and 382 diodes without moving a cell. The rest of that ECO has not been run.
-
-Amount
-^^^^^^
-
-.. list-table:: Decaps on release-11's base global route
-   :header-rows: 1
-
-   * - Band
-     - Area (um2)
-     - Capacitance (pF, estimate)
-   * - south
-     - 30,911
-     - 110
-   * - middle
-     - 17,777
-     - 63
-   * - north
-     - 26,040
-     - 93
-   * - total (6,493 cells)
-     - 74,728
-     - 266
-
-The capacitance is an estimate from the cells' gate area and a thin-oxide capacitance of 8.4 fF/um2 (4.1 nm of oxide), not from the kit's device models.
-The gate area comes from the kit's SPICE netlists: each decap has an n and a p device, 0.55 um and 0.87 um wide, with a length of 0.59 um for ``decap_3`` up to 4.73 um for ``decap_12``, so a ``decap_12`` has 6.72 um2 of gate and about 56 fF.
-Decaps count in no sign-off cell figure, and ``flow/check_floorplan.tcl`` leaves them out of utilization as it does filler.
-
-We judged the amount on release-11's base global route, routed again with the decaps added, and after it release-11's own detailed route run again under about the same load from other work (``runs/spares-decaps.rst``).
-Both ended with 0 violations, the decap route after 8 iterations and the other after 10, with violation counts within 8% of each other in each of the first four iterations.
-The stage took 1,508 s with decaps and 1,553 s without, against 1,125 s in release-11 on a quieter machine.
-The base with spare cells and decaps then routed in 1,130 s with 0 violations on a less loaded machine.
-The decaps do not slow the detailed route, so the amount stands.
 
 Framing revision
 ----------------
@@ -1274,7 +1017,6 @@ The new logic lands at the west edge, in the reserve of 320 um by 312.5 um (0.1 
 The ``pkt_`` pins start just north of it, and ``pkt_in`` and both outer encoders sit beside it in the west band, so the framers and scramblers lie on the path from the pins to the encoders.
 About 3,000 cells at the base's mean cell area take about 0.045 mm2, which fills the reserve to about 45%, and raise the block's utilization from 42.06% to about 42.8%.
 The outline, the rows, the macros and every pin stay as the base set them, and no new pin is needed.
-The spare-cell islands are placed from the revision's own registers by the base's script, with the reserve open to them, and decaps by the base's rule.
 
 Build and sign-off
 ~~~~~~~~~~~~~~~~~~

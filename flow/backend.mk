@@ -37,7 +37,7 @@ $(GROUTED): $(CLOCKED) $(call stamps,flow/route.tcl) $(FLOW)
 	$(call stage,5_1_groute,ROUTE_STEP=global IN=$< OUT=$@ openroad -no_init -exit flow/route.tcl)
 	@cat $(REPORTS)/groute_summary.txt
 
-$(ROUTED): $(GROUTED) $(call stamps,flow/route.tcl flow/decap.tcl) $(FLOW)
+$(ROUTED): $(GROUTED) $(call stamps,flow/route.tcl) $(FLOW)
 	$(call stage,5_2_route,ROUTE_STEP=detailed IN=$< OUT=$@ openroad -no_init -exit flow/route.tcl)
 	@grep -c "^violation type" $(REPORTS)/route_drc.rpt || true
 

@@ -32,12 +32,11 @@ set y0 [um [$core yMin]]
 set y1 [um [$core yMax]]
 
 # UTILISATION
-# Counted as OpenROAD counts it: cells, taps and macros over the core, without filler. Decaps count as filler
-# here, as in sign-off's cell figures, so that the figure still compares with the 42% that fixed the outline.
+# Counted as OpenROAD counts it: cells, taps and macros over the core, without filler.
 set used 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER" || [string match *__decap_* [$master getName]]} {
+    if {[$master getType] eq "CORE_SPACER"} {
         continue
     }
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -265,136 +264,6 @@ foreach inst [$block getInsts] {
 }
 verdict scan [expr {![llength $plain] && $scan > 0}] [expr {[llength $plain] ? "[llength $plain] flops not replaced, first [lindex $plain 0]" : \
     "$scan scan flops, no plain flop"}]
-
-# SPARE CELLS
-# Islands by name (spare_BAND_NUMBER_CELL), each with the settings' mix and its own tie cell.
-set islands [dict create]
-foreach inst [$block getInsts] {
-    if {[regexp {^spare_(south|middle|north)_(\d+)_([a-z]+)(\d*)$} [$inst getName] -> band number function]} {
-        dict lappend islands ${band}_$number [list $function $inst]
-    }
-}
-set wrong {}
-set centres {}
-set spares 0
-set keep_outs {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend keep_outs [list "the halo of [$inst getName]" [expr {[um [$box xMin]] - $macro_halo}] \
-            [expr {[um [$box yMin]] - $macro_halo}] [expr {[um [$box xMax]] + $macro_halo}] [expr {[um [$box yMax]] + $macro_halo}]]
-    }
-}
-lappend keep_outs [list "the channel" $x0 $channel_bottom $x1 $channel_top]
-if {!([info exists env(RESERVE)] && $env(RESERVE) eq "open")} {
-    lappend keep_outs [list "the reserve" $reserve_left $reserve_bottom $reserve_right $reserve_top]
-}
-dict for {island members} $islands {
-    set ties {}
-    set counts [dict create]
-    set x 0.0
-    set y 0.0
-    foreach member $members {
-        lassign $member function inst
-        set box [$inst getBBox]
-        set x [expr {$x + [um [$box xMin]] + [um [$box xMax]]}]
-        set y [expr {$y + [um [$box yMin]] + [um [$box yMax]]}]
-        foreach keep_out $keep_outs {
-            lassign $keep_out where left bottom right top
-            if {[overlaps $box $left $bottom $right $top]} {
-                lappend wrong "[$inst getName] in $where"
-            }
-        }
-        if {$function eq "tie"} {
-            lappend ties $inst
-        } else {
-            dict incr counts "$function [[$inst getMaster] getName]"
-        }
-    }
-    dict set centres $island [list [expr {$x / 2 / [llength $members]}] [expr {$y / 2 / [llength $members]}]]
-    foreach {function master number} $spare_mix {
-        set found [expr {[dict exists $counts "$function $master"] ? [dict get $counts "$function $master"] : 0}]
-        if {$found != $number} {
-            lappend wrong "spare_$island has $found $function cells ($master), not $number"
-        }
-        incr spares $found
-    }
-    if {[llength $ties] != 1} {
-        lappend wrong "spare_$island has [llength $ties] tie cells"
-        continue
-    }
-
-    # Every input on the island's tie cell (high or low as the settings say), but clock pins on a clock net;
-    # gates dont_touch, flops free for the tree builder.
-    set tie [lindex $ties 0]
-    foreach member $members {
-        lassign $member function inst
-        if {$inst eq $tie} {
-            continue
-        }
-        set flop [regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]
-        if {[$inst isDoNotTouch] == $flop} {
-            lappend wrong "[$inst getName] is [expr {[$inst isDoNotTouch] ? "" : "not "}]dont_touch"
-        }
-        foreach iterm [$inst getITerms] {
-            set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
-                continue
-            }
-            set pin [$mterm getName]
-            set net [$iterm getNet]
-            if {$net eq "NULL"} {
-                lappend wrong "[$inst getName]/$pin is open"
-                continue
-            }
-            if {$pin eq "CLK"} {
-                if {[$net getSigType] ne "CLOCK" && [$net getName] ne "clk"} {
-                    lappend wrong "[$inst getName]/CLK is on [$net getName], not a clock net"
-                }
-                continue
-            }
-            set side [expr {$pin in $spare_high_pins ? "HI" : "LO"}]
-            if {$net ne [[$tie findITerm $side] getNet]} {
-                lappend wrong "[$inst getName]/$pin is not on [$tie getName]/$side"
-            }
-        }
-    }
-}
-set far 0
-set worst 0.0
-set worst_name ""
-set registers 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![regexp {^sky130_fd_sc_hd__s?e?df} [$master getName]] || [string match spare_* [$inst getName]]} {
-        continue
-    }
-    incr registers
-    set box [$inst getBBox]
-    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
-    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
-    set nearest ""
-    dict for {island centre} $centres {
-        set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
-        if {$nearest eq "" || $distance < $nearest} {
-            set nearest $distance
-        }
-    }
-    if {$nearest eq "" || $nearest > $spare_reach} {
-        incr far
-    }
-    if {$nearest ne "" && $nearest > $worst} {
-        set worst $nearest
-        set worst_name [$inst getName]
-    }
-}
-verdict spare_islands [expr {[dict size $islands] > 0 && ![llength $wrong]}] [expr {![dict size $islands] ? "no spare island" : \
-    ([llength $wrong] ? "[llength $wrong] faults, first [lindex $wrong 0]" : \
-    "[dict size $islands] islands, $spares cells and [dict size $islands] ties, inputs tied, clear of [join [lsort -unique \
-    [lmap keep_out $keep_outs {regsub {^the halo of .*} [lindex $keep_out 0] "the macro halos"}]] {, }]")}]
-verdict spare_spread [expr {[dict size $islands] > 0 && !$far}] [expr {![dict size $islands] ? "$registers registers, no island" : \
-    ($far ? "$far of $registers registers farther than $spare_reach um from an island, worst [format %.1f $worst] um ($worst_name)" : \
-    [format "%d registers within %.1f um of an island, limit %g um" $registers $worst $spare_reach])}]
 
 set report [open $env(REPORTS)/check_floorplan.txt w]
 puts $report [join $lines "\n"]

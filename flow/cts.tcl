@@ -12,12 +12,11 @@ set reports $env(REPORTS)
 # MACRO CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocked them well ahead of the registers here.
 # Their clock pins are taken off before the tree and each joins the nearest leaf of its clock afterwards,
-# so that the SRAMs see the registers' latency. Spare flops go the same way: as sinks of the builder they took
-# clk skew on the placement estimate from 0.451 to 0.750 ns, with the latest leaves away from any spare.
+# so that the SRAMs see the registers' latency.
 set macro_pins {}
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {![[[$iterm getInst] getMaster] isBlock] && ![string match spare_* [[$iterm getInst] getName]]} {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
         continue
     }
     lappend macro_pins $iterm
@@ -51,30 +50,14 @@ proc band_of {y} {
 }
 
 set clock_net [[$block findBTerm clk] getNet]
-set row_sinks [dict create]
+set band_sinks [dict create]
 foreach iterm [$clock_net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
         continue
     }
     set box [[$iterm getInst] getBBox]
-    dict lappend row_sinks [band_of [expr {([$box yMin] + [$box yMax]) / 2}]] $iterm
+    dict lappend band_sinks [band_of [expr {([$box yMin] + [$box yMax]) / 2}]] $iterm
 }
-
-# With band_columns at 2, each band is cut at the median of its sinks into a west and an east half with a head
-# of its own, which halves the longest branch of the band trees.
-set band_columns 1
-set band_sinks [dict create]
-dict for {row sinks} $row_sinks {
-    if {$band_columns == 1} {
-        dict set band_sinks $row $sinks
-        continue
-    }
-    set ordered [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [[[$iterm getInst] getBBox] xMin]}]]
-    set half [expr {[llength $ordered] / 2}]
-    dict set band_sinks ${row}_west [lmap pair [lrange $ordered 0 $half-1] {lindex $pair 0}]
-    dict set band_sinks ${row}_east [lmap pair [lrange $ordered $half end] {lindex $pair 0}]
-}
-
 set band_nets {}
 dict for {band sinks} $band_sinks {
     set x 0.0
@@ -225,238 +208,95 @@ foreach clock {clk ctrl_clk} {
 }
 
 # TRUNK
-# Every band head is reached from the clk root buffer through the same number of clkbuf_16 repeaters and the
-# same length of wire, so that the heads' arrivals match on any routes. A leg runs north from the root to its
-# head's height, through a gap of each macro row that it crosses, and then along the band to the head. A leg shorter than the longest runs on past its head and
-# back by the difference, inside the band, where no macro stands. No segment between repeaters is longer than
-# trunk_segment: release-10's framing trunk drove 1,136 um from a clkbuf_16 within the slew limit at ss. A
-# repeater that falls on a macro or its clearance moves along the leg to the nearest clear point, which keeps
-# the leg's length.
-set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set trunk_segment 1100.0
-set trunk_clearance 10.0
-
-proc clear_of_macros {x y} {
-    global block dbu trunk_clearance
-    set margin [expr {round($trunk_clearance * $dbu)}]
-    set px [expr {round($x * $dbu)}]
-    set py [expr {round($y * $dbu)}]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
-        if {$px > [$box xMin] - $margin && $px < [$box xMax] + $margin &&
-            $py > [$box yMin] - $margin && $py < [$box yMax] + $margin} {
-            return 0
-        }
-    }
-    return 1
-}
-
-proc inst_centre {inst} {
-    global dbu
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-
-# Point at a distance along a path of corner points.
-proc point_along {path distance} {
-    foreach {x0 y0} [lindex $path 0] break
-    foreach point [lrange $path 1 end] {
-        lassign $point x1 y1
-        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        if {$distance <= $length && $length > 0} {
-            set fraction [expr {$distance / $length}]
-            return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
-        }
-        set distance [expr {$distance - $length}]
-        set x0 $x1
-        set y0 $y1
-    }
-    return [list $x0 $y0]
-}
-
-set root_inst ""
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-        set root_inst [$iterm getInst]
-    }
-}
-if {$root_inst eq "" || [[$root_inst getMaster] getName] ne $trunk_buffer} {
-    error "no root buffer on the clk pin"
-}
-set root_net [[$root_inst findITerm X] getNet]
-lassign [inst_centre $root_inst] root_x root_y
-
-set heads {}
-foreach iterm [$root_net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-        continue
-    }
-    if {![string match clk_band_*_head [[$iterm getInst] getName]]} {
-        error "the clk root buffer drives [[$iterm getInst] getName], which is no band head"
-    }
-    lappend heads [$iterm getInst]
-}
-
-# MACRO ROW GAPS
-# The router takes a clock wire through a gap of a macro row rather than over the macro: a north leg drawn
-# straight over u_cti.u_fifo_wr went 550 um round by the next gap on the global routes. So each leg crosses a
-# row at a gap, and its length is counted along that way.
-set core [$block getCoreArea]
-set core_west [expr {[$core xMin] / double($dbu) + $trunk_clearance}]
-set core_east [expr {[$core xMax] / double($dbu) - $trunk_clearance}]
-set macro_rows {}
-foreach row [list $south_row $north_row] {
-    set spans {}
-    set bottom ""
-    set top ""
-    foreach {wrapper orientation} $row {
-        set box [[$block findInst $wrapper.$macro_cell] getBBox]
-        lappend spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
-        set bottom [expr {$bottom eq "" ? [$box yMin] : min($bottom, [$box yMin])}]
-        set top [expr {$top eq "" ? [$box yMax] : max($top, [$box yMax])}]
-    }
-    set gaps {}
-    set west [expr {$core_west - $trunk_clearance}]
-    foreach span [lsort -real -index 0 $spans] {
-        lassign $span xmin xmax
-        if {$xmin - $west > 3 * $trunk_clearance} {
-            lappend gaps [expr {($west + $xmin) / 2}]
-        }
-        set west $xmax
-    }
-    if {$core_east + $trunk_clearance - $west > 3 * $trunk_clearance} {
-        lappend gaps [expr {($west + $core_east + $trunk_clearance) / 2}]
-    }
-    lappend macro_rows [list [expr {$bottom / double($dbu) - $trunk_clearance}] [expr {$top / double($dbu) + $trunk_clearance}] $gaps]
-}
-
-# Corner points from the root to a height, crossing each macro row on the way at the gap that leads most
-# directly towards the head.
-proc way_north {x y height head_x} {
-    global macro_rows
-    set path [list [list $x $y]]
-    foreach row [lsort -real -index 0 $macro_rows] {
-        lassign $row bottom top gaps
-        if {$bottom < $y || $bottom > $height} {
-            continue
-        }
-        set gap [lindex [lsort -real -index 1 [lmap centre $gaps {list $centre [expr {abs($centre - $x) + abs($head_x - $centre)}]}]] 0 0]
-        lappend path [list $x $bottom] [list $gap $bottom] [list $gap $top]
-        set x $gap
-        set y $top
-    }
-    lappend path [list $x $height]
-}
-
-proc path_length {path} {
-    set length 0.0
-    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
-        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-    }
-    return $length
-}
-
-set longest 0.0
-foreach head $heads {
-    lassign [inst_centre $head] head_x head_y
-    set way [way_north $root_x $root_y $head_y $head_x]
-    set longest [expr {max($longest, [path_length $way] + abs($head_x - [lindex $way end 0]))}]
-}
-
-# LEGS
-set legs {}
-set segments 1
-foreach head $heads {
-    lassign [inst_centre $head] head_x head_y
-    set way [way_north $root_x $root_y $head_y $head_x]
-    set corner_x [lindex $way end 0]
-    set direct [expr {[path_length $way] + abs($head_x - $corner_x)}]
-    set excess [expr {$longest - $direct}]
-    set east [expr {$head_x >= $corner_x ? 1 : -1}]
-    set turn [expr {$head_x + $east * $excess / 2}]
-    if {$turn < $core_west || $turn > $core_east} {
-        set turn [expr {$corner_x - $east * $excess / 2}]
-    }
-    set path [concat $way [list [list $turn $head_y] [list $head_x $head_y]]]
-    set turn_distance [expr {$excess < 1.0 ? $longest : [path_length $way] + abs($turn - $corner_x)}]
-    set before [expr {max(1, int(ceil($turn_distance / $trunk_segment)))}]
-    set after [expr {int(ceil(($longest - $turn_distance) / $trunk_segment))}]
-    set segments [expr {max($segments, $before + $after)}]
-    lappend legs [list $head $path $turn_distance $before $direct $turn]
-}
-
-# REPEATERS
-# The router would cut across a turn inside a segment, so a repeater stands on each turn, and the others are
-# spaced evenly on either side of it. Every leg gets as many as the leg that needs most.
+# From the clock pin on the south edge one root buffer drove all three band heads over one net. On release-9's
+# framing revision that net carried 0.449 pF of wire to the north head 1.75 mm away, and the head's input read
+# 1.67 ns of slew at ss on the extracted routes against the 1.5 ns limit (runs/release-9.rst). So every load
+# of a root buffer farther than trunk_reach from it is driven by a trunk repeater of its own, halfway along,
+# which halves the longest wire of the root net and gives each far head a wire of half the length. Where the
+# halfway point falls on a macro or its halo, the repeater moves along the line to the nearest clear point,
+# so that no clock buffer stands in a macro row.
+# The step runs where the make sets TRUNK_REACH, in um: the framing revision's. The base's tree stays as it
+# was built at its sign-off, so that its databases are rebuilt exactly.
 set trunk_file [open $reports/cts_trunk.txt w]
-puts $trunk_file [format "clk trunk: %d heads, legs of %.0f um in %d segments" [llength $heads] $longest $segments]
-foreach leg $legs {
-    lassign $leg head path turn_distance before direct turn
-    if {$turn_distance >= $longest} {
-        set before $segments
-    }
-    set distances {}
-    for {set stage 1} {$stage < $segments} {incr stage} {
-        if {$stage <= $before} {
-            lappend distances [expr {$turn_distance * $stage / $before}]
-        } else {
-            lappend distances [expr {$turn_distance + ($longest - $turn_distance) * ($stage - $before) / ($segments - $before)}]
-        }
-    }
-    lassign [inst_centre $head] head_x head_y
-    puts $trunk_file [format "  %s at (%.0f, %.0f) um, %.0f um direct, turning at x %.0f um" \
-        [$head getName] $head_x $head_y $direct $turn]
+if {![info exists env(TRUNK_REACH)] || $env(TRUNK_REACH) eq ""} {
+    puts $trunk_file "no trunk repeaters: TRUNK_REACH is not set"
+} else {
+    set trunk_reach $env(TRUNK_REACH)
+    set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+    set trunk_clearance 10.0
 
-    # Repeaters go in from the head back to the root, each taking the one after it off the root net.
-    set load [$head findITerm A]
-    foreach distance [lreverse $distances] {
-        set place ""
-        for {set offset 0.0} {$offset <= $trunk_segment / 2} {set offset [expr {$offset + 5.0}]} {
-            foreach shift [list $offset [expr {-$offset}]] {
-                set point [point_along $path [expr {$distance + $shift}]]
-                if {[clear_of_macros {*}$point]} {
-                    set place $point
+    proc clear_of_macros {x y} {
+        global block dbu trunk_clearance
+        set margin [expr {round($trunk_clearance * $dbu)}]
+        set px [expr {round($x * $dbu)}]
+        set py [expr {round($y * $dbu)}]
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            if {$px > [$box xMin] - $margin && $px < [$box xMax] + $margin &&
+                $py > [$box yMin] - $margin && $py < [$box yMax] + $margin} {
+                return 0
+            }
+        }
+        return 1
+    }
+
+    proc inst_centre {inst} {
+        global dbu
+        set box [$inst getBBox]
+        list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+
+    foreach clock {clk ctrl_clk} {
+        set root_inst ""
+        foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                set root_inst [$iterm getInst]
+            }
+        }
+        if {$root_inst eq "" || [[$root_inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
+            error "no root buffer on the $clock pin"
+        }
+        set root_net [[$root_inst findITerm X] getNet]
+        lassign [inst_centre $root_inst] rx ry
+        set loads {}
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                lappend loads $iterm
+            }
+        }
+        set count 0
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            lassign [inst_centre $inst] lx ly
+            set distance [expr {abs($lx - $rx) + abs($ly - $ry)}]
+            if {$distance <= $trunk_reach} {
+                puts $trunk_file [format "%s: %s at %.0f um, driven by the root" $clock [$inst getName] $distance]
+                continue
+            }
+            set place ""
+            foreach fraction {0.50 0.45 0.55 0.40 0.60 0.35 0.65 0.30 0.70 0.25 0.75} {
+                set x [expr {$rx + ($lx - $rx) * $fraction}]
+                set y [expr {$ry + ($ly - $ry) * $fraction}]
+                if {[clear_of_macros $x $y]} {
+                    set place [list $x $y]
                     break
                 }
             }
-            if {$place ne ""} {
-                break
+            if {$place eq ""} {
+                error "no point clear of the macros between ${clock}'s root and [$inst getName]"
             }
+            set name ${clock}_trunk_$count
+            insert_buffer -net [$root_net getName] \
+                -load_pins [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] \
+                -buffer_cell $trunk_buffer -buffer_name $name -net_name ${name}_net -location $place
+            puts $trunk_file [format "%s: %s at %.0f um, driven by %s at (%.0f, %.0f) um" \
+                $clock [$inst getName] $distance $name {*}$place]
+            incr count
         }
-        if {$place eq ""} {
-            error "no point clear of the macros for the trunk to [$head getName] at [format %.0f $distance] um"
-        }
-        set name [regsub {_head$} [$head getName] ""]_trunk
-        insert_buffer -load_pins [list [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]] \
-            -buffer_cell $trunk_buffer -buffer_name $name -net_name ${name}_net -location $place
-        set repeater ""
-        foreach iterm [[$load getNet] getITerms] {
-            if {[$iterm getIoType] eq "OUTPUT"} {
-                set repeater [$iterm getInst]
-            }
-        }
-        puts $trunk_file [format "    %s at %.0f um, (%.0f, %.0f) um, moved %.0f um" [$repeater getName] $distance {*}$place $offset]
-        set load [$repeater findITerm A]
     }
-}
-
-# ctrl_clk gets as many repeaters in series beside its root buffer, so that both clocks keep close insertion
-# delays at every corner and the balance below makes up only the difference.
-set ctrl_root ""
-foreach iterm [[[$block findBTerm ctrl_clk] getNet] getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-        set ctrl_root [$iterm getInst]
-    }
-}
-lassign [$ctrl_root getLocation] x y
-for {set stage 1} {$stage < $segments} {incr stage} {
-    set net [[$ctrl_root findITerm X] getNet]
-    insert_buffer -net [$net getName] -buffer_cell $trunk_buffer -buffer_name ctrl_clk_trunk -net_name ctrl_clk_trunk_net \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    puts $trunk_file "ctrl_clk: repeater $stage beside [$ctrl_root getName]"
 }
 close $trunk_file
 
@@ -468,12 +308,12 @@ estimate_parasitics -placement
 # The three band trees differ in size, the tree builder balances a gated branch against the free registers
 # only coarsely (the csr settings behind their gate arrived 0.6 ns early), its leaves differ by up to one
 # buffer level, and clk and ctrl_clk are timed together although the ctrl_clk tree is far smaller. So a
-# branch whose registers arrive early on average gets delay buffers: first each band ahead of its head against
-# the latest band, then each gate's output against the mean of its clock, then each leaf more than leaf_margin
-# early, and last the ctrl_clk root against clk. Arrivals are late ones at the slow corner.
+# branch whose registers arrive early on average gets delay buffers at its head: first each band's head
+# against the latest band, then each gate's output against the mean of its clock, then each leaf more than
+# leaf_margin early, and last the ctrl_clk root against clk. Arrivals are late ones at the slow corner.
 set balance_buffer sky130_fd_sc_hd__clkbuf_4
 set balance_tolerance 0.10
-set balance_limit 16            ;# ctrl_clk took 11 in release-11 and needs more behind the trunk
+set balance_limit 12
 set leaf_margin 0.10
 set leaf_passes 4
 
@@ -557,11 +397,6 @@ proc delay_buffer {net name} {
     lassign [$head getLocation] x y
     insert_buffer -net [$net getName] -buffer_cell $balance_buffer -buffer_name $name -net_name ${name}_net \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "INPUT" && [string match ${name}* [[$iterm getInst] getName]]} {
-            return [$iterm getInst]
-        }
-    }
 }
 
 # One delay buffer ahead of a leaf buffer, on its input, so that the leaf buffer still drives the registers.
@@ -576,37 +411,16 @@ proc delay_leaf {net name} {
     }
     set input [$head findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-        return [delay_buffer $net $name]
+        delay_buffer $net $name
+        return
     }
     lassign [$head getLocation] x y
     insert_buffer -net [[$input getNet] getName] -load_pins [list [get_pins [$head getName]/A]] \
         -buffer_cell $balance_buffer -buffer_name $name -net_name ${name}_net \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    foreach iterm [[$input getNet] getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            return [$iterm getInst]
-        }
-    }
 }
 
-# Takes a delay buffer out again and joins its loads to its input net.
-proc undo_buffer {buffer} {
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $buffer} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-}
-
-# A buffer that would leave the branch later than it was early is taken out again, because a clkbuf_4
-# adds 0.1 to 0.25 ns at ss depending on its load, more than twice the tolerance.
-
-proc delay_branch {net target name {insert delay_buffer}} {
+proc delay_branch {net target name} {
     global balance_tolerance balance_limit
     for {set step 0} {$step < $balance_limit} {incr step} {
         set arrival [branch_arrival $net]
@@ -617,15 +431,8 @@ proc delay_branch {net target name {insert delay_buffer}} {
         if {$arrival >= $target - $balance_tolerance} {
             return
         }
-        set buffer [$insert $net ${name}_delay_$step]
+        delay_buffer $net ${name}_delay_$step
         estimate_parasitics -placement
-        set later [branch_arrival $net]
-        if {$later - $target > $target - $arrival} {
-            puts [format "balance %s: %.3f ns with %s, taken out again" [$net getName] $later [$buffer getName]]
-            undo_buffer $buffer
-            estimate_parasitics -placement
-            return
-        }
     }
     puts "balance [$net getName]: stopped after $balance_limit buffers"
 }
@@ -634,10 +441,8 @@ set band_target 0.0
 foreach net $band_nets {
     set band_target [expr {max($band_target, [branch_arrival $net])}]
 }
-# A band's delay buffers go ahead of its head, where each adds about 0.1 ns at ss. At the head's output a
-# clkbuf_4 drove the whole band tree and added up to 0.49 ns, past the latest band.
 foreach net $band_nets {
-    delay_branch $net $band_target [$net getName] delay_leaf
+    delay_branch $net $band_target [$net getName]
 }
 
 foreach clock {clk ctrl_clk} {
@@ -701,7 +506,6 @@ proc clock_summary {file} {
     foreach clock {clk ctrl_clk} {
         puts $file [::clock_arrival::summary $clock late]
     }
-    puts $file [::clock_arrival::band_summary late]
 }
 
 set summary [open $reports/cts_clocks.txt w]
@@ -719,9 +523,9 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.10 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
-# No mirroring here, for the reason given in the scan stage.
 set_placement_padding -masters $tie_master -left 1 -right 1
 legalize
+optimize_mirroring
 global_connect
 check_placement -verbose
 check_supplies

@@ -5,8 +5,6 @@ source flow/kit.tcl
 setup_design
 read_constraints $env(SDC)
 
-source flow/spare_cells.tcl
-
 set_placement_padding -masters $tie_master -left 1 -right 1
 legalize
 optimize_mirroring
@@ -33,6 +31,3 @@ foreach report {
 } {
     tee -append -file $summary $report
 }
-set out [open $summary a]
-puts $out "repeater runs [llength [repeater_runs]]"
-close $out

@@ -528,14 +528,6 @@ switch $step {
             global_route -congestion_iterations $repair_route_iterations -allow_congestion
         }
         note "timing repair: $runs repeater runs rebuilt"
-        # Inside the incremental global route the repair builds trees from the nets' global routes. On trial 8's
-        # and release-12's framing revision the second round stops there, on a net whose route reaches one of its
-        # two pins, and the stage with it:
-        #   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_70827_/Y' and net '_32633_'
-        # Three retries of the step from the same database failed, so none is made (runs/release-12.rst): the
-        # repair on Steiner trees outside the incremental route stopped with a segmentation fault in the global
-        # router's callback; fresh guides for every net from a global route of the whole design (run g7), and
-        # the setup repair with -skip_buffering (run g8), stopped on the same error on the same net.
         global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $repair_setup_passes -verbose
         repair_timing -hold -hold_margin $repair_hold_margin -verbose

@@ -20,33 +20,6 @@ if {$env(ROUTE_STEP) eq "global"} {
     }
     set_placement_padding -masters $tie_master -left 1 -right 1
 
-    # CHANNEL ON MET1
-    # Between its islands the channel has no rows, so the router found free met1 there and laid long signal runs
-    # on it, whose gates then broke the antenna rule (runs/release-9.rst). Met1 between the islands gets no
-    # capacity, and nets that cross the channel take met2 and met3.
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set islands {}
-    foreach row [$block getRows] {
-        if {[string match *_island* [$row getName]]} {
-            set box [$row getBBox]
-            lappend islands [list [$box xMin] [$box xMax]]
-            set channel_low [expr {[info exists channel_low] ? min($channel_low, [$box yMin]) : [$box yMin]}]
-            set channel_high [expr {[info exists channel_high] ? max($channel_high, [$box yMax]) : [$box yMax]}]
-        }
-    }
-    if {![llength $islands]} {
-        error "no island rows in the channel"
-    }
-    set islands [lsort -unique -integer -index 0 $islands]
-    set blocked 0
-    foreach west [lrange $islands 0 end-1] east [lrange $islands 1 end] {
-        set region [lmap value [list [lindex $west 1] $channel_low [lindex $east 0] $channel_high] {expr {$value / double($dbu)}}]
-        set_global_routing_region_adjustment $region -layer met1 -adjustment 1.0
-        incr blocked
-    }
-    puts "met1 closed in $blocked stretches of the channel"
-
     # GLOBAL ROUTE
     # Congestion is judged here, and any overflow stops the stage. On the fixed outline 30 extra iterations
     # took under eight minutes in all and left 25 overflow in one hot spot, so 60 are allowed.
@@ -93,6 +66,11 @@ if {$env(ROUTE_STEP) eq "global"} {
     legalize
     global_route -end_incremental -congestion_iterations $repair_route_iterations -allow_congestion
 
+    # ANTENNAS
+    with_hard_reserve {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30}
+    check_placement -verbose
+    global_connect
+
     # GLOBAL ROUTE AGAIN
     # The incremental routes of the repairs also rip up and reroute nets that they did not change, clock nets
     # among them. On release-7's base the timing repair's took clknet_5_1_0_clk_band_middle, a branch of the
@@ -100,31 +78,13 @@ if {$env(ROUTE_STEP) eq "global"} {
     # the die's west edge, and clk skew on the global routes from 0.516 ns to 0.813 ns; the detailed route kept
     # the loop, and sign-off read 1.450 ns. A full route of the repaired netlist gave the branch 1,049 um and
     # the skew 0.518 ns with no overflow, but the antenna repair's incremental route after it laid the loop
-    # again (3,278 um, 1.156 ns). So the design is routed once more, in full, after the timing repair
-    # (runs/release-8.rst). The clock nets keep the layers set above.
+    # again (3,278 um, 1.156 ns). So the design is routed once more, in full, after both repairs, and the antenna
+    # check reads these routes (runs/release-8.rst). The clock nets keep the layers set above.
+    # Routed in full last, the antenna repair's diodes sit on routes that this route replaces: release-8's base
+    # had 754 nets over the antenna rule after the detailed route, against 194 for release-7, which the ECO's
+    # antenna rounds take.
     puts $summary "overflow after the second route [route_in_full {after the repairs, global route again}]"
 
-    # ANTENNAS
-    # On the last global routes. Repaired before the full route above, release-8 to release-11 had their
-    # jumpers dropped by it and left over 700 nets over the rule after the detailed route. Diodes only, because
-    # the detailed router does not keep to the jumpers' guides: with them, release-11's base still left 233
-    # nets over the rule after the detailed route, and 136 with diodes alone (runs/antennas-1.rst).
-    # The fixed cells are locked while the diodes go in, since the repair's legaliser moves fixed cells too and
-    # took 65 capture-bus registers off their sites on trial 8's base. The others stay free: with every cell
-    # locked, a diode went in beside a tie cell inside its padding.
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
-            lappend held $inst
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    with_hard_reserve {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only -allow_congestion}
-    foreach inst $held {
-        $inst setPlacementStatus FIRM
-    }
-    check_placement -verbose
-    global_connect
     check_antennas -report_file $reports/groute_antennas.txt
 
     puts $summary "[hand_on_congested_guides] congested guides handed on"
@@ -139,16 +99,11 @@ if {$env(ROUTE_STEP) eq "global"} {
     foreach clock {clk ctrl_clk} {
         puts $summary [::clock_arrival::summary $clock late]
     }
-    puts $summary [::clock_arrival::band_summary late]
     close $summary
     tee -append -file $reports/groute_summary.txt report_design_area
     report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/groute_setup.txt
     report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/groute_hold.txt
 } else {
-    # Decaps go in before the detailed route, which then wires around them. Placed after it, they broke
-    # spacing to the wires.
-    source flow/decap.tcl
-
     # DETAILED ROUTE
     # Eight threads, pinned here whatever the environment says. The passes are bounded, and whatever the
     # router leaves goes to sign-off's routing check.

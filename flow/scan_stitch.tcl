@@ -102,10 +102,6 @@ foreach inst [$block getInsts] {
     if {[$master isBlock] || [$master findMTerm SCD] eq "NULL"} {
         continue
     }
-    # Spare flops stay out of the chains with their scan pins tied, so that chain lengths do not depend on them.
-    if {[string match spare_* [$inst getName]]} {
-        continue
-    }
     lappend scan_flops $inst
     set name [$inst getName]
     if {[regexp {^(.*)sync_q\\\[1\\\]_reg$} $name]} {
@@ -259,10 +255,9 @@ estimate_parasitics -placement
 repair_electrical
 
 # LEGALISATION
-# No mirroring here. It orders nets of equal length by their addresses, which for nets made in this session
-# vary from run to run, and one repeater of the base came out flipped on one run and not on another.
 set_placement_padding -masters $tie_master -left 1 -right 1
 legalize
+optimize_mirroring
 global_connect
 check_placement -verbose
 check_supplies

@@ -67,22 +67,6 @@ set scan_twins {
     sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__sedfxtp_1
 }
 
-# SPARE CELLS
-# One island: its cells, drawn from the synthesised cell mix, and a tie cell for their inputs (plan, Spare cells).
-set spare_mix {
-    flop   sky130_fd_sc_hd__sdfrtp_1 2
-    nand   sky130_fd_sc_hd__nand2_1  1
-    nor    sky130_fd_sc_hd__nor2_1   1
-    aoi    sky130_fd_sc_hd__a21oi_1  1
-    oai    sky130_fd_sc_hd__o21ai_1  1
-    xor    sky130_fd_sc_hd__xor2_1   1
-    mux    sky130_fd_sc_hd__mux2_1   1
-    inv    sky130_fd_sc_hd__inv_2    2
-    buf    sky130_fd_sc_hd__buf_8    1
-}
-set spare_high_pins {RESET_B}   ;# tied high, every other input low
-set spare_reach 250.0           ;# um, straight, from every register to the centre of an island
-
 # TAPS
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
@@ -126,12 +110,6 @@ set max_wire_length 800.0   ;# um
 # routing, and 16 over capacitance, up to 32% over: the margins leave room for both.
 set repair_slew_margin 50   ;# percent
 set repair_cap_margin 40    ;# percent
-# A run of small repeaters is replaced by a strong buffer at its driver and repaired again. The capture bus's
-# repeaters stand about 380 um apart by design.
-set repeater_run_length 4
-set repeater_run_spacing 250.0   ;# um, mean
-set repeater_run_rounds 2        ;# the repair after the first round laid one new run on release-11's base
-set long_net_buffer sky130_fd_sc_hd__buf_8
 
 # CONSTRAINTS
 set asynchronous_inputs {rst_n ctrl_rst_n}
@@ -160,8 +138,6 @@ set extraction_rules [dict create \
     fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
 set eco_electrical_repair 0 ;# repair_design on the extracted routes, see flow/eco.tcl; the driver step serves instead
 set eco_timing_repair 1     ;# setup and hold on the extracted routes after the electrical repair, see flow/eco.tcl
-# Timing rounds: trial 8's framing revision read -0.453 ns of setup at ss on its routes after the first round,
-# where release-11's had closed in two; a third round costs nothing where the second leaves no miss.
-set eco_timing_rounds 3     ;# each from the routes of the one before, ending early once nothing misses
+set eco_timing_rounds 2     ;# each from the routes of the one before, ending early once nothing misses
 set eco_antenna_rounds 5    ;# antenna repairs, each followed by a detailed route; release-5's framing had 2 left after 3
 set eco_access_retries 3    ;# routes again, in a new session, after DRT-1231 with the stopped nets cleared
