@@ -16,6 +16,7 @@ Resets
 
 ``rst_n`` and ``ctrl_rst_n`` may fall at any time, and the block synchronises both edges of each to its clock, so both clocks must run while a reset is low.
 At power-up both must be low together for at least three ``ctrl_clk`` cycles, because the DDR master's count of owed beats, the cell output register, the packet boundary state and the committed settings are cleared only while both are low.
+If both pins are low at the same time, they stay low together for at least three ``ctrl_clk`` cycles, at power-up and at any other time.
 Tie that moment to the DDR controller's own reset, so that the controller never holds a transaction that the block has forgotten.
 ``rst_n`` alone is the recovery from a broken packet order, and it restarts the time interleaver with the last committed ``ROWS`` and ``DDR_BASE``.
 After it the packet input discards words until software writes ``CTRL.RESTART`` and the packet in progress has ended, so the source may keep running through the reset.

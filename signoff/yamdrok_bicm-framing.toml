@@ -123,7 +123,7 @@ reason = "commit_seen_q takes the new toggle on the clk edge between two ctrl_cl
 scheme = "reset"
 from = ["rst_n", "ctrl_rst_n"]
 modes = ["func"]
-reason = "each reset pin enters a reset synchroniser on its own clock, whose second, synchronously asserting stage drives the registers"
+reason = "each reset pin enters a reset synchroniser on its own clock, whose second, synchronously asserting stage drives the registers. The reset of both domains is synchronised on clk from rst_n | ctrl_rst_n, which is low only while both pins are low, and the pins are low together for at least three ctrl_clk cycles or not at all (interface, Clocks and resets), so no pulse shorter than that reaches its asynchronous clear"
 
 # POWER
 # Feed points where the met5 straps meet the chip's ring on the west and east edges, as 'make feed-points' prints
