@@ -1,6 +1,6 @@
 name,figure,value
 yamdrok_bicm-base,bench_cycles_per_cell,3.37
-yamdrok_bicm-base,cell_area_um2,748200
+yamdrok_bicm-base,cell_area_um2,731469
 yamdrok_bicm-base,core_area_um2,6.50017e+06
 yamdrok_bicm-base,die_area_um2,6.61158e+06
 yamdrok_bicm-base,excepted_endpoints,20
