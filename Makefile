@@ -12,19 +12,21 @@ KIT_COPY ?= build/kit
 # Exported paths that follow VARIANT are set here and never taken from the environment, where a make for the
 # other revision leaves its own.
 DESIGN_JSON = designs/$(TOP)_$(VARIANT).json
-ifeq ($(VARIANT),framing)
 SOURCE = $(BUILD)/src
 PATCHED = $(BUILD)/src.done
 SDC = $(SOURCE)/constraints/func.sdc
-CONFIG = signoff/$(TOP)-framing.toml
 RESET_SIM = $(SOURCE)/tests/reset_sim.sh
+ifeq ($(VARIANT),framing)
+CONFIG = signoff/$(TOP)-framing.toml
+PATCHES = eco/framing/rtl.patch eco/framing/bench.patch eco/eco1/framing/rtl.patch eco/eco1/framing/bench.patch
+CASES = $(wildcard eco/framing/gen_cases.sh eco/eco1/framing/gen_cases.sh)
 RESERVE = open
 # The tree stage gives a clock root's loads farther than this, in um, a trunk repeater (flow/cts.tcl).
 TRUNK_REACH = 600
 else
-SDC = constraints/func.sdc
 CONFIG = signoff/$(TOP).toml
-RESET_SIM = tests/reset_sim.sh
+PATCHES = eco/eco1/base/rtl.patch eco/eco1/base/bench.patch
+CASES = $(wildcard eco/eco1/base/gen_cases.sh)
 RESERVE = kept
 TRUNK_REACH =
 endif
@@ -88,6 +90,39 @@ synth: $(BUILD)/1_synth.v
 $(BUILD)/1_synth.v: $(call stamps,$(RTL) $(DESIGN_JSON) flow/synth.tcl) $(KIT_COPY)/views.done
 	$(call stage,1_synth,NETLIST=$@ yosys -c flow/synth.tcl)
 	@cat $(REPORTS)/synth_cells.txt
+
+# PATCHED SOURCES
+# Both revisions are built from a copy of the frozen sources (rtl, tb, model, tests, constraints and the plan) with
+# the revision's patches applied in order: the framing revision's own, then those of late change 1 (eco/eco1). A
+# missing patch or a rejected hunk stops the build. Each case generator then runs inside the copy. The copy is made
+# again when a source's or a patch's content changes; the stages read the copied files' stamps, so a copy made again
+# for a change to the documents or tests alone sends no stage round again.
+FROZEN_SOURCES = $(shell find rtl tb model tests constraints -type f -not -path '*/__pycache__/*') doc/plan.rst
+
+.PHONY: sources
+
+sources: $(PATCHED)
+
+$(PATCHED): $(call stamps,$(FROZEN_SOURCES) $(PATCHES) $(CASES))
+	@mkdir -p $(LOGS)
+	rm -rf $(SOURCE) $@
+	mkdir -p $(SOURCE)/doc
+	cp -rp rtl tb model tests constraints $(SOURCE)/
+	cp -p doc/plan.rst $(SOURCE)/doc/
+	for patch in $(PATCHES); do \
+		patch -d $(SOURCE) -p1 --forward --no-backup-if-mismatch --batch -i $(abspath $$patch) || exit 1; \
+	done
+	for cases in $(CASES); do \
+		(cd $(SOURCE) && $(abspath .)/$$cases) || exit 1; \
+	done
+	@touch $@
+
+eco/%.patch:
+	@echo "$@ is missing"; exit 1
+
+# The copied files are kept: make would otherwise delete them after the build as intermediate files.
+$(SOURCE)/%: $(PATCHED) ;
+.PRECIOUS: $(SOURCE)/%
 
 # FLOORPLAN
 # The framing revision takes the base's floorplan, grid and pins instead (flow/framing.mk).

@@ -1,26 +1,26 @@
 {
   "top": "yamdrok_bicm",
   "files": [
-    "rtl/bicm_pkg.sv",
-    "rtl/clock_gate.sv",
-    "rtl/reset_sync.sv",
-    "rtl/sram_512x32.sv",
-    "rtl/sram_256x32.sv",
-    "rtl/pkt_in.sv",
-    "rtl/outer_enc.sv",
-    "rtl/ldpc_rom.sv",
-    "rtl/gw_rom.sv",
-    "rtl/fec_tables.sv",
-    "rtl/ldpc_enc.sv",
-    "rtl/bit_reader.sv",
-    "rtl/nuc_map.sv",
-    "rtl/bicm_chain.sv",
-    "rtl/superpos.sv",
-    "rtl/cti.sv",
-    "rtl/cell_out.sv",
-    "rtl/cap_pipe.sv",
-    "rtl/csr.sv",
-    "rtl/yamdrok_bicm.sv"
+    "build/yamdrok_bicm-base/src/rtl/bicm_pkg.sv",
+    "build/yamdrok_bicm-base/src/rtl/clock_gate.sv",
+    "build/yamdrok_bicm-base/src/rtl/reset_sync.sv",
+    "build/yamdrok_bicm-base/src/rtl/sram_512x32.sv",
+    "build/yamdrok_bicm-base/src/rtl/sram_256x32.sv",
+    "build/yamdrok_bicm-base/src/rtl/pkt_in.sv",
+    "build/yamdrok_bicm-base/src/rtl/outer_enc.sv",
+    "build/yamdrok_bicm-base/src/rtl/ldpc_rom.sv",
+    "build/yamdrok_bicm-base/src/rtl/gw_rom.sv",
+    "build/yamdrok_bicm-base/src/rtl/fec_tables.sv",
+    "build/yamdrok_bicm-base/src/rtl/ldpc_enc.sv",
+    "build/yamdrok_bicm-base/src/rtl/bit_reader.sv",
+    "build/yamdrok_bicm-base/src/rtl/nuc_map.sv",
+    "build/yamdrok_bicm-base/src/rtl/bicm_chain.sv",
+    "build/yamdrok_bicm-base/src/rtl/superpos.sv",
+    "build/yamdrok_bicm-base/src/rtl/cti.sv",
+    "build/yamdrok_bicm-base/src/rtl/cell_out.sv",
+    "build/yamdrok_bicm-base/src/rtl/cap_pipe.sv",
+    "build/yamdrok_bicm-base/src/rtl/csr.sv",
+    "build/yamdrok_bicm-base/src/rtl/yamdrok_bicm.sv"
   ],
   "inc": [],
   "clocks": [
@@ -50,12 +50,13 @@
   "bench": {
     "top": "yamdrok_bicm_tb",
     "files": [
-      "tb/ddr_slave.sv",
-      "tb/yamdrok_bicm_tb.sv"
+      "build/yamdrok_bicm-base/src/tb/ddr_slave.sv",
+      "build/yamdrok_bicm-base/src/tb/yamdrok_bicm_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "build/yamdrok_bicm-base/src/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -70,11 +71,12 @@
       "+test=ctrl_reset",
       "+test=point_load",
       "+test=order",
-      "+test=ddr_latency"
+      "+test=ddr_latency",
+      "+test=first_word +cases=build/yamdrok_bicm-base/src/tests/cases"
     ]
   },
-  "spec": "doc/plan.rst",
-  "model": "model/bicm_model.py",
+  "spec": "build/yamdrok_bicm-base/src/doc/plan.rst",
+  "model": "build/yamdrok_bicm-base/src/model/bicm_model.py",
   "macros": [
     "sky130_sram_2kbyte_1rw1r_32x512_8",
     "sky130_sram_1kbyte_1rw1r_32x256_8"
@@ -83,7 +85,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "build/yamdrok_bicm-base/src/constraints/func.sdc"
     ]
   },
   "goal": {

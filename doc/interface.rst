@@ -40,10 +40,12 @@ Clocks and resets
 
 Each reset pin is synchronised to its own clock before it reaches any register of the function, for assertion as well as release.
 The core domain enters reset on the second rising edge of ``clk`` after ``rst_n`` falls, and its outputs show their reset values after the next edge at the latest.
-It leaves reset on the fourth rising edge after ``rst_n`` rises, and ``pkt_tready`` can be 1 from the next edge.
+No transfer is taken after the edge on which the domain enters reset: ``pkt_tready`` is 0 from then, and on ``ctrl_clk`` so are the ``csr_`` ready and response valid outputs.
+It leaves reset on the fourth rising edge after ``rst_n`` rises, and ``pkt_tready`` can rise with the fifth edge, so the first word is taken on the sixth edge at the earliest.
 The register domain does the same on ``ctrl_clk`` edges for ``ctrl_rst_n``.
 A reset pin must therefore stay low for at least two cycles of its clock, and the clock must run while it is low.
 The reset of both domains, which clears the state that must outlive a reset of one domain, is asserted and released on ``clk`` edges in the same way, while both pins are low together.
+If both pins are low at the same time, they stay low together for at least three ``ctrl_clk`` cycles.
 With ``test_mode`` at 1 the registers take the reset pins directly.
 
 Packet input (``pkt_``, AXI4-Stream, west edge)
@@ -76,14 +78,16 @@ Its length in bits is ``Kpayload = Kldpc - 168`` with BCH and ``Kldpc - 32`` wit
 A packet is ``ceil(Kpayload / 32)`` words, and bits past ``Kpayload`` in its last word are ignored.
 ``pkt_tdest`` is taken from the first word of a packet, and the word after one with ``pkt_tlast`` starts the next packet.
 Each chain frames its packets by the count.
-Where ``pkt_tlast`` does not mark the counted last word, ``STATUS.LEN_ERR`` is set, and the codewords that follow are undefined until ``rst_n``.
+Where ``pkt_tlast`` does not mark the counted last word, ``STATUS.LEN_ERR`` is set, and the codewords that follow are undefined until ``rst_n``, and until then the input may stop and ``ORDER_ERR`` may be set.
+``LEN_ERR`` is set when the layer takes the word (in the framing revision, its framer), after any wait for a free buffer.
 
-The settings of a layer (``RATE``, ``OUTER``, ``MOD``, ``BANK``) are those committed when the first word of the packet is accepted.
+The settings of a layer (``RATE``, ``OUTER``, ``MOD``, ``BANK``) are those committed when the first word of the packet is accepted on ``pkt_``, even when it then waits for a free buffer.
 
 A layer accepts a packet only while it has a free codeword buffer.
-The input has one head word, so a packet for a layer without a free buffer holds back packets of the other layer.
+The input takes up to two words of a packet whose layer has no free buffer, and its head word holds back packets of the other layer.
 The source must therefore send packets in the order of the first output cell of their codewords, in either order on a tie.
-When the head word has waited for 256 cycles on a layer without a free buffer while the other layer holds no codeword and its mapper has no cell to give, ``STATUS.ORDER_ERR`` is set and ``ORDER_COUNT`` counts one event for that wait.
+When the head word has waited for 256 cycles on a layer without a free buffer while the other layer holds no codeword that can be completed without further words from ``pkt_``, and its mapper has no cell to give, ``STATUS.ORDER_ERR`` is set and ``ORDER_COUNT`` counts one event for that wait.
+A cleared ``ORDER_ERR`` is not set again by the same wait.
 A shorter wait of this kind can happen at a legal edge of the order window, while a freed buffer's state settles.
 The block is then deadlocked and ``rst_n`` is the recovery.
 
@@ -95,7 +99,7 @@ To avoid taking such words as the start of a packet, the input is halted after a
 
 - ``STATUS.INPUT_HALTED`` is set when the core domain enters reset while ``ctrl_rst_n`` is high.
 - While the core domain is out of reset and the input is halted, ``pkt_tready`` is 1 and every word is taken and discarded.
-- Writing 1 to ``CTRL.RESTART`` ends the halt at the next packet boundary. If the last word taken before the write response is sent had ``pkt_tlast`` at 1, the next word starts a packet. Otherwise words are discarded up to and including the next word with ``pkt_tlast`` at 1, and ``INPUT_HALTED`` stays 1 until then.
+- Writing 1 to ``CTRL.RESTART`` ends the halt at the next packet boundary. If the last word taken before the write response is sent had ``pkt_tlast`` at 1, the next word starts a packet. Otherwise words are discarded up to and including the next word with ``pkt_tlast`` at 1, and ``INPUT_HALTED`` stays 1 until then. A word taken on the edge at which the write response is sent counts as taken before it.
 - ``INPUT_HALTED`` falls within 8 ``clk`` cycles of the ``RESTART`` write response, or of the word with ``pkt_tlast`` that ends the halt.
 - A ``RESTART`` written while the core domain is in reset, or while the input is not halted, has no effect.
 - The block follows packet boundaries on ``pkt_`` through ``rst_n``, words taken during the halt included. Only the reset of both domains clears that state, and it also clears ``INPUT_HALTED``, so after both resets the first word starts a packet.
@@ -242,6 +246,7 @@ Address bits 1:0 are ignored, and ``csr_wstrb`` must be all ones (other values a
 The port handles one access at a time, and a write and a read that arrive together are served write first.
 ``csr_bresp`` changes only as ``csr_bvalid`` rises, and ``csr_rresp`` and ``csr_rdata`` only as ``csr_rvalid`` rises.
 An address that maps to nothing reads 0 and ignores writes, with OKAY.
+``CTRL`` and every bit outside the listed fields read 0, and a write to a RO register is ignored with OKAY.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -279,7 +284,7 @@ An address that maps to nothing reads 0 and ignores writes, with OKAY.
    * - ``0x014``
      - ``CTI_CFG``
      - RW
-     - [10:0] ``ROWS`` (1 to 1,024; 0 and values above 1,024 are taken as 1,024)
+     - [10:0] ``ROWS`` (1 to 1,024; 0 and values above 1,024 are taken as 1,024 and read back as written)
      - 16
    * - ``0x018``
      - ``DDR_BASE``
@@ -374,6 +379,8 @@ Reset behaviour
    * - settings
      - the last committed values are kept and apply from the end of ``rst_n``
      - the staged values, ``ORDER_ERR``, ``LEN_ERR`` and ``ORDER_COUNT`` return to their reset values, and the last committed values and ``INPUT_HALTED`` are kept. ``CELL_COUNT`` keeps counting, because only the reset of both domains clears it
+
+A ``COMMIT`` or ``RESTART`` whose write response is cut by ``ctrl_rst_n`` may or may not take effect, and a ``COMMIT`` copies all the staged settings or none.
 
 While ``rst_n`` is low the chains stop and their buffers are emptied, so every codeword in flight is lost, and the interleaver restarts with its new ``ROWS`` and ``DDR_BASE`` when ``rst_n`` ends.
 The DDR master drains rather than cutting its transactions.

@@ -217,8 +217,7 @@ The framing revision therefore applies the rule to each codeword's share of the 
 - Each layer keeps its own framing state (position in the ALP packet, in the baseband frame and in the scrambler), so the words of the two layers may interleave freely.
 - The source sends the words that fill codeword ``k`` of a layer in the place that the order rule above gives codeword ``k``.
 
-The framing revision is not built yet.
-Its bench gets a run with a 1,500-byte core packet at QPSK, 2/15 and BCH across seven codewords, interleaved with 4096NUC enhanced codewords, which must give every cell.
+The framing revision's bench has a run with a 1,500-byte core packet at QPSK, 2/15 and BCH across seven codewords, interleaved with 4096NUC enhanced codewords, which must give every cell.
 
 Clocks, resets and modes
 ------------------------
@@ -389,8 +388,8 @@ Unit connections
 Streams between units are valid and ready pairs, and a transfer happens in a cycle where both are 1.
 Settings are the committed ``layer_cfg_t`` of ``bicm_pkg`` (``rate``, ``outer``, ``mod``, ``bank``).
 
-``pkt_in`` to each chain: ``*_in_valid``, ``*_in_ready``, ``*_in_data[31:0]``, ``*_in_last``.
-Each chain returns ``buf_full`` (no free buffer) and ``rd_starved`` (it holds no codeword in any buffer state and its mapper has no cell to give), from which ``pkt_in`` raises ``order_event`` for one cycle at the start of each wait that breaks the order rule.
+``pkt_in`` to each chain: ``*_in_valid``, ``*_in_ready``, ``*_in_data[31:0]``, ``*_in_last``, and ``*_in_cfg``, the settings committed for the word's layer when ``pkt_`` accepted the word. The chain tags a buffer and counts the packet's words by the ``*_in_cfg`` of the packet's first word, which may have waited in ``pkt_in`` for a free buffer.
+Each chain returns ``buf_full`` (no free buffer) and ``rd_starved`` (it holds no codeword that can be completed without further words from ``pkt_``, and its mapper has no cell to give), from which ``pkt_in`` raises ``order_event`` for one cycle at the start of each wait that breaks the order rule.
 
 Each chain to ``superpos``: ``cell_valid``, ``cell_ready``, ``cell_i[15:0]``, ``cell_q[15:0]``.
 ``superpos`` to ``cti``: ``sp_valid``, ``sp_ready``, ``sp_data[31:0]``; ``cti`` to ``cell_out``: ``ti_valid``, ``ti_ready``, ``ti_data[31:0]``.
@@ -912,7 +911,7 @@ The word also waits while its framer makes a header or padding, at most 439 cycl
 The settings of a baseband packet are those committed when its header is made.
 A commit meant to apply from packet ``j`` must therefore land after the header of ``j - 1`` and before that of ``j``:
 
-- Without a request for ``j``, the source ends ``j - 1`` with no bytes left over and commits before it sends the layer's next word.
+- Without a request for ``j``, the source ends ``j - 1`` with no bytes left over and commits before it sends the layer's next word. Packet ``j - 1`` must hold an ALP byte, because no word shows when the header of a padding-only packet is made.
 - With a request for ``j`` pending, the header of ``j`` follows as soon as ``j - 1`` is complete. The source commits before it sends the word that completes ``j - 1``, and after a word that starts in ``j - 1``, by which time ``j - 1`` has its header.
 
 Resets
@@ -1068,7 +1067,7 @@ Besides the base's cases, the runs carry these:
      - every padding form, a packet ending on a baseband packet's last byte, pointers on both sides of 128, ``r = B - 2`` without a request and with ``D = B - 1``. ALP packets with ``HEF``, with and without ``SIF``, starting 1, 2 and 3 bytes before a baseband packet's end, with ``r`` below 128, at 128 or above, and beyond the next packet
      - every cell, pointer 8191 at ``r = B - 2`` (DR-23, DR-25)
    * - ``workload``
-     - both layers at 4096NUC and 13/15 with CRC-32, 2-byte ALP packets on both
+     - both layers at 4096NUC and 13/15 with CRC-32, 2-byte ALP packets on both, each codeword's share sent whole, in the order of first cells, core first on a tie
      - every cell, ``FIGURE cycles_per_cell`` of 9.0 or fewer (DR-30)
    * - ``core_reset``
      - ``rst_n`` alone with both layers inside ALP packets. The source goes on with its old sequence through ``RESTART``, written while the input is idle, once with the enhanced layer reaching its boundary first and once with the core first, then starts the next segment by the restart procedure. The first word of one layer after the halt is a request with ``D`` of 0
