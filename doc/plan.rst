@@ -537,16 +537,19 @@ Runs
      - the DDR drain, ``cell_tvalid`` held through the reset, a packet word and a point table access in the first cycle after, ``INPUT_HALTED``, discarded words, the restart at the packet boundary, zero cells of the first lap over old DDR contents
    * - ``ctrl_reset``
      - settings other than the defaults committed, ``ctrl_rst_n`` alone in mid-traffic, then ``rst_n`` alone
-     - the cell stream equals the undisturbed one, a register access in the first cycle after, and after ``rst_n`` the stream restarts with the committed settings, not the defaults
+     - the cell stream equals the undisturbed one, a register access in the first cycle after, and after ``rst_n`` the stream restarts with the committed settings, not the defaults. A source that waits at a packet boundary and resumes one edge after the ``RESTART`` response
    * - ``point_load``
      - 1,024 rows, bank switch by commit while cells flow, loads into the bank in use, the pending bank and the free bank, loads after each reset alone, and a commit back to the mapper's bank while the next codeword waits with the other bank
-     - SLVERR for a bank in use, a pending bank and the bank of a waiting codeword, no pending switch and OKAY loads once a layer has drained, a point read in flight as ``rst_n`` asserts, every cell
+     - SLVERR for a bank in use, a pending bank and the bank of a waiting codeword, no pending switch and OKAY loads once a layer has drained, a point read in flight as ``rst_n`` asserts, every cell. A point write sent 1 to 24 ``clk`` edges before ``rst_n`` falls: OKAY only if it was written, SLVERR only if not
    * - ``order``
      - packets at both edges of the order window, each layer first at start-up, then an order that breaks the rule
-     - every cell before the break, then ``ORDER_ERR`` and ``ORDER_COUNT``, recovery by ``rst_n``, and a packet with ``pkt_tlast`` on its first word for ``LEN_ERR``. The stuck word stays on offer until the core domain is in reset, and the source offers it again once the halt has begun
+     - every cell before the break, then ``ORDER_ERR`` and ``ORDER_COUNT``, recovery by ``rst_n``, and a packet with ``pkt_tlast`` on its first word for ``LEN_ERR``. The stuck word stays on offer until the core domain is in reset, and the source offers it again once the halt has begun. The word that ends the packet under way is taken one edge before the ``RESTART`` response edge and the next segment's first word one edge after it, which must start a packet, with ``INPUT_HALTED`` at 0 eight cycles after the response
    * - ``ddr_latency``
      - 10 rows, DDR read latency of 80 cycles and slow write responses
      - every cell, outstanding reads and the ordering rules
+   * - ``first_word``
+     - core 4096NUC and enhanced QPSK, packets core 0, core 1, enhanced 0, core 2, with a new ``RATE`` and then a new ``BANK`` committed right after core packet 2's first word is taken, while it waits for a free buffer
+     - every cell, packet 2 on the old settings and packet 3 on the new, no ``LEN_ERR``
 
 Every run drives the capture bus with random words and asserts its two-cycle latency on every cycle, through resets.
 The bench also checks its own sources: ``pkt_tvalid``, ``csr_awvalid``, ``csr_wvalid``, ``csr_arvalid`` and ``ddr_rvalid`` stay asserted with their payload until the handshake.
@@ -1073,14 +1076,14 @@ Besides the base's cases, the runs carry these:
      - ``rst_n`` alone with both layers inside ALP packets. The source goes on with its old sequence through ``RESTART``, written while the input is idle, once with the enhanced layer reaching its boundary first and once with the core first, then starts the next segment by the restart procedure. The first word of one layer after the halt is a request with ``D`` of 0
      - no word waits during the halt, ``INPUT_HALTED`` falls at the word the model gives, every cell of the next segment (DR-22, DR-26)
    * - ``ctrl_reset``
-     - ``ctrl_rst_n`` alone with both layers inside ALP packets
-     - the cell stream equals the undisturbed one
+     - ``ctrl_rst_n`` alone with both layers inside ALP packets. A source at an ALP boundary on both layers that resumes one edge after the ``RESTART`` response
+     - the cell stream equals the undisturbed one, and the word after the response starts an ALP packet
    * - ``setting_change``
      - a commit for packet ``j`` while a request for ``j`` is pending
      - every cell, the new settings from packet ``j`` (DR-28)
    * - ``order``
-     - the order rule broken inside the 1,500-byte packet. An ALP packet whose last word has ``pkt_tlast`` 0
-     - ``ORDER_ERR`` with ``ORDER_COUNT`` of 1 (DR-27), ``LEN_ERR`` (DR-29)
+     - the order rule broken inside the 1,500-byte packet. An ALP packet whose last word has ``pkt_tlast`` 0. The word that leaves both layers at an ALP boundary taken one edge before the ``RESTART`` response edge, and the next word one edge after it. A segment in which the core's words wait while the enhanced layer (13/15, 16NUC) makes a padding-only packet
+     - ``ORDER_ERR`` with ``ORDER_COUNT`` of 1 (DR-27), ``LEN_ERR`` (DR-29), the word after the response starting an ALP packet, no ``ORDER_ERR`` or count behind the padding-only packet
 
 Open points
 ~~~~~~~~~~~
