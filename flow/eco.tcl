@@ -516,24 +516,20 @@ switch $step {
         }
         set initial [layout_state]
         # Runs of small repeaters first, which the repair itself neither removes nor resizes (see the procedure):
-        # on release-8's framing revision one such run was 5.3 ns of the worst path on its global routes. Inside
-        # an incremental global route on the routed database, remove_buffers stopped with GRT-0703 (release-9's
-        # framing revision), so the runs are rebuilt before it; their nets lose their wires, and a global route of
-        # the nets without wires gives them guides, as in the antenna rounds. The new repeaters are legalised with
-        # the repair's cells.
+        # on release-8's framing revision one such run was 5.3 ns of the worst path on its global routes. The new
+        # repeaters are legalised with the repair's cells.
         set runs [rebuild_repeater_chains $eco_setup_margin 4 400]
-        if {$runs} {
-            lassign [layout_changes $initial] - touched
-            destroy_wires $touched
-            global_route -congestion_iterations $repair_route_iterations -allow_congestion
-        }
         note "timing repair: $runs repeater runs rebuilt"
-        global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
+        # No global route runs in this session before the repair. Inside an incremental global route on the
+        # routed database, remove_buffers stopped with GRT-0703 (release-9's framing revision), and so did the
+        # repair itself on release-13's base after two rebuilt runs; a repair after a global route of the same
+        # session stopped in the router's net callback (release-12). The changed nets lose their wires when the
+        # cells settle, and a global route of the nets without wires gives them guides, as in the antenna rounds.
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $repair_setup_passes -verbose
         repair_timing -hold -hold_margin $repair_hold_margin -verbose
         set_case_analysis 0 [get_ports scan_en]
         settle $initial "timing repair"
-        global_route -end_incremental -congestion_iterations $repair_route_iterations -allow_congestion
+        global_route -congestion_iterations $repair_route_iterations -allow_congestion
         note "[hand_on_congested_guides] congested guides handed on"
         write_db $env(OUT)
         status route
