@@ -3,6 +3,7 @@ CLOCKED = $(BUILD)/4_2_cts.odb
 GROUTED = $(BUILD)/5_1_groute.odb
 ROUTED = $(BUILD)/5_2_route.odb
 REPAIRED = $(BUILD)/5_3_eco.odb
+ANTENNAS = $(BUILD)/5_4_antenna.odb
 FINAL = $(BUILD)/6_final.odb
 SPEF = $(BUILD)/6_final.spef
 GDS = $(BUILD)/6_final.gds
@@ -48,10 +49,15 @@ $(REPAIRED): $(ROUTED) $(call stamps,flow/eco.sh flow/eco.tcl flow/extract.tcl) 
 	$(call stage,5_3_eco,IN=$< OUT=$@ flow/eco.sh)
 	@cat $(REPORTS)/eco_summary.txt
 
+# Nets that the ECO's antenna rounds leave over the rule, routed again on met4 and met5.
+$(ANTENNAS): $(REPAIRED) $(call stamps,flow/antenna_layers.tcl) $(FLOW)
+	$(call stage,5_4_antenna,IN=$< OUT=$@ openroad -no_init -exit flow/antenna_layers.tcl)
+	@cat $(REPORTS)/antenna_layers.txt
+
 # FINAL DATABASE, DEF AND NETLIST
 final: $(FINAL)
 
-$(FINAL) $(SPEF) &: $(REPAIRED) $(call stamps,flow/final.tcl) $(FLOW)
+$(FINAL) $(SPEF) &: $(ANTENNAS) $(call stamps,flow/final.tcl) $(FLOW)
 	$(call stage,6_final,IN=$< OUT=$(FINAL) DEF=$(BUILD)/6_final.def NETLIST=$(BUILD)/6_final.v SPEF=$(SPEF) openroad -no_init -exit flow/final.tcl)
 	@cat $(REPORTS)/final_summary.txt
 
