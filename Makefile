@@ -29,6 +29,9 @@ PATCHES = eco/eco1/base/rtl.patch eco/eco1/base/bench.patch
 CASES = $(wildcard eco/eco1/base/gen_cases.sh)
 RESERVE = kept
 TRUNK_REACH =
+# The base's second ECO timing round stopped with a segmentation fault in the global router's net callback
+# (grt::GlobalRouter::addDirtyNet, from the resizer's cell swap) on release-13, so the base runs one.
+ECO_ROUNDS = ECO_TIMING_ROUNDS=1
 endif
 LOGS = $(BUILD)/logs
 REPORTS = $(BUILD)/reports
