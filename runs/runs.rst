@@ -705,6 +705,66 @@ One row for each run that decided something. Times are wall-clock on 8 threads, 
      - 
      - 
      - ``release-12.rst``
+   * - late-change-1
+     - ``5f672b9``, ``signoff run --only design,bench`` on patched copies without the RTL mends, and with them
+     - bench: base 12 of 16 items before the mends, framing 13 of 16 (15 of 16 with every mend but the order check's), both 16 of 16 after
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``late-change-1.rst``
+   * - release-13, first part
+     - ``5f672b9``, ``make signoff THREADS=7 SIGNOFF_FLAGS=--release`` in a clean clone
+     - both revisions through the detailed route; the base's ECO stopped in its timing step (GRT-0703 inside the incremental global route)
+     - -0.530 on the base's routes before the repair
+     - 
+     - 
+     - 0
+     - 0
+     - 42,634 and 46,192 logic cells
+     - ``release-13.rst``
+   * - t2, base
+     - ``e175ab2``'s ECO timing step by hand on the stopped step's input
+     - repair without an incremental global route: setup +0.023 on its estimate, 74 hold buffers, 2 min 14 s
+     - +0.023 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release-13.rst``
+   * - release-13, second part
+     - ``e175ab2``, ``make signoff`` again in the same clone
+     - framing ECO complete (0 antenna nets, 58 min); the base's second timing round stopped with a segmentation fault in ``grt::GlobalRouter::addDirtyNet``, ``net12162`` over the antenna rule
+     - +0.036 (framing, flow's extraction)
+     - 0
+     - +0.145 (framing, ff)
+     - 0
+     - 0
+     - 
+     - ``release-13.rst``
+   * - release-13, framing
+     - ``d8d7dca`` in the same clone: stage 5_4, final, views and sign-off
+     - sign-off (recording run, alone): SIGNOFF PASS yamdrok_bicm-framing, 30 passed; ECO 58 min, 0 antenna nets; clock report 0.964 ns at ss
+     - +0.031 at sign-off
+     - 0
+     - +0.034 (ff)
+     - 0
+     - 0
+     - 777,728 um2 of cells
+     - ``release-13.rst``
+   * - release-13, base
+     - ``d8d7dca`` in the same clone: ECO, stage 5_4, final, views and sign-off
+     - sign-off: SIGNOFF FAIL, 27 passed, slack and electrical failed (clk root slew 1.638 ns at ss); ECO 68 min, one timing round; stage 5_4 routed the last antenna net on met4 and met5; clock report 0.593 ns at ss
+     - -0.355 at sign-off
+     - 
+     - +0.147 (ff)
+     - 0
+     - 0
+     - 725,451 um2 of cells
+     - ``release-13.rst``
 
 WNS and TNS are at ``ss_100C_1v60`` with 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, with ideal clocks before the tree and propagated ones after, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns unless a corner is named.
 Sign-off rows also time ``tt_025C_1v80``.

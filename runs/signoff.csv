@@ -14,16 +14,16 @@ yamdrok_bicm-base,synth_cells,45947
 yamdrok_bicm-base,timed_endpoints,54993
 yamdrok_bicm-base,wire_length_um,4.99245e+06
 yamdrok_bicm-framing,bench_cycles_per_cell,3.551
-yamdrok_bicm-framing,cell_area_um2,779974
+yamdrok_bicm-framing,cell_area_um2,777728
 yamdrok_bicm-framing,core_area_um2,6.50017e+06
 yamdrok_bicm-framing,die_area_um2,6.61158e+06
-yamdrok_bicm-framing,excepted_endpoints,22
+yamdrok_bicm-framing,excepted_endpoints,20
 yamdrok_bicm-framing,exceptions,7
-yamdrok_bicm-framing,hold_slack_ns,0.141609
+yamdrok_bicm-framing,hold_slack_ns,0.033637
 yamdrok_bicm-framing,max_delays_ns,6
 yamdrok_bicm-framing,period_ns,12.056
-yamdrok_bicm-framing,power_mw,166.492
-yamdrok_bicm-framing,setup_slack_ns,0.048329
-yamdrok_bicm-framing,synth_cells,49838
-yamdrok_bicm-framing,timed_endpoints,57598
-yamdrok_bicm-framing,wire_length_um,5.38804e+06
+yamdrok_bicm-framing,power_mw,166.271
+yamdrok_bicm-framing,setup_slack_ns,0.031335
+yamdrok_bicm-framing,synth_cells,49802
+yamdrok_bicm-framing,timed_endpoints,57597
+yamdrok_bicm-framing,wire_length_um,5.39373e+06
