@@ -12,8 +12,8 @@ set summary [open $reports/antenna_layers.txt w]
 # global routes from met2 up did not help when the piece over the rule is on met3: release-13's base kept
 # net12162 at a side-area ratio of 5,091 against 3,652 on met3 from round 4 to its last round. A net over the
 # rule on met1 to met3 alone loses its wires and is routed on met4 and met5, so that the only met1 to met3 on a
-# gate is its via stack. A net over the rule on met4 or met5 ends on an SRAM pin, whose gate area is tiny, and
-# only more diode area helps there: rerouted on met4 and met5, release-13's net15956 went from a ratio of
+# gate is its via stack. On met4 or met5 more diode area is what helps, as on release-13's net15956, an SRAM
+# address net with a tiny gate area: rerouted on met4 and met5, it went from a ratio of
 # 16,688 to 19,337 on met5, and the antenna repair, which cannot be held to named nets, put 8,179 diodes on the
 # whole design with a wider margin. Such a net is left over the rule, and sign-off's antenna check shows it.
 tee -quiet -variable text [list check_antennas -report_file $reports/antenna_layers_before.txt]
@@ -26,10 +26,9 @@ set file [open $reports/antenna_layers_before.txt]
 set current ""
 set layer ""
 foreach line [split [read $file] \n] {
-    if {[regexp {^Net: (\S+)} $line -> name]} {
-        set current $name
-    } elseif {[regexp {Layer: (\S+)} $line -> layer]} {
-    } elseif {[string match *VIOLATED* $line] && $current ne ""} {
+    regexp {^Net: (\S+)} $line -> current
+    regexp {Layer: (\S+)} $line -> layer
+    if {[string match *VIOLATED* $line] && $current ne ""} {
         lappend names $current
         if {$layer in {met4 via4 met5}} {
             lappend upper $current
@@ -47,7 +46,7 @@ puts $summary "antenna nets after the ECO: $count [join $names {, }]"
 
 # Routes the nets without wires, with signal layers from the one given, and fails on a marker.
 proc route_unwired {bottom name} {
-    global block reports summary min_routing_layer max_routing_layer min_clock_layer repair_route_iterations
+    global reports summary min_routing_layer max_routing_layer min_clock_layer repair_route_iterations
     global detailed_route_passes
     set_routing_layers -signal $bottom-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
     global_route -congestion_iterations $repair_route_iterations -allow_congestion
@@ -79,7 +78,7 @@ foreach name $names {
     }
 }
 
-# An SRAM pin's net is left to the ECO's diodes.
+# NETS LEFT TO THE ECO'S DIODES
 if {[llength $upper]} {
     puts $summary "left over the rule on met4 or met5: [join $upper {, }]"
 }
@@ -87,7 +86,7 @@ if {[llength $upper]} {
 # MET4 AND MET5 FOR THE REST
 if {[llength $lower]} {
     destroy_wires $lower
-    route_unwired met4 upper_layers
+    route_unwired met4 met4_met5
     puts $summary "on met4 and met5: [join $lower {, }]"
 }
 
