@@ -78,6 +78,7 @@ Open (each sign-off miss has a row in `signoff/pending`):
 - Release 1.0.1 is not signed off, and no single `make signoff` from a clean clone has built it (release-13 ran on three commits in one build).
 - The base's setup at ss: -0.355 ns on 2 endpoints of the table lookup (`u_tables.ldpc_lookup_index` to `u_tables.u_ldpc_rom.rate07_staged`), row `yamdrok_bicm-base:slack`.
 - The base's clk root slew at ss: 1.638 ns against 1.5 ns at the north band head's input, where the antenna rounds put a diode on the root net; the base's root buffer drives its three heads without trunk repeaters, row `yamdrok_bicm-base:electrical`.
+- The framing revision's margins on release-13 are thin: setup +0.031 ns at ss, hold +0.034 ns at ff, port skew 0.469 ns against 0.5 ns.
 - The base's ECO cannot run a second timing round: it stopped with a segmentation fault in the global router's net callback on release-13, although no global route ran in its session, so the base runs one round.
 - The bank lock follows the interface's list, so a bank that a commit switched away from while a first word waits in `pkt_in` is not locked, and a load of it in that window changes the cells of that one packet (`runs/late-change-1.rst`). No test covers it.
 - Both revisions, clk skew against the plan's budget of 0.5 ns at ss: the clock report fails above it, and `make signoff` reports the miss as open under the rows `clock_skew_base` and `clock_skew_framing`.
