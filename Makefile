@@ -21,18 +21,14 @@ CONFIG = signoff/$(TOP)-framing.toml
 PATCHES = eco/framing/rtl.patch eco/framing/bench.patch eco/eco1/framing/rtl.patch eco/eco1/framing/bench.patch
 CASES = $(wildcard eco/framing/gen_cases.sh eco/eco1/framing/gen_cases.sh)
 RESERVE = open
-# The tree stage gives a clock root's loads farther than this, in um, a trunk repeater (flow/cts.tcl).
-TRUNK_REACH = 600
 else
 CONFIG = signoff/$(TOP).toml
 PATCHES = eco/eco1/base/rtl.patch eco/eco1/base/bench.patch
 CASES = $(wildcard eco/eco1/base/gen_cases.sh)
 RESERVE = kept
-TRUNK_REACH =
-# The base's second ECO timing round stopped with a segmentation fault in the global router's net callback
-# (grt::GlobalRouter::addDirtyNet, from the resizer's cell swap) on release-13, so the base runs one.
-ECO_ROUNDS = ECO_TIMING_ROUNDS=1
 endif
+# The tree stage gives a clock root's loads farther than this, in um, a trunk repeater (flow/cts.tcl).
+TRUNK_REACH = 600
 LOGS = $(BUILD)/logs
 REPORTS = $(BUILD)/reports
 RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))

@@ -660,7 +660,7 @@ No branch of a band tree crosses a macro row, and a register in a gap between ma
 Leaves hold up to 24 sinks within 60 um and the trees use ``clkbuf_16``, ``clkbuf_8`` and ``clkbuf_4`` on met3 to met5.
 The SRAM clock pins are taken off before the tree and join the nearest leaf of the band trees afterwards, as does any register that the builder left on a branch above the leaves, so that both see the registers' latency.
 ``ctrl_clk`` has a tree of its own for the 198 registers of ``csr``.
-In the framing revision, whose new logic at the west edge moves the band heads' centres, every load of a root buffer more than 600 um from it (Manhattan) is driven by a ``clkbuf_16`` trunk repeater of its own, halfway along and clear of the macros by 10 um: release-9's framing revision read 1.67 ns of slew at ss at the north head's input, 1.75 mm from the root buffer, against the 1.5 ns limit. The base's root buffer drives its three heads directly, as at its sign-off.
+Every load of a root buffer more than 600 um from it (Manhattan) is driven by a ``clkbuf_16`` trunk repeater of its own, halfway along and clear of the macros by 10 um. Without these, release-9's framing revision read 1.67 ns of slew at ss at the north head's input, 1.75 mm from the root buffer, against the 1.5 ns limit, and release-13's base read 1.638 ns there.
 
 The trees are balanced on the placement estimate with ``clkbuf_4`` delay buffers at the head of an early branch: each band against the latest band, each clock gate's output and each leaf more than 0.1 ns early against the mean of its clock, and the ``ctrl_clk`` root against the mean of ``clk``.
 A single tree across the whole die, built over the macros and legalised afterwards, zig-zagged through both rows (a branch went from the north row down to the middle band and back up, some 900 um), and spread its arrivals over 1.245 ns at ss on release-3's extracted routes.

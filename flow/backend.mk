@@ -46,7 +46,7 @@ $(ROUTED): $(GROUTED) $(call stamps,flow/route.tcl) $(FLOW)
 eco: $(REPAIRED)
 
 $(REPAIRED): $(ROUTED) $(call stamps,flow/eco.sh flow/eco.tcl flow/extract.tcl) $(FLOW)
-	$(call stage,5_3_eco,IN=$< OUT=$@ $(ECO_ROUNDS) flow/eco.sh)
+	$(call stage,5_3_eco,IN=$< OUT=$@ flow/eco.sh)
 	@cat $(REPORTS)/eco_summary.txt
 
 # Nets that the ECO's antenna rounds leave over the rule, routed again on met4 and met5.

@@ -215,8 +215,8 @@ foreach clock {clk ctrl_clk} {
 # which halves the longest wire of the root net and gives each far head a wire of half the length. Where the
 # halfway point falls on a macro or its halo, the repeater moves along the line to the nearest clear point,
 # so that no clock buffer stands in a macro row.
-# The step runs where the make sets TRUNK_REACH, in um: the framing revision's. The base's tree stays as it
-# was built at its sign-off, so that its databases are rebuilt exactly.
+# The make sets TRUNK_REACH, in um, for both revisions. Release-13's base, built without trunk repeaters, read
+# 1.638 ns of slew at the north head's input at ss.
 set trunk_file [open $reports/cts_trunk.txt w]
 if {![info exists env(TRUNK_REACH)] || $env(TRUNK_REACH) eq ""} {
     puts $trunk_file "no trunk repeaters: TRUNK_REACH is not set"

@@ -515,16 +515,22 @@ switch $step {
             exit
         }
         set initial [layout_state]
+        # The global router is opened and closed once before any edit. Without that, the first cell swap of the
+        # repair stopped with a segmentation fault in the router's net callback (grt::GlobalRouter::addDirtyNet)
+        # in the second round on release-13's base, where no repeater run had been rebuilt first. On the same
+        # database the repair ran through once the router had been opened and closed, with and without rebuilt
+        # runs ahead of it. The nets whose wires the callback removes are routed with the others.
+        global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
+        global_route -end_incremental -congestion_iterations $repair_route_iterations -allow_congestion
         # Runs of small repeaters first, which the repair itself neither removes nor resizes (see the procedure):
         # on release-8's framing revision one such run was 5.3 ns of the worst path on its global routes. The new
         # repeaters are legalised with the repair's cells.
         set runs [rebuild_repeater_chains $eco_setup_margin 4 400]
         note "timing repair: $runs repeater runs rebuilt"
-        # No global route runs in this session before the repair. Inside an incremental global route on the
-        # routed database, remove_buffers stopped with GRT-0703 (release-9's framing revision), and so did the
-        # repair itself on release-13's base after two rebuilt runs; a repair after a global route of the same
-        # session stopped in the router's net callback (release-12). The changed nets lose their wires when the
-        # cells settle, and a global route of the nets without wires gives them guides, as in the antenna rounds.
+        # The repair runs outside an incremental global route. Inside one on the routed database, remove_buffers
+        # stopped with GRT-0703 (release-9's framing revision), and so did the repair itself on release-13's base
+        # after two rebuilt runs. The changed nets lose their wires when the cells settle, and a global route of
+        # the nets without wires gives them guides, as in the antenna rounds.
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $repair_setup_passes -verbose
         repair_timing -hold -hold_margin $repair_hold_margin -verbose
         set_case_analysis 0 [get_ports scan_en]

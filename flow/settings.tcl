@@ -138,6 +138,6 @@ set extraction_rules [dict create \
     fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
 set eco_electrical_repair 0 ;# repair_design on the extracted routes, see flow/eco.tcl; the driver step serves instead
 set eco_timing_repair 1     ;# setup and hold on the extracted routes after the electrical repair, see flow/eco.tcl
-set eco_timing_rounds 2     ;# each from the routes of the one before, ending early once nothing misses
+set eco_timing_rounds 3     ;# each from the routes of the one before, ending early once nothing misses
 set eco_antenna_rounds 5    ;# antenna repairs, each followed by a detailed route; release-5's framing had 2 left after 3
 set eco_access_retries 3    ;# routes again, in a new session, after DRT-1231 with the stopped nets cleared
