@@ -215,7 +215,7 @@ In release-4 the clocks reach the registers with these delays from the pins, whi
 Release-4 meets hold, removal and the antenna rules, and misses setup at ss by 1.663 ns on 76 endpoints inside the enhanced outer encoder and ``superpos``, slew at ss on 257 pins and clock slew at tt on 862 clock pins.
 Its views therefore serve floorplanning and hold checks at the top, and not setup sign-off.
 
-Release 1.0.1 (late change 1) is laid out by run release-13 (``runs/release-13.rst``) and is not signed off: the base misses setup at ss by 0.355 ns on 2 endpoints and clock-root slew at ss (1.638 ns against 1.5 ns), and its clk spread is 0.593 ns at ss; the framing revision reads setup +0.031 ns at ss, hold +0.034 ns at ff and clk spread 0.964 ns at ss. Its views are for integration trials only.
+Release 1.0.1 (late change 1) is laid out by run release-14 (``runs/release-14.rst``), one ``make signoff`` in a clean clone of ``37f5435``, and is not signed off: the framing revision passes sign-off (setup +0.154 ns at ss, hold +0.100 ns at ff, port skew 0.387 ns, clk spread 0.853 ns at ss), and the base misses setup at ss by 0.085 ns on one endpoint and port skew at ss (0.533 ns against 0.5 ns), with a clk spread of 0.995 ns at ss. Its views are for integration trials only.
 The latest signed-off databases are release-11's (``runs/release-11.rst``): one ``make signoff`` in a clean clone of ``63ee720`` built both revisions and their hand-off views with ``make VARIANT=... handoff`` and signed both off at the release bars. Their final DEF and netlist are byte for byte release-10's (``runs/release-10.rst``), so release-10's figures below hold for them; the views' read-back was not repeated.
 Clock arrivals at the registers on those final databases (``tests/clock_report.sh``):
 

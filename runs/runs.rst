@@ -765,6 +765,36 @@ One row for each run that decided something. Times are wall-clock on 8 threads, 
      - 0
      - 725,451 um2 of cells
      - ``release-13.rst``
+   * - t3, base
+     - the ECO timing step by hand on release-13's base ``5_3_eco.odb``, five variants
+     - the segmentation fault in ``grt::GlobalRouter::addDirtyNet`` ends once the global router is opened and closed before the repair; routes after it: setup +0.059 at ss, 0 markers
+     - +0.059 (flow's extraction)
+     - 0
+     - +0.150 (ff)
+     - 
+     - 0
+     - 
+     - ``release-14.rst``
+   * - release-14, base
+     - ``37f5435``, ``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` in a clean clone (3 h 10 min)
+     - sign-off: SIGNOFF FAIL, 27 passed, slack and clocks failed (port skew 0.533 ns at ss); trunk repeaters, three ECO timing rounds (58 min); clock report 0.995 ns at ss
+     - -0.085 at sign-off (1 endpoint)
+     - -0.085
+     - +0.145 (ff)
+     - 0
+     - 0
+     - 727,989 um2 of cells
+     - ``release-14.rst``
+   * - release-14, framing
+     - the same run
+     - sign-off: SIGNOFF PASS yamdrok_bicm-framing, 30 passed (frozen included); ECO 53 min, two timing rounds with repairs; clock report 0.853 ns at ss
+     - +0.154 at sign-off
+     - 0
+     - +0.100 (ff)
+     - 0
+     - 0
+     - 778,405 um2 of cells
+     - ``release-14.rst``
 
 WNS and TNS are at ``ss_100C_1v60`` with 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, with ideal clocks before the tree and propagated ones after, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns unless a corner is named.
 Sign-off rows also time ``tt_025C_1v80``.

@@ -7,7 +7,7 @@ It ships in two revisions with the same outline and pins: the base takes baseban
 
 ![Routed layout of the base revision](doc/routed.png)
 
-The base revision of release 1.0.1 (picture from `flow/gds.py`, run release-13, final stage on `d8d7dca`): met2 in magenta and met3 in cyan over the eight SRAMs, the south row holding the core layer's codeword buffers and both point tables, the north row the enhanced layer's buffers and the interleaver's FIFOs, with the capture-bus channel across the middle.
+The base revision of release 1.0.1 (picture from `flow/gds.py`, run release-14 on `37f5435`): met2 in magenta and met3 in cyan over the eight SRAMs, the south row holding the core layer's codeword buffers and both point tables, the north row the enhanced layer's buffers and the interleaver's FIFOs, with the capture-bus channel across the middle.
 `doc/routed_framing.png` shows the framing revision from the same run, with its framers in the reserve at the south-west corner, and `doc/placed.png` the base of release-5 after detailed placement, with the channel and the reserve hatched.
 
 ## Status
@@ -16,10 +16,11 @@ Release 1.0 is signed off: one `make signoff THREADS=7 SIGNOFF_FLAGS=--release` 
 Release 1.0 stays buildable from `63ee720`.
 
 Release 1.0.1 is release 1.0 with late change 1: four RTL faults at the packet input, the restart and the point table port, mended by patches in `eco/eco1/` that make applies to copies of the frozen sources for both revisions, each with a test in the benches that fails on the unmended RTL (`runs/late-change-1.rst`).
-It is laid out by release 1.0's flow with three changes after the detailed route: the ECO's timing repair runs without an incremental global route, the base runs one timing round, and a new stage 5_4 routes a net that the ECO's antenna rounds leave over the rule on met1 to met3 on met4 and met5.
-Release 1.0.1 is not signed off. Release-13 (`runs/release-13.rst`) built both revisions through the ECO stage, stage 5_4, the final stages and the hand-off views, but not by one `make signoff`: the ECO stopped twice on the global router, and each fix went into the same build.
-The base's sign-off gave `SIGNOFF FAIL` on setup at ss (-0.355 ns on 2 endpoints, after one ECO timing round) and on clock-root slew at ss (1.638 ns against 1.5 ns), with 27 checks passing, DRC, LVS and antennas among them.
-The framing revision's sign-off, run alone on the same final database with `--record` after a first attempt beside the base's was stopped by the out-of-memory killer, gave `SIGNOFF PASS yamdrok_bicm-framing` (30 checks, frozen included); it was not run at the release bars, and the database was not built by one `make signoff`, so it does not sign off release 1.0.1.
+It is laid out by release 1.0's flow with these changes: trunk repeaters on the clock roots of both revisions (release 1.0 gave them to the framing revision alone), an ECO timing step that opens and closes the global router before its repair, which ended a segmentation fault in the router's net callback, up to three ECO timing rounds, and a new stage 5_4 that routes a net that the ECO's antenna rounds leave over the rule on met1 to met3 on met4 and met5.
+Release 1.0.1 is not signed off. One `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of `37f5435` (run release-14, `runs/release-14.rst`) built both revisions and their hand-off views and gave:
+
+- `SIGNOFF PASS yamdrok_bicm-framing` (30 checks, frozen included), with every own script passing but the clock report, which is open under its row.
+- `SIGNOFF FAIL yamdrok_bicm-base` (27 checks passed), on setup at ss (-0.085 ns on one endpoint after three ECO timing rounds) and on port skew at ss (0.533 ns against 0.5 ns). Both misses have rows in `signoff/pending`.
 
 Release 1.1 (spare-cell islands, decaps, one clock trunk for both revisions, the repeater-run step at placement and diodes on the last global routes) is not in release 1.0.1.
 Its flow is at `b09633e`, and release-12's framing ECO stopped on RSZ-0074 in its timing repair (`runs/release-12.rst`).
@@ -27,12 +28,12 @@ Its flow is at `b09633e`, and release-12's framing ECO stopped on RSZ-0074 in it
 ## Targets and results
 
 Figures come from runs on this machine with signoff 1.6d.
-"Release-13" (`runs/release-13.rst`) is the layout of release 1.0.1: stages through the detailed route by `make signoff THREADS=7 SIGNOFF_FLAGS=--release` in a clean clone of `5f672b9`, the ECO stages on `e175ab2` (framing) and `d8d7dca` (base), and the final stages and both sign-offs on `d8d7dca`, in the same clone and build folder, where make found the earlier stages up to date from their stamps.
+"Release-14" (`runs/release-14.rst`) is the layout of release 1.0.1: one `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of `37f5435`, 3 h 10 min.
 "Release-11" is release 1.0's `make signoff` on `63ee720` (`runs/release-11.rst`).
 
-| Target | Goal | Base: release-13 | Framing: release-13 | Release-11 (1.0), base and framing |
+| Target | Goal | Base: release-14 | Framing: release-14 | Release-11 (1.0), base and framing |
 |---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL (27 passed; slack and electrical failed, each now under a pending row) | SIGNOFF PASS (30 checks; a recording run, not at the release bars) | SIGNOFF PASS, both at the release bars |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL (27 passed; slack and clocks failed, each under a pending row) | SIGNOFF PASS (30 checks; a recording run, not at the release bars) | SIGNOFF PASS, both at the release bars |
 | Bench on RTL | every run passes | pass (16 of 16 items, 12 runs) | pass (16 of 16 items, 12 runs) | pass |
 | Throughput (`bench_cycles_per_cell`) | 9.0 or fewer | 3.37 | 3.551 | 3.37, 3.551 |
 | Mutants | the sign-off bars | pass, one survivor | pass, two survivors | the same survivors |
@@ -41,19 +42,19 @@ Figures come from runs on this machine with signoff 1.6d.
 | Die area | 6,600,000 to 6,612,000 um2 | 6,611,585 um2 | 6,611,585 um2 | the same |
 | Outline and pins of both revisions equal (`[frozen]`) | pass | | pass: outline, pins and pin order equal to the base's final database of the same build | pass |
 | Detailed route and every ECO route | no violation | 0 | 0 | 0, 0 |
-| Antennas | none | pass, 0 nets (769 after the detailed route; the last by stage 5_4) | pass, 0 nets (734 after the detailed route) | 0, 0 |
-| Setup WNS, ss_100C_1v60 | 0 or better | -0.355 ns (est.), 2 endpoints, open | +0.031 ns (est.) | +0.148, +0.048 ns |
-| Setup WNS, tt and ff | 0 or better | +2.579 ns, +3.494 ns (est.) | +2.645 ns, +3.530 ns (est.) | |
-| Hold WNS (worst corner) | 0 or better | +0.147 ns (ff, est.) | +0.034 ns (ff, est.) | +0.077, +0.142 ns (ff) |
-| Slew and capacitance | Liberty's and the SDC's limits | fail at ss: 4 pins on the clk root net to the north band head, 1.638 ns against 1.5 ns, open | pass at every corner | pass |
-| Clock slew at tt | 150 ps | pass (145.7 ps) | pass (139.2 ps) | 139.0, 141.9 ps |
-| Port skew | sign-off's port window (0.5 ns at ss) | pass (0.294 ns) | pass (0.469 ns) | 0.380, 0.276 ns |
-| Power and IR drop | at most 3% static drop | pass: 158.4 mW (est.), 0.47% drop (est.) | pass: 166.3 mW (est.), 0.48% drop (est.) | 159.4, 166.5 mW; 0.47%, 0.49% |
+| Antennas | none | pass, 0 nets (780 after the detailed route) | pass, 0 nets (736 after the detailed route) | 0, 0 |
+| Setup WNS, ss_100C_1v60 | 0 or better | -0.085 ns (est.), 1 endpoint, open | +0.154 ns (est.) | +0.148, +0.048 ns |
+| Setup WNS, tt and ff | 0 or better | +2.627 ns, +3.526 ns (est.) | +2.453 ns, +3.399 ns (est.) | |
+| Hold WNS (worst corner) | 0 or better | +0.145 ns (ff, est.) | +0.100 ns (ff, est.) | +0.077, +0.142 ns (ff) |
+| Slew and capacitance | Liberty's and the SDC's limits | pass at every corner | pass at every corner | pass |
+| Clock slew at tt | 150 ps | pass (143.5 ps) | pass (142.3 ps) | 139.0, 141.9 ps |
+| Port skew | sign-off's port window (0.5 ns at ss) | fail: 0.533 ns at ss (26 of 607 port registers over), open; 0.295 ns at tt | pass (0.387 ns) | 0.380, 0.276 ns |
+| Power and IR drop | at most 3% static drop | pass: 159.6 mW (est.), 0.47% drop (est.) | pass: 166.3 mW (est.), 0.48% drop (est.) | 159.4, 166.5 mW; 0.47%, 0.49% |
 | DRC and LVS | clean | both pass | both pass | pass |
-| Own scripts (scan shift, reset run, reset structure, clock report, floorplan check) | every one passes | four pass; clock report open: clk 4.467 to 5.059 ns at ss (skew 0.593 ns, over the plan's 0.5 ns budget), 1.917 to 2.248 ns at ff | four pass; clock report open: clk 4.134 to 5.097 ns at ss (skew 0.964 ns, over the plan's 0.5 ns budget), 1.667 to 2.155 ns at ff | all five passed before the clock report held the budget (0.654, 0.853 ns) |
-| Cell area (sign-off) | | 725,451 um2 | 777,728 um2 | 731,469, 779,974 um2 |
+| Own scripts (scan shift, reset run, reset structure, clock report, floorplan check) | every one passes | four pass; clock report open: clk skew 0.995 ns at ss (south band 0.837 ns), over the plan's 0.5 ns budget | four pass; clock report open: clk skew 0.853 ns at ss | all five passed before the clock report held the budget (0.654, 0.853 ns) |
+| Cell area (sign-off) | | 727,989 um2 | 778,405 um2 | 731,469, 779,974 um2 |
 
-Worst setup and hold at sign-off are the figures that the sign-off report gives; `runs/signoff.csv` holds release-11's, which the release bars compare with.
+Worst setup and hold at sign-off are the figures that the sign-off report gives; `runs/signoff.csv` holds release-14's, which the record check compares later runs with.
 Figures marked (est.) rest on the SRAMs' only timing view, `TT_1p8V_25C`, which every corner reads with a 10% derate on the macros, and on the 6 mW a macro that the power check is given, so they are estimates (`doc/integration.rst`). The slew and capacitance rows rest on it too at the SRAM pins.
 
 ## Closed and open
@@ -75,11 +76,10 @@ Closed:
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-- Release 1.0.1 is not signed off, and no single `make signoff` from a clean clone has built it (release-13 ran on three commits in one build).
-- The base's setup at ss: -0.355 ns on 2 endpoints of the table lookup (`u_tables.ldpc_lookup_index` to `u_tables.u_ldpc_rom.rate07_staged`), row `yamdrok_bicm-base:slack`.
-- The base's clk root slew at ss: 1.638 ns against 1.5 ns at the north band head's input, where the antenna rounds put a diode on the root net; the base's root buffer drives its three heads without trunk repeaters, row `yamdrok_bicm-base:electrical`.
-- The framing revision's margins on release-13 are thin: setup +0.031 ns at ss, hold +0.034 ns at ff, port skew 0.469 ns against 0.5 ns.
-- The base's ECO cannot run a second timing round: it stopped with a segmentation fault in the global router's net callback on release-13, although no global route ran in its session, so the base runs one round.
+- Release 1.0.1 is not signed off: release-14's `make signoff` passed the framing revision and failed the base.
+- The base's setup at ss: -0.085 ns on 1 endpoint of the table lookup (`u_tables.ldpc_lookup_index` to `u_tables.u_ldpc_rom.rate13_staged`), row `yamdrok_bicm-base:slack`. The ECO's second and third timing rounds each mended it on their estimate by swapping pins, and the routes read it short again.
+- The base's port skew at ss: 0.533 ns against 0.5 ns, row `yamdrok_bicm-base:clocks`. The south band's tree spreads over 0.837 ns at ss with the trunk repeaters (0.557 ns on release-13 without them), and the packet input's registers sit at its late end.
+- The cause of the global router's callback fault in the ECO's timing step is not known; opening and closing the router before the repair avoids it (`runs/release-14.rst`).
 - The bank lock follows the interface's list, so a bank that a commit switched away from while a first word waits in `pkt_in` is not locked, and a load of it in that window changes the cells of that one packet (`runs/late-change-1.rst`). No test covers it.
 - Both revisions, clk skew against the plan's budget of 0.5 ns at ss: the clock report fails above it, and `make signoff` reports the miss as open under the rows `clock_skew_base` and `clock_skew_framing`.
 - The framing revision's mutant 9 in the spare-byte table is not equivalent: a padding request at 12/15 with BCH on the enhanced layer tells it apart, and the released bench has no such request. `make proofs` fails on it, and its row in `signoff/pending` gives the input.
