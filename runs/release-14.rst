@@ -118,9 +118,16 @@ The own scripts: scan shift, reset run, reset structure and the final floorplan 
 The clock report reads 0.995 ns of clk skew at ss on the base (heads within 0.247 ns, band means within 0.455 ns, south band 0.837 ns) and 0.853 ns on the framing revision, both over the plan's 0.5 ns and open under their rows.
 Both ``--record`` runs renewed ``runs/signoff.csv``.
 
+A trial after the run
+---------------------
+
+One more timing step by hand on the base's ECO database of release-14 (``5_3_eco.odb``, 4 threads), with ``eco_setup_margin`` at 0.3 ns in place of 0.1 ns in a copy of ``flow/eco.tcl``, resized 15 cells and moved 6 (+0.182 ns on its estimate).
+Its route of the 65 changed nets left 0 markers in 535 s, and the extracted routes read setup -0.029 ns at ss on one endpoint of ``u_superpos`` (``u_superpos.hold_beat_q_reg`` to ``u_superpos.alpha_part_q[1][17]_reg``), with the table lookup mended and hold +0.150 ns at ff.
+No antenna round or sign-off followed, and the flow is unchanged by it.
+
 What stays open
 ---------------
 
-- The base's setup miss. Rounds 2 and 3 each mended the path on their estimate by swapping pins, and its routes read it short again, so the estimate of the swapped nets is about 0.2 ns optimistic on this path. A fourth round would repeat the same move.
+- The base's setup miss. Rounds 2 and 3 each mended the path on their estimate by swapping pins, and its routes read it short again, so the estimate of the swapped nets is about 0.2 ns optimistic on this path. A round with a margin of 0.3 ns mended that path and left -0.029 ns on another (trial above).
 - The base's port skew. The trunk repeaters leave the heads within 0.247 ns, but the south band's tree spreads over 0.837 ns at ss (release-13 without trunk repeaters: 0.557 ns), and the port registers of ``u_pkt_in`` sit at its late end.
 - Release 1.0.1 is not signed off, since the base fails.

@@ -795,6 +795,16 @@ One row for each run that decided something. Times are wall-clock on 8 threads, 
      - 0
      - 778,405 um2 of cells
      - ``release-14.rst``
+   * - t4, base
+     - one ECO timing step by hand on release-14's base ``5_3_eco.odb`` with a setup margin of 0.3 ns
+     - 15 cells resized, 65 nets routed with 0 markers; the table lookup mended, one ``u_superpos`` endpoint left
+     - -0.029 (flow's extraction)
+     - -0.029
+     - +0.150 (ff)
+     - 
+     - 0
+     - 
+     - ``release-14.rst``
 
 WNS and TNS are at ``ss_100C_1v60`` with 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, with ideal clocks before the tree and propagated ones after, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns unless a corner is named.
 Sign-off rows also time ``tt_025C_1v80``.
