@@ -128,6 +128,6 @@ No antenna round or sign-off followed, and the flow is unchanged by it.
 What stays open
 ---------------
 
-- The base's setup miss. Rounds 2 and 3 each mended the path on their estimate by swapping pins, and its routes read it short again, so the estimate of the swapped nets is about 0.2 ns optimistic on this path. A round with a margin of 0.3 ns mended that path and left -0.029 ns on another (trial above).
-- The base's port skew. The trunk repeaters leave the heads within 0.247 ns, but the south band's tree spreads over 0.837 ns at ss (release-13 without trunk repeaters: 0.557 ns), and the port registers of ``u_pkt_in`` sit at its late end.
+- The base's setup miss. Rounds 2 and 3 each read no miss on their estimate after swapping pins on 2 instances, and the routes read the path short again, so the estimate was about 0.2 ns optimistic there. A round with a margin of 0.3 ns mended that path and left -0.029 ns on another (trial above).
+- The base's port skew. The trunk repeaters leave the heads within 0.247 ns, but the south band's tree spreads over 0.837 ns at ss (release-13 without trunk repeaters: 0.557 ns). The latest port register, ``u_pkt_in.skid_data[27]_reg``, hangs behind the band's balancing buffer ``clk_band_south_delay_0`` (``clkbuf_4``, 0.50 ns of slew at ss) and a level-4 buffer with 15 loads (0.52 ns of slew), read by hand on the final database.
 - Release 1.0.1 is not signed off, since the base fails.

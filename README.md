@@ -77,8 +77,8 @@ Closed:
 Open (each sign-off miss has a row in `signoff/pending`):
 
 - Release 1.0.1 is not signed off: release-14's `make signoff` passed the framing revision and failed the base.
-- The base's setup at ss: -0.085 ns on 1 endpoint of the table lookup (`u_tables.ldpc_lookup_index` to `u_tables.u_ldpc_rom.rate13_staged`), row `yamdrok_bicm-base:slack`. The ECO's second and third timing rounds each mended it on their estimate by swapping pins, and the routes read it short again.
-- The base's port skew at ss: 0.533 ns against 0.5 ns, row `yamdrok_bicm-base:clocks`. The south band's tree spreads over 0.837 ns at ss with the trunk repeaters (0.557 ns on release-13 without them), and the packet input's registers sit at its late end.
+- The base's setup at ss: -0.085 ns on 1 endpoint of the table lookup (`u_tables.ldpc_lookup_index` to `u_tables.u_ldpc_rom.rate13_staged`), row `yamdrok_bicm-base:slack`. The ECO's second and third timing rounds each read no miss on their estimate after swapping pins on 2 instances, and the routes read it short again.
+- The base's port skew at ss: 0.533 ns against 0.5 ns, row `yamdrok_bicm-base:clocks`. The latest port register, `u_pkt_in.skid_data[27]_reg`, hangs on the south band's tree, which spreads over 0.837 ns at ss with the trunk repeaters (0.557 ns on release-13 without them).
 - The cause of the global router's callback fault in the ECO's timing step is not known; opening and closing the router before the repair avoids it (`runs/release-14.rst`).
 - The bank lock follows the interface's list, so a bank that a commit switched away from while a first word waits in `pkt_in` is not locked, and a load of it in that window changes the cells of that one packet (`runs/late-change-1.rst`). No test covers it.
 - Both revisions, clk skew against the plan's budget of 0.5 ns at ss: the clock report fails above it, and `make signoff` reports the miss as open under the rows `clock_skew_base` and `clock_skew_framing`.
