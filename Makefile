@@ -27,8 +27,6 @@ PATCHES = eco/eco1/base/rtl.patch eco/eco1/base/bench.patch
 CASES = $(wildcard eco/eco1/base/gen_cases.sh)
 RESERVE = kept
 endif
-# The tree stage gives a clock root's loads farther than this, in um, a trunk repeater (flow/cts.tcl).
-TRUNK_REACH = 600
 LOGS = $(BUILD)/logs
 REPORTS = $(BUILD)/reports
 RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -37,7 +35,7 @@ PLACED = $(BUILD)/3_4_placed.odb
 FRONT_CHECKS = lock,design,bench,mutants,coverage
 
 export PLATFORM_DIR CELL_LIBS SRAM_VIEWS TECH_LEF CELL_LEF SLOW_CORNER TYPICAL_CORNER FAST_CORNER SRAMS SRAM_CORNER DONT_USE THREADS
-export TOP DESIGN_JSON KIT_COPY SDC REPORTS RESERVE TRUNK_REACH
+export TOP DESIGN_JSON KIT_COPY SDC REPORTS RESERVE
 export TMPDIR = /tmp
 
 # Runs one stage with its log, and adds its time to the build's record.

@@ -215,87 +215,82 @@ foreach clock {clk ctrl_clk} {
 # which halves the longest wire of the root net and gives each far head a wire of half the length. Where the
 # halfway point falls on a macro or its halo, the repeater moves along the line to the nearest clear point,
 # so that no clock buffer stands in a macro row.
-# The make sets TRUNK_REACH, in um, for both revisions. Release-13's base, built without trunk repeaters, read
-# 1.638 ns of slew at the north head's input at ss.
+# Release-13's base, built without trunk repeaters, read 1.638 ns of slew at the north head's input at ss.
 set trunk_file [open $reports/cts_trunk.txt w]
-if {![info exists env(TRUNK_REACH)] || $env(TRUNK_REACH) eq ""} {
-    puts $trunk_file "no trunk repeaters: TRUNK_REACH is not set"
-} else {
-    set trunk_reach $env(TRUNK_REACH)
-    set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-    set trunk_clearance 10.0
+set trunk_reach 600 ;# um
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_clearance 10.0
 
-    proc clear_of_macros {x y} {
-        global block dbu trunk_clearance
-        set margin [expr {round($trunk_clearance * $dbu)}]
-        set px [expr {round($x * $dbu)}]
-        set py [expr {round($y * $dbu)}]
-        foreach inst [$block getInsts] {
-            if {![[$inst getMaster] isBlock]} {
-                continue
-            }
-            set box [$inst getBBox]
-            if {$px > [$box xMin] - $margin && $px < [$box xMax] + $margin &&
-                $py > [$box yMin] - $margin && $py < [$box yMax] + $margin} {
-                return 0
-            }
+proc clear_of_macros {x y} {
+    global block dbu trunk_clearance
+    set margin [expr {round($trunk_clearance * $dbu)}]
+    set px [expr {round($x * $dbu)}]
+    set py [expr {round($y * $dbu)}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
         }
-        return 1
-    }
-
-    proc inst_centre {inst} {
-        global dbu
         set box [$inst getBBox]
-        list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {$px > [$box xMin] - $margin && $px < [$box xMax] + $margin &&
+            $py > [$box yMin] - $margin && $py < [$box yMax] + $margin} {
+            return 0
+        }
     }
+    return 1
+}
 
-    foreach clock {clk ctrl_clk} {
-        set root_inst ""
-        foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
-            if {[$iterm getIoType] eq "INPUT"} {
-                set root_inst [$iterm getInst]
+proc inst_centre {inst} {
+    global dbu
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+foreach clock {clk ctrl_clk} {
+    set root_inst ""
+    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            set root_inst [$iterm getInst]
+        }
+    }
+    if {$root_inst eq "" || [[$root_inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
+        error "no root buffer on the $clock pin"
+    }
+    set root_net [[$root_inst findITerm X] getNet]
+    lassign [inst_centre $root_inst] rx ry
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads $iterm
+        }
+    }
+    set count 0
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        lassign [inst_centre $inst] lx ly
+        set distance [expr {abs($lx - $rx) + abs($ly - $ry)}]
+        if {$distance <= $trunk_reach} {
+            puts $trunk_file [format "%s: %s at %.0f um, driven by the root" $clock [$inst getName] $distance]
+            continue
+        }
+        set place ""
+        foreach fraction {0.50 0.45 0.55 0.40 0.60 0.35 0.65 0.30 0.70 0.25 0.75} {
+            set x [expr {$rx + ($lx - $rx) * $fraction}]
+            set y [expr {$ry + ($ly - $ry) * $fraction}]
+            if {[clear_of_macros $x $y]} {
+                set place [list $x $y]
+                break
             }
         }
-        if {$root_inst eq "" || [[$root_inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
-            error "no root buffer on the $clock pin"
+        if {$place eq ""} {
+            error "no point clear of the macros between ${clock}'s root and [$inst getName]"
         }
-        set root_net [[$root_inst findITerm X] getNet]
-        lassign [inst_centre $root_inst] rx ry
-        set loads {}
-        foreach iterm [$root_net getITerms] {
-            if {[$iterm getIoType] eq "INPUT"} {
-                lappend loads $iterm
-            }
-        }
-        set count 0
-        foreach iterm $loads {
-            set inst [$iterm getInst]
-            lassign [inst_centre $inst] lx ly
-            set distance [expr {abs($lx - $rx) + abs($ly - $ry)}]
-            if {$distance <= $trunk_reach} {
-                puts $trunk_file [format "%s: %s at %.0f um, driven by the root" $clock [$inst getName] $distance]
-                continue
-            }
-            set place ""
-            foreach fraction {0.50 0.45 0.55 0.40 0.60 0.35 0.65 0.30 0.70 0.25 0.75} {
-                set x [expr {$rx + ($lx - $rx) * $fraction}]
-                set y [expr {$ry + ($ly - $ry) * $fraction}]
-                if {[clear_of_macros $x $y]} {
-                    set place [list $x $y]
-                    break
-                }
-            }
-            if {$place eq ""} {
-                error "no point clear of the macros between ${clock}'s root and [$inst getName]"
-            }
-            set name ${clock}_trunk_$count
-            insert_buffer -net [$root_net getName] \
-                -load_pins [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] \
-                -buffer_cell $trunk_buffer -buffer_name $name -net_name ${name}_net -location $place
-            puts $trunk_file [format "%s: %s at %.0f um, driven by %s at (%.0f, %.0f) um" \
-                $clock [$inst getName] $distance $name {*}$place]
-            incr count
-        }
+        set name ${clock}_trunk_$count
+        insert_buffer -net [$root_net getName] \
+            -load_pins [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] \
+            -buffer_cell $trunk_buffer -buffer_name $name -net_name ${name}_net -location $place
+        puts $trunk_file [format "%s: %s at %.0f um, driven by %s at (%.0f, %.0f) um" \
+            $clock [$inst getName] $distance $name {*}$place]
+        incr count
     }
 }
 close $trunk_file
