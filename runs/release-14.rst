@@ -9,7 +9,7 @@ Two fixes before the run
 
 Release-13's base failed on its clock-root slew at ss (1.638 ns at the north head's input) and on setup at ss (-0.355 ns), because its ECO ran one timing round.
 
-- ``1d7fde1`` gives both revisions the trunk repeaters of the tree stage (``TRUNK_REACH = 600`` in the Makefile; later a constant of ``flow/cts.tcl``). Release-13's base had none.
+- ``1d7fde1`` gives both revisions the trunk repeaters of the tree stage (``TRUNK_REACH = 600`` in the Makefile; after the run ``f6513f0`` made it a constant of ``flow/cts.tcl``, and that tree stage, run on this run's base scan database, wrote a DEF byte for byte equal to this run's). Release-13's base had none.
 - ``1d7fde1`` also opens and closes the global router (``global_route -start_incremental`` then ``-end_incremental``) in the ECO's timing step before any edit. With that in place the base runs the timing rounds again, and ``eco_timing_rounds`` is now 3.
 
 The second fix came from trials on release-13's base ECO database ``5_3_eco.odb``, which is the input that the stopped second round had read.

@@ -29,6 +29,7 @@ Its flow is at `b09633e`, and release-12's framing ECO stopped on RSZ-0074 in it
 
 Figures come from runs on this machine with signoff 1.6d.
 "Release-14" (`runs/release-14.rst`) is the layout of release 1.0.1: one `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of `37f5435`, 3 h 10 min.
+The commits after `37f5435` change documents, run records and pending rows, and make the trunk reach a constant of `flow/cts.tcl`; run on release-14's base scan database, that tree stage wrote a database byte for byte equal to release-14's. No layout has been built from them.
 "Release-11" is release 1.0's `make signoff` on `63ee720` (`runs/release-11.rst`).
 
 | Target | Goal | Base: release-14 | Framing: release-14 | Release-11 (1.0), base and framing |
