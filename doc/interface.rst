@@ -344,10 +344,11 @@ A bank of a layer is locked while any of these name it:
 - the tag of a codeword held in either buffer of the layer,
 - the committed ``BANK``, while the layer holds a codeword,
 - the codeword whose cells the mapper is giving,
-- the codeword before it, until the first cell of the next codeword reaches the mapper.
+- the codeword before it, until the first cell of the next codeword reaches the mapper,
+- in the base revision, the ``BANK`` of a packet whose first word was accepted on ``pkt_`` and waits for a free buffer.
 
-A bank is therefore locked while it is in use, while a switch to it is pending, and while a codeword that will be mapped from it waits in a buffer.
-With no codeword held, as after ``rst_n``, no bank is locked, so both banks can be loaded before traffic starts.
+A bank is therefore locked while it is in use, while a switch to it is pending, and while a codeword that will be mapped from it waits in a buffer or at the input.
+With no codeword held and no first word waiting, as after ``rst_n``, no bank is locked, so both banks can be loaded before traffic starts.
 ``STATUS`` shows the bank of the codeword being mapped (0 when there is none) and whether a switch is pending.
 A write to a locked bank gets SLVERR and changes nothing, so a load never meets a mapper read on one address.
 A read of a point table word is always allowed.

@@ -1,35 +1,40 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -48,6 +48,10 @@
+@@ -48,6 +48,13 @@
  - The order run ends with a segment of one core packet whose pkt_tlast is on
    its first word, for STATUS.LEN_ERR. It pairs with nothing, so no cell of it
    is compared.
 +- In the first_word run a core setting record lies inside a core packet, after
 +  its first word.  The testbench commits it while the source goes on with the
 +  packet, whose words then wait for a buffer, and the packet keeps the settings
-+  of its first word.
++  of its first word.  Where the record moves BANK off the packet's bank, the
++  testbench then loads that bank, and every write must be refused.  In the
++  third segment the packet is sent on bank 1 and the record commits bank 0
++  again, so only the waiting first word locks bank 1.
  """
  
  import argparse
-@@ -213,6 +217,26 @@
+@@ -213,6 +220,28 @@
      run.in_cell_order(*layers)
  
  
-+def first_word_segment(run, old, new, enhanced):
++def first_word_segment(run, old, new, enhanced, third=None):
 +    """Core packets 0 and 1 fill both core buffers, and packet 2 follows the enhanced packet.
 +
-+    The new core setting comes after packet 2's first word and applies from packet 3.  Core
-+    packets follow until they pair every cell of the enhanced codeword.
++    Packet 2 is sent on the third setting, committed before its first word, else on the old
++    one.  The new core setting comes after packet 2's first word and applies from packet 3.
++    Core packets follow until they pair every cell of the enhanced codeword.
 +    """
++    third = third or old
 +    run.packet(CORE, old)
 +    run.packet(CORE, old)
 +    run.packet(ENHANCED, enhanced)
-+    first = len(run.records)
-+    run.packet(CORE, old)
++    run.packet(CORE, third)
++    first = len(run.records) - third.words
 +    run.records.insert(first + 1, (0x8, model.layer_register(new)))
 +    run.settings[CORE] = new
-+    cells = 3 * old.cells
++    cells = 2 * old.cells + third.cells
 +    while cells < enhanced.cells:
 +        run.packet(CORE, new)
 +        cells += new.cells
@@ -39,23 +44,25 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def stuck_packets(segment):
      """Packets that break the order rule, and the smallest margin in cells of those that keep it."""
      sent = [0, 0]
-@@ -339,6 +363,15 @@
+@@ -339,6 +368,17 @@
      runs.append(run)
  
      sweep_segment(modulations, runs)
 +
 +    # first_word: a new core RATE, then a new BANK, committed after the first word of core packet 2
-+    # while both core buffers are full
++    # while both core buffers are full; then packet 2 on bank 1 and bank 0 committed again after
++    # its first word
 +    core, enh = setting(6, "crc", 12), setting(5, "bch", 2)
 +    run = Run("first_word", Meta(model.layer_register(core), model.layer_register(enh), injection(5.0), 8, 0x7000_0000),
 +              point_tables(23, (12, 12), (2, 2)))
 +    first_word_segment(run, core, setting(9, "crc", 12), enh)
 +    first_word_segment(run, core, setting(6, "crc", 12, 1), enh)
++    first_word_segment(run, core, core, enh, setting(6, "crc", 12, 1))
 +    runs.append(run)
      return runs
  
  
-@@ -395,10 +428,13 @@
+@@ -395,10 +435,13 @@
  def main():
      parser = argparse.ArgumentParser()
      parser.add_argument("--out", type=Path, default=CASE_DIR)
@@ -264,7 +271,7 @@ diff -ruN a/tb/yamdrok_bicm_tb.sv b/tb/yamdrok_bicm_tb.sv
    // The packet of codeword 2 of a layer is taken only once codeword 0 is read out, so cells flow
    // while it is sent. The reset cuts it, and the packet after it holds the RESTART.
    task automatic find_cut_packets(input int segment, output int cut_word, output int restart_word);
-@@ -1493,6 +1648,27 @@
+@@ -1493,6 +1648,68 @@
        @(posedge clk);
    endtask
  
@@ -273,6 +280,45 @@ diff -ruN a/tb/yamdrok_bicm_tb.sv b/tb/yamdrok_bicm_tb.sv
 +  // committed when its first word was taken.
 +  int packet_commits = 0;
 +  int packet_commits_open = 0;      // the packet was still open after the COMMIT response
++
++  // A commit that moves BANK off the bank of a packet whose words wait for a buffer leaves that bank
++  // locked for the packet, so a load of it is refused and changes nothing. The load covers the words
++  // that 4096NUC reads. The caller holds the csr port.
++  localparam int WAITING_LOAD_WORDS = 32;
++  int waiting_loads = 0;
++  int waiting_loads_alone = 0;      // no held codeword, committed BANK or pending switch named the bank
++
++  task automatic load_waiting_bank(input int layer, input int bank);
++    logic [31:0] status;
++    logic [1:0] response;
++    int words_taken;
++    int word;
++    bit alone;
++    words_taken = open_words[layer];
++    read_status(status);
++    alone = !status[STATUS_PENDING + layer] && committed[layer][12] != 1'(bank) && packet_bank[layer] != 1'(bank) &&
++            previous_bank[layer] != 1'(bank);
++    $display("layer %0d loads bank %0d, which its packet was accepted with, %0d words taken, STATUS %08h, cycle %0d",
++             layer, bank, words_taken, status, cycle);
++
++    for (int offset = 0; offset < WAITING_LOAD_WORDS; offset++) begin
++      word = bank * 128 + offset;
++      csr_write(table_address(layer, word), ~table_shadow[layer * 256 + word], response);
++      if (response != SLVERR)
++        fail($sformatf("point write to layer %0d word %0d (%03h) answered %s while a packet accepted with bank %0d waits for a buffer, expected SLVERR",
++                       layer, word, table_address(layer, word), response == OKAY ? "OKAY" : $sformatf("response %0d", response), bank));
++    end
++    for (int offset = 0; offset < WAITING_LOAD_WORDS; offset++)
++      table_check(layer, bank * 128 + offset, "point word read back after the load refused for a waiting packet");
++
++    // The load proves nothing once the packet has a buffer, whose tag also locks the bank.
++    if (open_words[layer] != words_taken)
++      fail($sformatf("layer %0d took packet words during the load of bank %0d (%0d, then %0d), so its first word no longer waited",
++                     layer, bank, words_taken, open_words[layer]));
++    waiting_loads = waiting_loads + 1;
++    if (alone)
++      waiting_loads_alone = waiting_loads_alone + 1;
++  endtask
 +
 +  task automatic commit_in_packet(input int layer, input logic [31:0] value);
 +    fork
@@ -284,6 +330,8 @@ diff -ruN a/tb/yamdrok_bicm_tb.sv b/tb/yamdrok_bicm_tb.sv
 +        packet_commits = packet_commits + 1;
 +        if (open_words[layer] != 0)
 +          packet_commits_open = packet_commits_open + 1;
++        if (open_words[layer] != 0 && value[12] != open_bank[layer])
++          load_waiting_bank(layer, int'(open_bank[layer]));
 +        csr_release();
 +      end
 +    join_none
@@ -292,7 +340,7 @@ diff -ruN a/tb/yamdrok_bicm_tb.sv b/tb/yamdrok_bicm_tb.sv
    task automatic setting_record(input logic [3:0] kind, input logic [31:0] value);
      int index;
      index = kind == 4'h8 ? CORE_CFG : kind == 4'h9 ? ENH_CFG : LDM_CFG;
-@@ -1500,6 +1676,8 @@
+@@ -1500,6 +1717,8 @@
        wait_pairs_out();
      if (run == RUN_POINT_LOAD && index != LDM_CFG && value[12] != committed[index][12])
        point_load_switch(index, value);
@@ -301,7 +349,7 @@ diff -ruN a/tb/yamdrok_bicm_tb.sv b/tb/yamdrok_bicm_tb.sv
      else begin
        csr_acquire();
        write_setting(index, value);
-@@ -1678,14 +1856,27 @@
+@@ -1678,14 +1897,27 @@
        else if (kind <= 4'h3) begin
          hold_at_pause(index);
          source_record = index;
@@ -331,7 +379,7 @@ diff -ruN a/tb/yamdrok_bicm_tb.sv b/tb/yamdrok_bicm_tb.sv
          end
  
          // the rest of the segment is dropped once the input runs again
-@@ -1939,11 +2130,13 @@
+@@ -1939,11 +2171,13 @@
        "point_load":     run = RUN_POINT_LOAD;
        "order":          run = RUN_ORDER;
        "ddr_latency":    run = RUN_DDR_LATENCY;
@@ -345,7 +393,7 @@ diff -ruN a/tb/yamdrok_bicm_tb.sv b/tb/yamdrok_bicm_tb.sv
  
      ddr_aw_ready_pct = 90;
      ddr_w_ready_pct = 90;
-@@ -2004,7 +2197,9 @@
+@@ -2004,7 +2238,9 @@
    task automatic load_case();
      string folder;
      int total;
@@ -356,7 +404,7 @@ diff -ruN a/tb/yamdrok_bicm_tb.sv b/tb/yamdrok_bicm_tb.sv
      $readmemh({folder, "meta.hex"}, meta);
      $readmemh({folder, "points.hex"}, points);
      $readmemh({folder, "packets.hex"}, records);
-@@ -2140,9 +2335,14 @@
+@@ -2140,9 +2376,14 @@
        RUN_CTRL_RESET: begin
          if (ctrl_resets == 0 || core_resets == 0)
            fail("no ctrl_rst_n in mid-traffic, or no rst_n after it");
@@ -371,7 +419,7 @@ diff -ruN a/tb/yamdrok_bicm_tb.sv b/tb/yamdrok_bicm_tb.sv
          if (ctrl_resets == 0 || locked_checks[0] == 0 || locked_checks[1] == 0 || locked_checks[2] < 2 || !free_banks_loaded ||
              table_reset_checks < 2)
            fail($sformatf("point_load covered too little: %0d ctrl resets, %0d in-use, %0d pending and %0d commit-back refusals, free load %0d, %0d resets",
-@@ -2157,6 +2357,12 @@
+@@ -2157,6 +2398,16 @@
        RUN_ORDER: begin
          if (order_breaks == 0 || discarded_words == 0)
            fail("the order break did not deadlock the input, or the input discarded nothing after it");
@@ -381,6 +429,10 @@ diff -ruN a/tb/yamdrok_bicm_tb.sv b/tb/yamdrok_bicm_tb.sv
 +      RUN_FIRST_WORD: begin
 +        if (packet_commits == 0 || packet_commits_open != packet_commits)
 +          fail($sformatf("first_word: %0d commits inside a packet, %0d of them with the packet still open", packet_commits, packet_commits_open));
++        if (waiting_loads_alone == 0)
++          fail($sformatf("first_word: %0d loads of a waiting packet's bank, none of a bank that nothing else locked", waiting_loads));
++        $display("first_word: %0d loads of a waiting packet's bank refused, %0d of them locked by the waiting first word alone",
++                 waiting_loads, waiting_loads_alone);
        end
        default: ;
      endcase

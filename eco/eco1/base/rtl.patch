@@ -1,5 +1,5 @@
 diff --git a/rtl/bicm_chain.sv b/rtl/bicm_chain.sv
-index fc48943..6810a74 100644
+index fc48943..62304af 100644
 --- a/rtl/bicm_chain.sv
 +++ b/rtl/bicm_chain.sv
 @@ -14,6 +14,7 @@ module bicm_chain
@@ -47,6 +47,28 @@ index fc48943..6810a74 100644
        end
      end
    end
+@@ -467,8 +468,9 @@ module bicm_chain
+ 
+   // A switch is pending while the newest codeword held has another bank
+   // than the committed one. A bank is locked while a held codeword is
+-  // tagged with it, while a switch to it is pending, or while cells of it
+-  // are still mapped.
++  // tagged with it, while a switch to it is pending, while cells of it
++  // are still mapped, or while a packet's first word that was accepted
++  // with it waits at the chain's input for a free buffer.
+   logic       held;
+   layer_cfg_t newest_tag;
+ 
+@@ -482,7 +484,8 @@ module bicm_chain
+                        || (buffer_state[0] != FREE && tag_0.bank == 1'(bank))
+                        || (buffer_state[1] != FREE && tag_1.bank == 1'(bank))
+                        || (map_active && map_bank == 1'(bank))
+-                       || (tail_active && tail_bank == 1'(bank));
++                       || (tail_active && tail_bank == 1'(bank))
++                       || (in_valid && first_word && in_cfg.bank == 1'(bank));
+     end
+   end
+ 
 diff --git a/rtl/csr.sv b/rtl/csr.sv
 index e91ee02..ee3039d 100644
 --- a/rtl/csr.sv

@@ -81,7 +81,7 @@ Open (each sign-off miss has a row in `signoff/pending`):
 - The base's setup at ss: -0.085 ns on 1 endpoint of the table lookup (`u_tables.ldpc_lookup_index` to `u_tables.u_ldpc_rom.rate13_staged`), row `yamdrok_bicm-base:slack`. The ECO's second and third timing rounds each read no miss on their estimate after swapping pins on 2 instances, and the routes read it short again.
 - The base's port skew at ss: 0.533 ns against 0.5 ns, row `yamdrok_bicm-base:clocks`. The latest port register, `u_pkt_in.skid_data[27]_reg`, hangs on the south band's tree, which spreads over 0.837 ns at ss with the trunk repeaters (0.557 ns on release-13 without them).
 - The cause of the global router's callback fault in the ECO's timing step is not known; opening and closing the router before the repair avoids it (`runs/release-14.rst`).
-- The bank lock follows the interface's list, so a bank that a commit switched away from while a first word waits in `pkt_in` is not locked, and a load of it in that window changes the cells of that one packet (`runs/late-change-1.rst`). No test covers it.
+- The test of the bank lock for a waiting first word loads the bank in the middle of the wait, long after the first word is taken and long before the packet gets a buffer. A lock that ended one cycle early, as the chain takes the word, still passed it on a build copy, so the edges of the wait are not tested.
 - Both revisions, clk skew against the plan's budget of 0.5 ns at ss: the clock report fails above it, and `make signoff` reports the miss as open under the rows `clock_skew_base` and `clock_skew_framing`.
 - The framing revision's mutant 9 in the spare-byte table is not equivalent: a padding request at 12/15 with BCH on the enhanced layer tells it apart, and the released bench has no such request. `make proofs` fails on it, and its row in `signoff/pending` gives the input.
 - Release 1.0's flow keeps the mirroring step of the scan and tree stages, which can orient one repeater either way from run to run, so the base's layout can differ between two runs of one commit (`runs/repeat-1.rst`).
