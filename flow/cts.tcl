@@ -306,6 +306,10 @@ estimate_parasitics -placement
 # branch whose registers arrive early on average gets delay buffers at its head: first each band's head
 # against the latest band, then each gate's output against the mean of its clock, then each leaf more than
 # leaf_margin early, and last the ctrl_clk root against clk. Arrivals are late ones at the slow corner.
+# A band's delay buffers go ahead of its head buffer, as a leaf's do, so that the head still drives the band
+# tree. On release-14's base one clkbuf_4 on the south band's net drove the band's first level, took the band
+# from 3.798 to 4.316 ns against a target of 3.927 ns, and its port registers ended 0.533 ns after their mean
+# at ss.
 set balance_buffer sky130_fd_sc_hd__clkbuf_4
 set balance_tolerance 0.10
 set balance_limit 12
@@ -415,7 +419,7 @@ proc delay_leaf {net name} {
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-proc delay_branch {net target name} {
+proc delay_branch {net target name {insert delay_buffer}} {
     global balance_tolerance balance_limit
     for {set step 0} {$step < $balance_limit} {incr step} {
         set arrival [branch_arrival $net]
@@ -426,7 +430,7 @@ proc delay_branch {net target name} {
         if {$arrival >= $target - $balance_tolerance} {
             return
         }
-        delay_buffer $net ${name}_delay_$step
+        $insert $net ${name}_delay_$step
         estimate_parasitics -placement
     }
     puts "balance [$net getName]: stopped after $balance_limit buffers"
@@ -437,7 +441,7 @@ foreach net $band_nets {
     set band_target [expr {max($band_target, [branch_arrival $net])}]
 }
 foreach net $band_nets {
-    delay_branch $net $band_target [$net getName]
+    delay_branch $net $band_target [$net getName] delay_leaf
 }
 
 foreach clock {clk ctrl_clk} {

@@ -531,7 +531,11 @@ switch $step {
         # stopped with GRT-0703 (release-9's framing revision), and so did the repair itself on release-13's base
         # after two rebuilt runs. The changed nets lose their wires when the cells settle, and a global route of
         # the nets without wires gives them guides, as in the antenna rounds.
-        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $repair_setup_passes -verbose
+        # Pin swaps are left out. A swapped net keeps its wires and its extracted parasitics, which the timer
+        # then misreads: on release-14's base the second and third rounds gained 0.19 and 0.22 ns on their estimate
+        # from swaps on 2 instances, and their routes read -0.090 and -0.085 ns. Without swaps the same round
+        # on release-14's ECO database resized one cell, and its routes read +0.133 ns, as its estimate did.
+        repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $repair_setup_passes -verbose
         repair_timing -hold -hold_margin $repair_hold_margin -verbose
         set_case_analysis 0 [get_ports scan_en]
         settle $initial "timing repair"
