@@ -37,7 +37,7 @@ Tests
 
 Each test is a check in the released benches' runs, added by ``eco/eco1/*/bench.patch``, with new cases written in the copy by the model (``eco/eco1/*/gen_cases.sh``):
 
-- ``first_word`` (new base run): core at 4096NUC and enhanced at QPSK, packets core 0, core 1, enhanced 0, core 2; a new ``RATE`` (segment 0) and then a new ``BANK`` (segment 1) committed right after core packet 2's first word is taken. Every cell against the model, and ``LEN_ERR``.
+- ``first_word`` (new base run): core at 4096NUC and enhanced at QPSK, packets core 0, core 1, enhanced 0, core 2; a new ``RATE`` (segment 0) and then a new ``BANK`` (segment 1) committed right after core packet 2's first word is taken. Every cell against the model, and ``LEN_ERR``. A third segment tests the bank lock of a waiting first word (see below).
 - ``order`` (both): after the dead wait and ``rst_n``, the word that ends the packet under way is taken one edge before the ``RESTART`` response edge and the next segment's first word (``pkt_tlast`` 0) one edge after it. The word must be taken, ``INPUT_HALTED`` must read 0 8 cycles after the response, and every later cell must match. The framing run adds a segment in which the core's words wait while the enhanced layer (13/15, 16NUC) makes a padding-only packet; ``ORDER_ERR`` and ``ORDER_COUNT`` must not move, and the existing dead wait must still set them.
 - ``ctrl_reset`` (both): a source that waits at a packet boundary and resumes one edge after the ``RESTART`` response, with the same checks.
 - ``point_load`` (both): a core point table write sent 1 to 24 ``clk`` edges before ``rst_n`` falls, read back once ``CORE_RESET`` reads 0. Every OKAY write must read the new value and every SLVERR write the old one.
@@ -79,10 +79,41 @@ The framing revision's mutants and coverage were run by CI's command on the same
 
 Synthesis: 42,634 logic cells in the base (42,593 released) and 46,192 in the framing revision (46,231 released; its mends add no flops, and synthesis came out 39 cells smaller).
 
-Known weakness
---------------
+Bank of a waiting first word
+----------------------------
 
-The bank lock still follows the interface's list, which names the committed bank and the banks of held codewords.
-A first word that waits in ``pkt_in`` with a bank that a later commit switched away from holds no lock on it, so a load of that bank in that window is accepted and the waiting packet is mapped from the new values.
-A load never meets a mapper read on one address, but software that reloads a bank right after switching away from it can change the cells of that one packet.
-Nothing tests this, and the RTL was not changed for it.
+With the first mend a packet takes its settings at the ``pkt_`` handshake of its first word, but the bank lock was not extended to match.
+The chain builds ``bank_locked`` from the committed ``BANK`` while a codeword is held, the tags of held buffers, the mapper's codeword and the one before it.
+None of these names the bank in ``in_cfg`` of a first word that waits at the chain's input for a free buffer.
+So a commit back to another bank while that word waits left its bank unlocked, a load of it was answered OKAY, and the waiting packet was mapped from the new words.
+
+The mend, in ``eco/eco1/base/rtl.patch``, adds one term to ``bank_locked`` in ``bicm_chain``: the bank of ``in_cfg`` while ``in_valid`` and ``first_word`` are 1.
+The interface's list of what locks a bank names it.
+The framing revision takes a packet's settings when its header is made, with a buffer free, and is not changed.
+
+The test is a third segment of the ``first_word`` run (``eco/eco1/base/bench.patch``; the bench already has the 12 runs that sign-off allows).
+Core packets 0 and 1 are on bank 0 and fill both core buffers, bank 1 is committed before core packet 2, and bank 0 is committed again right after its first word is taken.
+The bench then writes new values to core words 128 to 159, the words that 4096NUC reads in bank 1.
+Each write must get SLVERR, each word must read back its old value, and every cell must match the model, which maps packet 2 from bank 1 as loaded.
+The bench fails if the packet takes a word during the load, and if no load in the run met a bank that nothing but the waiting first word locks.
+
+``signoff run --only design,bench -v`` on the base copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Bench items passed
+     - First failing line
+   * - late change 1 before this mend
+     - 15 of 16
+     - ``first_word``: ``point write to layer 0 word 128 (600) answered OKAY while a packet accepted with bank 1 waits for a buffer, expected SLVERR (clk cycle 82133, ...)``
+   * - with the mend
+     - 16 of 16
+     - none; the run logs 2 loads of a waiting packet's bank refused, 1 of them locked by the waiting first word alone
+
+With the mend, ``signoff run --only lock,design,bench,mutants,coverage -j 4`` on the base passed all five checks (the one survivor is the 11/15 address-table constant, as before).
+The ``first_word`` run grew from 83,308 to 114,592 simulated cycles, and the bench's time stayed within the machine's noise (4.7 to 7.2 s).
+
+The loads come after the ``COMMIT`` response, some 50 to 400 cycles after the first word is taken and thousands of cycles before the packet gets a buffer, so the edges of the wait are not tested.
+On a build copy whose lock ended one cycle early, as the chain takes the first word, the bench still passed 16 of 16.
