@@ -160,6 +160,43 @@ proc with_cells_locked {free command} {
     return -options $options $result
 }
 
+# The named diodes that stand within a tie cell's padding are legalised again, with every other cell locked.
+# Returns their names.
+proc free_diodes_by_ties {names} {
+    global tie_master
+    set block [ord::get_db_block]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set ties [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $tie_master} {
+            set box [$inst getBBox]
+            dict lappend ties [$box yMin] [list [expr {[$box xMin] - $site}] [expr {[$box xMax] + $site}]]
+        }
+    }
+    set crowded {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {![dict exists $ties [$box yMin]]} {
+            continue
+        }
+        foreach span [dict get $ties [$box yMin]] {
+            if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} {
+                lappend crowded $name
+                $inst setPlacementStatus PLACED
+                break
+            }
+        }
+    }
+    if {[llength $crowded]} {
+        with_cells_locked [lsort $crowded] legalize
+    }
+    return $crowded
+}
+
 # Nets whose pins the router stopped on (DRT-1231), from its log.
 proc stopped_nets {log} {
     set file [open $log]
@@ -694,10 +731,20 @@ switch $step {
         with_cells_locked {} {
             with_hard_reserve {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $antenna_margin}
         }
+        # The repair places its diodes without the tie cells' padding. On release-15's framing revision it put
+        # diodes against two conb_1 cells, and the placement check after the ECO stopped on DPL-0033.
+        set diodes {}
+        foreach inst [$block getInsts] {
+            if {![dict exists [lindex $state 0] [$inst getName]]} {
+                lappend diodes [$inst getName]
+            }
+        }
+        set crowded [free_diodes_by_ties $diodes]
         global_connect
         lassign [layout_changes $state] counts touched
-        note "round $round: [dict get $counts added] diodes, [dict get $counts moved] cells moved,\
-            [llength $touched] nets touched, [destroy_wires $touched] more of them lose their wires"
+        note "round $round: [dict get $counts added] diodes, [llength $crowded] of them moved off a tie cell,\
+            [dict get $counts moved] cells moved, [llength $touched] nets touched,\
+            [destroy_wires $touched] more of them lose their wires"
         # A net over the rule after the previous round's diodes and route too gets new global routes from met2 up.
         # The router lays a net that lost its wires along its old guides, so a net whose guides put a long met1
         # piece on a gate breaks the rule round after round, whatever diodes it gets: release-8's base kept 4
