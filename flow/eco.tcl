@@ -559,6 +559,12 @@ switch $step {
         # runs ahead of it. The nets whose wires the callback removes are routed with the others.
         global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
         global_route -end_incremental -congestion_iterations $repair_route_iterations -allow_congestion
+        # With the router's routes loaded, the repair built a changed net's tree from its global route, and on
+        # release-15's base the first round stopped on RSZ-0074 (a route that reached 1 of the 2 pin positions
+        # of u_superpos.beat_is_q), as release-12's framing revision had. So the changed nets are estimated
+        # from their Steiner trees. Run by hand on that round's input, the repair then ended at +0.044 ns on
+        # its estimate; without the router's open and close it stopped on RSZ-0074 on another net.
+        est::set_parasitics_src placement
         # Runs of small repeaters first, which the repair itself neither removes nor resizes (see the procedure):
         # on release-8's framing revision one such run was 5.3 ns of the worst path on its global routes. The new
         # repeaters are legalised with the repair's cells.
