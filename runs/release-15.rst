@@ -1,5 +1,5 @@
 Release 15: the bank lock mend, band delays ahead of the head, ECO rounds without pin swaps
-=========================================================================================
+===========================================================================================
 
 Release-15 is one ``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` in a clean clone of ``6d5c404`` with ``build/`` linked to an empty folder, started at 17:47.
 Both revisions' ECO stages stopped, each on a fault of its own, so this run gives no sign-off of the base.

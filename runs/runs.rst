@@ -806,6 +806,57 @@ One row for each run that decided something. Times are wall-clock on 8 threads, 
      - 
      - ``release-14.rst``
 
+   * - t6 a, base
+     - the tree stage by hand on release-14's base ``4_1_scan.odb``, the band's delay buffer ahead of its head
+     - clock tree: south band 4.035 ns against 3.927 (4.316 before), clk skew 0.497 ns before repair (0.665), port registers within 0.249 ns of their mean (0.427)
+     - +0.034 (estimate)
+     - 0
+     - +0.090
+     - 
+     - 
+     - 
+     - ``release-15.rst``
+   * - t7 s, base
+     - one ECO timing step by hand on release-14's base ``5_3_eco.odb`` without pin swaps
+     - 1 cell resized, 3 nets routed with 0 markers; the estimate and the routes both read +0.133
+     - +0.133 (flow's extraction)
+     - 0
+     - +0.150 (ff)
+     - 
+     - 0
+     - 
+     - ``release-15.rst``
+   * - release-15, base
+     - ``6d5c404``, ``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` in a clean clone; the ECO run again on ``5ec3e77`` in the same build
+     - ECO: stopped twice at its first timing round on RSZ-0074; no final database, no sign-off
+     - -0.122 before the ECO (extracted)
+     - -0.357
+     - +0.067 (ff)
+     - 
+     - 0
+     - 
+     - ``release-15.rst``
+   * - release-15, framing
+     - the same run; the ECO run again on ``5ec3e77`` in the same build, then ``make VARIANT=framing handoff``
+     - ECO stopped in its closing placement check (diodes on tie-cell padding); run again, it reached the hand-off views
+     - +0.120 after the ECO (flow's extraction)
+     - 0
+     - +0.108 (ff)
+     - 
+     - 0
+     - 
+     - ``release-15.rst``
+   * - t9 A, base
+     - the ECO timing step by hand on release-15's base ``route_16_0.odb`` with the Steiner-tree estimate, then its route
+     - repair from -0.096 to +0.044 on the estimate; 84 nets routed with 0 markers
+     - +0.051 (flow's extraction)
+     - 0
+     - +0.143 (ff)
+     - 
+     - 0
+     - 
+     - ``release-15.rst``
+
 WNS and TNS are at ``ss_100C_1v60`` with 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, with ideal clocks before the tree and propagated ones after, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns unless a corner is named.
 Sign-off rows also time ``tt_025C_1v80``.
 The DRC column counts the detailed router's own violations. The clock tree rows use estimated parasitics.

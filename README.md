@@ -15,12 +15,18 @@ The base revision of release 1.0.1 (picture from `flow/gds.py`, run release-14 o
 Release 1.0 is signed off: one `make signoff THREADS=7 SIGNOFF_FLAGS=--release` in a clean clone of `63ee720` gave `SIGNOFF PASS yamdrok_bicm-base` (30 checks) and `SIGNOFF PASS yamdrok_bicm-framing` (31 checks) at the release bars, with every own script passing (run release-11, `runs/release-11.rst`).
 Release 1.0 stays buildable from `63ee720`.
 
-Release 1.0.1 is release 1.0 with late change 1: four RTL faults at the packet input, the restart and the point table port, mended by patches in `eco/eco1/` that make applies to copies of the frozen sources for both revisions, each with a test in the benches that fails on the unmended RTL (`runs/late-change-1.rst`).
+Release 1.0.1 is release 1.0 with late change 1: four RTL faults at the packet input, the restart and the point table port, and in the base the bank lock of a packet whose first word waits for a free buffer, mended by patches in `eco/eco1/` that make applies to copies of the frozen sources for both revisions, each with a test in the benches that fails on the unmended RTL (`runs/late-change-1.rst`).
 It is laid out by release 1.0's flow with these changes: trunk repeaters on the clock roots of both revisions (release 1.0 gave them to the framing revision alone), an ECO timing step that opens and closes the global router before its repair, which ended a segmentation fault in the router's net callback, up to three ECO timing rounds, and a new stage 5_4 that routes a net that the ECO's antenna rounds leave over the rule on met1 to met3 on met4 and met5.
 Release 1.0.1 is not signed off. One `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of `37f5435` (run release-14, `runs/release-14.rst`) built both revisions and their hand-off views and gave:
 
 - `SIGNOFF PASS yamdrok_bicm-framing` (30 checks, frozen included), with every own script passing but the clock report, which is open under its row.
 - `SIGNOFF FAIL yamdrok_bicm-base` (27 checks passed), on setup at ss (-0.085 ns on one endpoint after three ECO timing rounds) and on port skew at ss (0.533 ns against 0.5 ns). Both misses have rows in `signoff/pending`.
+
+Release-15 (`runs/release-15.rst`), one `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of `6d5c404` with the bank-lock mend and two flow changes (a band's balancing buffer ahead of its head buffer, and no pin swaps in the ECO's timing rounds), signed off neither revision:
+
+- Both ECO stages stopped. The framing revision's stopped in its closing placement check, on two diodes that the antenna repair had put against tie cells; `5ec3e77` legalises such diodes, and with it the framing revision's ECO, final database and hand-off views were made again in the same build (setup +0.120 ns at ss and hold +0.108 ns at ff after the ECO).
+- The base's stopped at its first timing round on RSZ-0074, twice. `c790b0b` makes the repair estimate changed nets from their Steiner trees; tried by hand on that round's input, the round then routed with 0 markers and read setup +0.051 ns at ss. No full layout of the base has been built with it, so the base has no final database from release-15.
+- On the base's tree stage the port registers came within 0.165 ns of their mean on the placement estimate (release-14: 0.427 ns), and setup at ss before the ECO was -0.122 ns (release-14: -0.861 ns).
 
 Release 1.1 (spare-cell islands, decaps, one clock trunk for both revisions, the repeater-run step at placement and diodes on the last global routes) is not in release 1.0.1.
 Its flow is at `b09633e`, and release-12's framing ECO stopped on RSZ-0074 in its timing repair (`runs/release-12.rst`).
@@ -29,7 +35,7 @@ Its flow is at `b09633e`, and release-12's framing ECO stopped on RSZ-0074 in it
 
 Figures come from runs on this machine with signoff 1.6d.
 "Release-14" (`runs/release-14.rst`) is the layout of release 1.0.1: one `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of `37f5435`, 3 h 10 min.
-The commits after `37f5435` change documents, run records and pending rows, and make the trunk reach a constant of `flow/cts.tcl`; run on release-14's base scan database, that tree stage wrote a database byte for byte equal to release-14's. No layout has been built from them.
+The commits after `37f5435` add the bank-lock mend and its test, change the tree stage's band balancing and the ECO (no pin swaps, diodes kept off tie cells, Steiner-tree estimates in the timing rounds), and change documents, run records and pending rows. Release-15 built both revisions from `6d5c404` up to the ECO, and the framing revision to its hand-off views on `5ec3e77`; no full layout of the base and no sign-off has been made from them, so the figures below are release-14's.
 "Release-11" is release 1.0's `make signoff` on `63ee720` (`runs/release-11.rst`).
 
 | Target | Goal | Base: release-14 | Framing: release-14 | Release-11 (1.0), base and framing |
@@ -65,7 +71,7 @@ Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/integration.rst`) and the review table (DR-01 to DR-30), each finding with its fix and its test or run.
 - The A/322 LDPC tables and group-wise orders, typed into `model/tables/` and checked against the standard's counts, with the project's own rule for 1024NUC and 4096NUC at 16,200 bits.
 - The base RTL, frozen at `8e9e707`, the framing revision as a late change on it (`eco/framing/`), and late change 1 on both (`eco/eco1/`): make applies each revision's patches to a copy of the frozen sources.
-- Late change 1: settings taken at a packet's first word on `pkt_` (base), the `RESTART` response edge (both), the order check behind a padding-only packet (framing), and point table writes as the core domain enters reset (both); each test fails on the unmended RTL and passes on the mended (`runs/late-change-1.rst`).
+- Late change 1: settings taken at a packet's first word on `pkt_` (base), the `RESTART` response edge (both), the order check behind a padding-only packet (framing), point table writes as the core domain enters reset (both), and the bank lock of a packet whose first word waits for a free buffer (base); each test fails on the unmended RTL and passes on the mended (`runs/late-change-1.rst`).
 - Both benches, with every run passing, and mutants and coverage over their bars, all in CI (base 12 runs, framing 12).
 - The 11/15 address-table mutant proven equivalent by `make proofs` (`runs/proofs-1.rst`).
 - Both layouts from one floorplan: the framing revision starts from the base's database after pin placement and keeps its outline, macros, grid and pins.
@@ -77,10 +83,11 @@ Closed:
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-- Release 1.0.1 is not signed off: release-14's `make signoff` passed the framing revision and failed the base.
-- The base's setup at ss: -0.085 ns on 1 endpoint of the table lookup (`u_tables.ldpc_lookup_index` to `u_tables.u_ldpc_rom.rate13_staged`), row `yamdrok_bicm-base:slack`. The ECO's second and third timing rounds each read no miss on their estimate after swapping pins on 2 instances, and the routes read it short again.
-- The base's port skew at ss: 0.533 ns against 0.5 ns, row `yamdrok_bicm-base:clocks`. The latest port register, `u_pkt_in.skid_data[27]_reg`, hangs on the south band's tree, which spreads over 0.837 ns at ss with the trunk repeaters (0.557 ns on release-13 without them).
-- The cause of the global router's callback fault in the ECO's timing step is not known; opening and closing the router before the repair avoids it (`runs/release-14.rst`).
+- Release 1.0.1 is not signed off: release-14's `make signoff` passed the framing revision and failed the base, and release-15's stopped in both ECO stages (`runs/release-15.rst`). The mends of both stops (`5ec3e77`, `c790b0b`) have not been through one full `make signoff`.
+- The base's setup at ss: -0.085 ns on 1 endpoint on release-14, row `yamdrok_bicm-base:slack`. The ECO's timing rounds no longer swap pins, whose estimate had read the path mended while the routes read it short; on release-14's ECO database a round without swaps read +0.133 ns on its estimate and on its routes.
+- The base's port skew at ss: 0.533 ns against 0.5 ns on release-14, row `yamdrok_bicm-base:clocks`. A band's balancing buffer now goes ahead of its head buffer, where on release-14 one `clkbuf_4` drove the south band's first level; release-15's tree stage read 0.165 ns on the placement estimate, and no routed base has been signed off since.
+- The cause of the global router's callback fault in the ECO's timing step is not known; opening and closing the router before the repair avoids it (`runs/release-14.rst`). With the router open, the repair stopped on RSZ-0074 until the parasitics source was set back to placement (`c790b0b`); which command had set it to the routes was not found.
+- The base's ECO runs 18 antenna rounds on release-15, with one net (net14112) over the rule from round 5 on, which stage 5_4 is meant to take; that stage was not reached.
 - The test of the bank lock for a waiting first word loads the bank in the middle of the wait, long after the first word is taken and long before the packet gets a buffer. A lock that ended one cycle early, as the chain takes the word, still passed it on a build copy, so the edges of the wait are not tested.
 - Both revisions, clk skew against the plan's budget of 0.5 ns at ss: the clock report fails above it, and `make signoff` reports the miss as open under the rows `clock_skew_base` and `clock_skew_framing`.
 - The framing revision's mutant 9 in the spare-byte table is not equivalent: a padding request at 12/15 with BCH on the enhanced layer tells it apart, and the released bench has no such request. `make proofs` fails on it, and its row in `signoff/pending` gives the input.
