@@ -128,3 +128,23 @@ Neither the antenna rounds that would follow this round, nor a second timing rou
 
 The public OpenROAD source, as read here, builds a net's tree for buffering from its wires where it can and otherwise from the global route when the parasitics source is a route. Setting the source to placement ended the fault, so the source was a route in this step; which command set it was not found.
 Release-12's framing ECO stopped on the same error inside an incremental route, and none of its three retries changed the parasitics source.
+
+The framing revision's sign-off, by hand
+----------------------------------------
+
+``signoff run signoff/yamdrok_bicm-framing.toml -j 6`` (without ``--record``) on that build's framing database, after its hand-off views, as a check of the mended ECO and not as a release:
+
+::
+
+    SIGNOFF FAIL yamdrok_bicm-framing (not signed off): 29 passed; failed: frozen, record; not applicable: rebuilt, levels, faults
+
+- ``frozen`` could not run, because the build has no base final database to compare the outline and pins with (``there is no file build/yamdrok_bicm-base/6_final.odb``).
+- ``record``: 15 of 16 items; the wire length, 5.1307e+06 um against release-14's 5.3904e+06 um, is outside the 2% band. The run did not renew ``runs/signoff.csv``.
+- Every other check passed, DRC and LVS among them: setup +0.104 ns and hold +0.109 ns at sign-off, 165.9 mW, cell area 764,410 um2.
+
+What stays open
+---------------
+
+- No ``make signoff`` has run on ``c790b0b`` or later, so release 1.0.1 is not signed off; the base has no routed database from this release.
+- The base's slack and clocks rows are back in ``signoff/pending`` with release-14's figures. They must come out before the next full run if the trials above hold, since a row on a check that passes fails it.
+- The base's ECO runs 18 antenna rounds, each with its own detailed route, in the 92 minutes before its timing round, with one net (net14112) over the rule from round 5 on.

@@ -24,7 +24,7 @@ Release 1.0.1 is not signed off. One `make signoff THREADS=7 SIGNOFF_FLAGS=--rec
 
 Release-15 (`runs/release-15.rst`), one `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of `6d5c404` with the bank-lock mend and two flow changes (a band's balancing buffer ahead of its head buffer, and no pin swaps in the ECO's timing rounds), signed off neither revision:
 
-- Both ECO stages stopped. The framing revision's stopped in its closing placement check, on two diodes that the antenna repair had put against tie cells; `5ec3e77` legalises such diodes, and with it the framing revision's ECO, final database and hand-off views were made again in the same build (setup +0.120 ns at ss and hold +0.108 ns at ff after the ECO).
+- Both ECO stages stopped. The framing revision's stopped in its closing placement check, on two diodes that the antenna repair had put against tie cells; `5ec3e77` legalises such diodes, and with it the framing revision's ECO, final database and hand-off views were made again in the same build (setup +0.120 ns at ss and hold +0.108 ns at ff after the ECO). A sign-off of that database by hand passed 29 checks and failed `frozen`, which had no base final database to compare with, and `record`, on a wire length 4.8% shorter than release-14's; DRC, LVS and slack passed (setup +0.104 ns, hold +0.109 ns).
 - The base's stopped at its first timing round on RSZ-0074, twice. `c790b0b` makes the repair estimate changed nets from their Steiner trees; tried by hand on that round's input, the round then routed with 0 markers and read setup +0.051 ns at ss. No full layout of the base has been built with it, so the base has no final database from release-15.
 - On the base's tree stage the port registers came within 0.165 ns of their mean on the placement estimate (release-14: 0.427 ns), and setup at ss before the ECO was -0.122 ns (release-14: -0.861 ns).
 
