@@ -160,8 +160,8 @@ proc with_cells_locked {free command} {
     return -options $options $result
 }
 
-# The named diodes that stand within a tie cell's padding are legalised again, with every other cell locked.
-# Returns their names.
+# The named diodes that stand within a tie cell's padding (one site each side, as set above) are legalised
+# again, with every other cell locked. Returns their names.
 proc free_diodes_by_ties {names} {
     global tie_master
     set block [ord::get_db_block]
@@ -561,9 +561,9 @@ switch $step {
         global_route -end_incremental -congestion_iterations $repair_route_iterations -allow_congestion
         # With the router's routes loaded, the repair built a changed net's tree from its global route, and on
         # release-15's base the first round stopped on RSZ-0074 (a route that reached 1 of the 2 pin positions
-        # of u_superpos.beat_is_q), as release-12's framing revision had. So the changed nets are estimated
-        # from their Steiner trees. Run by hand on that round's input, the repair then ended at +0.044 ns on
-        # its estimate; without the router's open and close it stopped on RSZ-0074 on another net.
+        # of u_superpos.beat_is_q), as release-12's framing revision had. The source goes back to placement
+        # here, as the estimate above assumes. Run by hand on that round's input, the repair then ended at
+        # +0.044 ns on its estimate; without the router's open and close it stopped on RSZ-0074 on another net.
         est::set_parasitics_src placement
         # Runs of small repeaters first, which the repair itself neither removes nor resizes (see the procedure):
         # on release-8's framing revision one such run was 5.3 ns of the worst path on its global routes. The new
