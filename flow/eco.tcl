@@ -160,6 +160,19 @@ proc with_cells_locked {free command} {
     return -options $options $result
 }
 
+# Runs a command with design_is_routed answering 0, so that repair_timing keeps the parasitics source that the
+# step set (placement) instead of setting detailed_routing on a routed design (see the timing step).
+proc with_placement_source {command} {
+    rename ::design_is_routed ::design_is_routed_kit
+    proc ::design_is_routed {args} {
+        return 0
+    }
+    catch {uplevel 1 $command} message options
+    rename ::design_is_routed {}
+    rename ::design_is_routed_kit ::design_is_routed
+    return -options $options $message
+}
+
 # The named diodes that stand within a tie cell's padding (one site each side, as set above) are legalised
 # again, with every other cell locked. Returns their names.
 proc free_diodes_by_ties {names} {
@@ -559,11 +572,13 @@ switch $step {
         # runs ahead of it. The nets whose wires the callback removes are routed with the others.
         global_route -start_incremental -congestion_iterations $repair_route_iterations -allow_congestion
         global_route -end_incremental -congestion_iterations $repair_route_iterations -allow_congestion
-        # With the router's routes loaded, the repair built a changed net's tree from its global route, and on
-        # release-15's base the first round stopped on RSZ-0074 (a route that reached 1 of the 2 pin positions
-        # of u_superpos.beat_is_q), as release-12's framing revision had. The source goes back to placement
-        # here, as the estimate above assumes. Run by hand on that round's input, the repair then ended at
-        # +0.044 ns on its estimate; without the router's open and close it stopped on RSZ-0074 on another net.
+        # The estimate above is taken from placement again after the router's open and close, and the repair is
+        # kept to it. On a routed design repair_timing sets the source to detailed_routing, and its moves then build
+        # a net's tree from the net's global route; after the router's open and close only the nets that had no
+        # wires have whole global routes. On release-15's base database the repair so stopped on RSZ-0074 on
+        # u_superpos.beat_is_q (a route reaching 1 of its 2 pins) with that net set dont_touch, and with
+        # -skip_buffering; release-16's base stopped on the same net. While the repair runs, the kit's
+        # design_is_routed answers 0 (with_placement_source), so that the repair builds trees from placement.
         est::set_parasitics_src placement
         # Runs of small repeaters first, which the repair itself neither removes nor resizes (see the procedure):
         # on release-8's framing revision one such run was 5.3 ns of the worst path on its global routes. The new
@@ -578,8 +593,11 @@ switch $step {
         # then misreads: on release-14's base the second and third rounds gained 0.19 and 0.22 ns on their estimate
         # from swaps on 2 instances, and their routes read -0.090 and -0.085 ns. Without swaps the same round
         # on release-14's ECO database resized one cell, and its routes read +0.133 ns, as its estimate did.
-        repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $repair_setup_passes -verbose
-        repair_timing -hold -hold_margin $repair_hold_margin -verbose
+        with_placement_source {
+            repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin -repair_tns 100 \
+                -max_passes $repair_setup_passes -verbose
+            repair_timing -hold -hold_margin $repair_hold_margin -verbose
+        }
         set_case_analysis 0 [get_ports scan_en]
         settle $initial "timing repair"
         global_route -congestion_iterations $repair_route_iterations -allow_congestion
@@ -730,6 +748,24 @@ switch $step {
             exit
         }
         if {$round >= $env(LAST_ROUND)} {
+            status left
+            exit
+        }
+        # Nets that diodes and new routes have not mended in three reports in a row are left to stage 5_4, which
+        # routes them on met4 and met5. Release-15's base kept net14112 (met3 side area, 7,654 against 4,895) from
+        # round 8 to round 17, and release-16's base net12094 and net12166 from round 8 to round 11, at a route
+        # of about 220 s a round.
+        set now [antenna_net_names $reports/eco_antennas_$round.txt]
+        set stalled [expr {$round >= 2}]
+        foreach earlier [list [expr {$round - 1}] [expr {$round - 2}]] {
+            if {!$stalled || ![file exists $reports/eco_antennas_$earlier.txt]
+                || [antenna_net_names $reports/eco_antennas_$earlier.txt] ne $now} {
+                set stalled 0
+            }
+        }
+        if {$stalled} {
+            note "round $round: the same [llength $now] nets over the rule as in rounds [expr {$round - 2}] and\
+                [expr {$round - 1}] ([join $now {, }]), left to stage 5_4"
             status left
             exit
         }
