@@ -857,6 +857,37 @@ One row for each run that decided something. Times are wall-clock on 8 threads, 
      - 
      - ``release-15.rst``
 
+   * - release-16, base
+     - ``3341f01``, ``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` in a clean clone
+     - ECO: stopped at its first timing round on RSZ-0074; no final database, no sign-off
+     - -2.398 before the ECO (extracted)
+     - -4.242
+     - +0.061 (ff)
+     - 0
+     - 0
+     - 
+     - ``release-16.rst``
+   * - release-16, framing
+     - the same run; ``signoff run`` by hand on its build
+     - hand-off views; sign-off by hand: 29 passed, ``frozen`` and ``record`` failed
+     - +0.120 after the ECO (flow's extraction)
+     - 0
+     - +0.108 (ff)
+     - 
+     - 0
+     - cell area 764,410 um2
+     - ``release-16.rst``
+   * - t10, base
+     - ``flow/eco.sh`` with one timing round on release-15's base ``route_16_0.odb``, repairs with ``design_is_routed`` answering 0 (``59d2454``)
+     - repair from -0.096 to +0.044 on the estimate; 87 nets routed with 0 markers
+     - +0.050 (flow's extraction)
+     - 0
+     - +0.150 (ff)
+     - 
+     - 0
+     - 
+     - ``release-16.rst``
+
 WNS and TNS are at ``ss_100C_1v60`` with 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, with ideal clocks before the tree and propagated ones after, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns unless a corner is named.
 Sign-off rows also time ``tt_025C_1v80``.
 The DRC column counts the detailed router's own violations. The clock tree rows use estimated parasitics.
