@@ -292,6 +292,23 @@ proc antenna_net_names {report} {
     return [lsort -unique $names]
 }
 
+# Nets that an antenna report gives over a rule on met4, via4 or met5.
+proc antenna_upper_nets {report} {
+    set file [open $report]
+    set names {}
+    set net ""
+    set layer ""
+    foreach line [split [read $file] \n] {
+        regexp {^Net: (\S+)} $line -> net
+        regexp {Layer: (\S+)} $line -> layer
+        if {[string match *VIOLATED* $line] && $layer in {met4 via4 met5}} {
+            lappend names $net
+        }
+    }
+    close $file
+    return [lsort -unique $names]
+}
+
 # Clock pins that an antenna report gives over a rule, as {net pin} pairs.
 proc clock_antenna_pins {report} {
     set clocks [dict create]
@@ -752,11 +769,13 @@ switch $step {
             exit
         }
         # Nets that diodes and new routes have not mended in three reports in a row are left to stage 5_4, which
-        # routes them on met4 and met5. Release-15's base kept net14112 (met3 side area, 7,654 against 4,895) from
-        # round 8 to round 17, and release-16's base net12094 and net12166 from round 8 to round 11, at a route
-        # of about 220 s a round.
+        # routes them on met4 and met5, when none of them is over the rule on met4 or met5, which that stage does
+        # not mend. Release-15's base kept net14112 (met3 side area, 7,654 against 4,895) from round 8 to round 17,
+        # and release-16's base net12094 and net12166 (met3) from round 8 to round 11, at a route of about 220 s a
+        # round. Release-16's framing revision kept net16395 over the rule on met5 in rounds 7 to 9, and round 9's
+        # diodes mended it.
         set now [antenna_net_names $reports/eco_antennas_$round.txt]
-        set stalled [expr {$round >= 2}]
+        set stalled [expr {$round >= 2 && [llength [antenna_upper_nets $reports/eco_antennas_$round.txt]] == 0}]
         foreach earlier [list [expr {$round - 1}] [expr {$round - 2}]] {
             if {!$stalled || ![file exists $reports/eco_antennas_$earlier.txt]
                 || [antenna_net_names $reports/eco_antennas_$earlier.txt] ne $now} {
