@@ -292,23 +292,6 @@ proc antenna_net_names {report} {
     return [lsort -unique $names]
 }
 
-# Nets that an antenna report gives over a rule on met4, via4 or met5.
-proc antenna_upper_nets {report} {
-    set file [open $report]
-    set names {}
-    set net ""
-    set layer ""
-    foreach line [split [read $file] \n] {
-        regexp {^Net: (\S+)} $line -> net
-        regexp {Layer: (\S+)} $line -> layer
-        if {[string match *VIOLATED* $line] && $layer in {met4 via4 met5}} {
-            lappend names $net
-        }
-    }
-    close $file
-    return [lsort -unique $names]
-}
-
 # Clock pins that an antenna report gives over a rule, as {net pin} pairs.
 proc clock_antenna_pins {report} {
     set clocks [dict create]
@@ -594,8 +577,9 @@ switch $step {
         # a net's tree from the net's global route; after the router's open and close only the nets that had no
         # wires have whole global routes. On release-15's base database the repair so stopped on RSZ-0074 on
         # u_superpos.beat_is_q (a route reaching 1 of its 2 pins) with that net set dont_touch, and with
-        # -skip_buffering; release-16's base stopped on the same net. While the repair runs, the kit's
-        # design_is_routed answers 0 (with_placement_source), so that the repair builds trees from placement.
+        # -skip_buffering; release-16's base stopped on the same net. While the repair runs, OpenROAD's
+        # design_is_routed answers 0 (with_placement_source), so that the repair builds trees from placement; so
+        # run, release-16b's base went through two timing rounds and ended at +0.021 ns at ss on its routes.
         est::set_parasitics_src placement
         # Runs of small repeaters first, which the repair itself neither removes nor resizes (see the procedure):
         # on release-8's framing revision one such run was 5.3 ns of the worst path on its global routes. The new
@@ -765,26 +749,6 @@ switch $step {
             exit
         }
         if {$round >= $env(LAST_ROUND)} {
-            status left
-            exit
-        }
-        # Nets that diodes and new routes have not mended in three reports in a row are left to stage 5_4, which
-        # routes them on met4 and met5, when none of them is over the rule on met4 or met5, which that stage does
-        # not mend. Release-15's base kept net14112 (met3 side area, 7,654 against 4,895) from round 8 to round 17,
-        # and release-16's base net12094 and net12166 (met3) from round 8 to round 11, at a route of about 220 s a
-        # round. Release-16's framing revision kept net16395 over the rule on met5 in rounds 7 to 9, and round 9's
-        # diodes mended it.
-        set now [antenna_net_names $reports/eco_antennas_$round.txt]
-        set stalled [expr {$round >= 2 && [llength [antenna_upper_nets $reports/eco_antennas_$round.txt]] == 0}]
-        foreach earlier [list [expr {$round - 1}] [expr {$round - 2}]] {
-            if {!$stalled || ![file exists $reports/eco_antennas_$earlier.txt]
-                || [antenna_net_names $reports/eco_antennas_$earlier.txt] ne $now} {
-                set stalled 0
-            }
-        }
-        if {$stalled} {
-            note "round $round: the same [llength $now] nets over the rule as in rounds [expr {$round - 2}] and\
-                [expr {$round - 1}] ([join $now {, }]), left to stage 5_4"
             status left
             exit
         }
