@@ -106,16 +106,60 @@ The dont_touch and ``-skip_buffering`` variants were tried in working copies onl
 Antenna rounds that do not converge
 -----------------------------------
 
-Release-15's base ran rounds 8 to 17 on ``net14112`` alone, and release-16's rounds 8 to 11 on ``net12094`` and ``net12166``.
-Each round's route took about 220 s, and none of them mended those nets.
+The rule below was tried and then taken out again (``26a13ab``); the flow's antenna rounds are 3341f01's.
+
+Release-15's base ran rounds 8 to 17 on ``net14112`` alone, and release-16's rounds 8 to 12 on ``net12094`` and ``net12166``, at about 220 s a route.
+Release-15's rounds never mended ``net14112``; in release-16's first run ``net12094`` was gone from round 13's report and ``net12166`` from round 16's.
 ``59d2454`` ends the rounds when a round's report gives the same nets as the two reports before it, and leaves those nets to stage 5_4.
 The antenna step was tried by hand on release-15's base databases with release-15's reports of the two rounds before:
 
 - Round 12 (``net14112`` alone in rounds 10 and 11) ended with status ``left`` and the note naming the net.
 - Round 9 (rounds 7 and 8 differ) repaired and asked for a route, as before.
 
+Release-16's framing revision had ``net16395`` over the rule on met5 in rounds 7, 8 and 9, with the side-area limit rising from 15,145 to 18,970 as diodes were added, and round 9's diodes mended it.
+Stage 5_4 mends only nets over the rule on met1 to met3, so under ``59d2454`` that net would have been left over the rule.
+``e3e11a9`` applies the rule only when no net of the report is over the rule on met4, via4 or met5.
+Read by hand with the two report procedures, release-16's framing round 9 gives ``net16395`` on met5, so its rounds go on; release-15's base round 12 and release-16's base round 11 give no net on those layers, so their rounds end.
+
 Release-16b
 -----------
 
 ``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` in release-16's build, on ``59d2454``, started at 03:59.
 Through the content stamps it kept every stage before the ECO, whose inputs had not changed, and started at the ECO of both revisions.
+At 04:32, with both ECOs at their round 2, the checkout was moved to ``e3e11a9``. Each ECO step reads ``flow/eco.tcl`` when it starts, and the rounds before that gave the same result under both commits, since the changed rule needs three reports. The ECO stages of this run are therefore those of ``e3e11a9``, while the build's stamp of ``flow/eco.tcl`` is still ``59d2454``'s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release-16b ECO (flow's extraction)
+     - Base
+     - Framing
+   * - Timing rounds
+     - round 1: 34 cells added, 3 removed, 71 nets routed anew with 0 markers; round 2: no miss (worst +0.021 ns)
+     - round 1: 48 cells added, 3 resized, 14 removed, 110 nets routed anew with 0 markers; round 2: no miss
+   * - After the ECO
+     - setup +0.021 ns at ss, +3.556 ns at ff; hold +0.503 ns at ss, +0.150 ns at ff; no slew or capacitance pin over
+     - setup +0.120 ns at ss, +3.471 ns at ff; hold +0.451 ns at ss, +0.108 ns at ff; no slew or capacitance pin over
+   * - Antenna rounds
+     - the rule ended them at rounds 10, 11 and 12 on ``net12094`` and ``net12166`` (met3)
+     - ``net16395`` on met5 in rounds 7 to 9 kept them going, and round 10 was clean
+   * - Stage 5_4
+     - both nets routed on met4 and met5 with 0 markers; ``net12094`` still over the rule on met3 (side area 5,432 against 4,513)
+     - 0 nets
+   * - ECO time
+     - 96 minutes
+     - 84 minutes
+
+The base's RSZ-0074 did not come back: both of its timing rounds ran through with the placement source kept.
+The antenna rule left the base with one net over the rule, which release-16's first run had mended in its later rounds (gone from round 13's report). ``26a13ab`` takes the rule out.
+Both revisions went on to their final databases and hand-off views.
+
+The base's sign-off in this run read the checkout of ``e3e11a9``, whose ``signoff/pending`` held the rows ``yamdrok_bicm-base:slack`` and ``yamdrok_bicm-base:clocks`` again.
+It read (``logs/signoff.log``) ``SIGNOFF FAIL yamdrok_bicm-base``, 26 checks passed, with antenna, slack and clocks failed:
+
+- ``antenna`` failed: ``net12094`` on met3 at ``u_cap.stage_east_q[77]_reg/D``, ratio 5,432.10 against at most 4,512.68.
+- ``slack`` passed 42 of 43 items, and ``clocks`` 16 of 17. Each failed only its pending item ("nothing fails under the pending row ... remove the row"), so setup and port skew at every corner met the sign-off limits. The worst setup slack in the sign-off's ss report is +0.022 ns, and the worst hold slack +0.102 ns at ff.
+- lock, size, design, structure, equiv, bench, crossings, placement, grid, parasitics, electrical, corners, power, gatesim, coverage, macros, routing, exceptions, constrained, sdc, ir, rtl, mutants, LVS and DRC passed. The figures it gave: 158.2 mW, cell area 720,430 um2, wire length 4.8554e6 um, setup +0.022 ns, hold +0.102 ns.
+
+The two base rows are taken out of ``signoff/pending`` again.
+The framing revision's sign-off waits for the base's; it had just started when the run was stopped at 06:20, before the base's own scripts had ended.

@@ -887,6 +887,26 @@ One row for each run that decided something. Times are wall-clock on 8 threads, 
      - 0
      - 
      - ``release-16.rst``
+   * - release-16b, base
+     - ``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` in release-16's build on ``59d2454``, moved to ``e3e11a9`` at the ECO's round 2; stages before the ECO kept
+     - ECO through both timing rounds; stage 5_4 left 1 net over the antenna rule; sign-off: antenna failed, slack and clocks met the limits (their pending rows failed them)
+     - +0.021 after the ECO (flow's extraction)
+     - 0
+     - +0.150 (ff)
+     - 
+     - 0
+     - 
+     - ``release-16.rst``
+   * - release-16b, framing
+     - the same run
+     - ECO, 5_4 (0 nets), final database and hand-off views
+     - +0.120 after the ECO (flow's extraction)
+     - 0
+     - +0.108 (ff)
+     - 
+     - 0
+     - 
+     - ``release-16.rst``
 
 WNS and TNS are at ``ss_100C_1v60`` with 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, with ideal clocks before the tree and propagated ones after, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns unless a corner is named.
 Sign-off rows also time ``tt_025C_1v80``.

@@ -33,7 +33,7 @@ Release-16 (`runs/release-16.rst`), one `make signoff THREADS=7 SIGNOFF_FLAGS=--
 - The base's ECO stopped at its first timing round on RSZ-0074 on the same net as release-15's. `repair_timing` sets the parasitics source to `detailed_routing` on a routed design, which undid `c790b0b`, and then builds a rebuffered net's tree from a global route that is whole only for nets that had no wires. `59d2454` makes `design_is_routed` answer 0 while the ECO's repairs run, so that they keep the placement source; tried on release-15's input of that round, the round routed with 0 markers and read setup +0.050 ns at ss and hold +0.150 ns at ff.
 - The framing revision reached its hand-off views with the same ECO figures as release-15's, and a sign-off of that build by hand passed 29 checks and failed `frozen` (no base final database) and `record` (wire length).
 - The base came out of the scan stage different from release-15's, and two nets on the worst path at global route were routed 2,118 and 1,689 um long between pins under 250 um apart; setup at ss before the ECO was -2.398 ns (release-15: -0.122 ns).
-- `59d2454` also ends the ECO's antenna rounds once three reports in a row give the same nets, which it leaves to stage 5_4.
+- Release-16b, `make signoff` run again in the same build on `59d2454` and `e3e11a9` (the stages before the ECO kept by their stamps), took both ECOs through: base setup +0.021 ns at ss and hold +0.150 ns at ff, framing +0.120 and +0.108 ns. The antenna-round rule of those commits, which ended the rounds once three reports in a row gave the same nets, left the base's `net12094` over the rule on met3 after stage 5_4, so `26a13ab` takes it out. Its base sign-off (which read the base's slack and clocks rows again) failed `antenna` on that net, and passed slack and clocks but for their rows, so setup at ss (+0.022 ns) and port skew met the limits; the framing revision's sign-off had not run when the run was stopped.
 
 Release 1.1 (spare-cell islands, decaps, one clock trunk for both revisions, the repeater-run step at placement and diodes on the last global routes) is not in release 1.0.1.
 Its flow is at `b09633e`, and release-12's framing ECO stopped on RSZ-0074 in its timing repair (`runs/release-12.rst`).
@@ -42,7 +42,7 @@ Its flow is at `b09633e`, and release-12's framing ECO stopped on RSZ-0074 in it
 
 Figures come from runs on this machine with signoff 1.6d.
 "Release-14" (`runs/release-14.rst`) is the layout of release 1.0.1: one `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of `37f5435`, 3 h 10 min.
-The commits after `37f5435` add the bank-lock mend and its test, change the tree stage's band balancing and the ECO (no pin swaps, diodes kept off tie cells, the repairs kept to placement estimates, antenna rounds that end when they stop gaining), and change documents, run records and pending rows. Release-15 and release-16 built both revisions up to the ECO and the framing revision to its hand-off views; no full layout of the base and no `make signoff` of both has been made from them, so the figures below are release-14's.
+The commits after `37f5435` add the bank-lock mend and its test, change the tree stage's band balancing and the ECO (no pin swaps, diodes kept off tie cells, the repairs kept to placement estimates, antenna rounds that end when they stop gaining), and change documents, run records and pending rows. Release-15 and release-16 built both revisions up to the ECO and the framing revision to its hand-off views, and release-16b laid out both in full in release-16's build; no `make signoff` of both has passed on them, so the figures below are release-14's.
 "Release-11" is release 1.0's `make signoff` on `63ee720` (`runs/release-11.rst`).
 
 | Target | Goal | Base: release-14 | Framing: release-14 | Release-11 (1.0), base and framing |
@@ -90,10 +90,10 @@ Closed:
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-- Release 1.0.1 is not signed off: release-14's `make signoff` passed the framing revision and failed the base, and release-15's and release-16's base ECOs stopped on RSZ-0074 (`runs/release-15.rst`, `runs/release-16.rst`). The mend `59d2454` has not been through one full `make signoff` in an empty build.
-- The base's setup at ss: -0.085 ns on 1 endpoint on release-14, row `yamdrok_bicm-base:slack`. The ECO's timing rounds no longer swap pins, and keep to placement estimates; on release-15's input of the first timing round, that round read +0.050 ns on its routes.
-- The base's port skew at ss: 0.533 ns against 0.5 ns on release-14, row `yamdrok_bicm-base:clocks`. A band's balancing buffer now goes ahead of its head buffer, where on release-14 one `clkbuf_4` drove the south band's first level; release-15's and release-16's tree stages read 0.165 ns on the placement estimate, and no routed base has been signed off since.
+- Release 1.0.1 is not signed off: release-14's `make signoff` passed the framing revision and failed the base, and release-15's and release-16's base ECOs stopped on RSZ-0074 (`runs/release-15.rst`, `runs/release-16.rst`). The mend `59d2454` has been through release-16b's ECOs but not through one full `make signoff` in an empty build, and the flow at `26a13ab` has not been run in full.
+- The base's setup and port skew at ss, which failed on release-14 (-0.085 ns; 0.533 ns against 0.5 ns), passed in release-16b's base sign-off, which is not a sign-off of the release: that run failed `antenna` and did not reach the framing revision. They have no pending rows.
 - The cause of the global router's callback fault in the ECO's timing step is not known; opening and closing the router before the repair avoids it (`runs/release-14.rst`). Without the open and close, trial t10 crashed in `getPinGridPositions` under the buffering move, in the same global-route trees that RSZ-0074 comes from.
+- Stage 5_4 routed release-16b's `net12094` on met4 and met5 and left it over the rule on met3 (side area 5,432 against 4,513); why its new route still holds that much met3 was not read from the route, and the stage is not shown to mend a met3 side-area miss, and release-15's base ran 18 antenna rounds on one such net.
 - The base's scan-stage database differed between release-15 and release-16, where the placed databases were equal, and release-16's global route laid two nets of the worst path about ten times longer than their pins' distance with no overflow. Neither cause was traced.
 - The test of the bank lock for a waiting first word loads the bank in the middle of the wait, long after the first word is taken and long before the packet gets a buffer. A lock that ended one cycle early, as the chain takes the word, still passed it on a build copy, so the edges of the wait are not tested.
 - Both revisions, clk skew against the plan's budget of 0.5 ns at ss: the clock report fails above it, and `make signoff` reports the miss as open under the rows `clock_skew_base` and `clock_skew_framing`.
