@@ -163,13 +163,13 @@ proc with_cells_locked {free command} {
 # Runs a command with design_is_routed answering 0, so that repair_timing keeps the parasitics source that the
 # step set (placement) instead of setting detailed_routing on a routed design (see the timing step).
 proc with_placement_source {command} {
-    rename ::design_is_routed ::design_is_routed_kit
+    rename ::design_is_routed ::design_is_routed_openroad
     proc ::design_is_routed {args} {
         return 0
     }
     catch {uplevel 1 $command} message options
     rename ::design_is_routed {}
-    rename ::design_is_routed_kit ::design_is_routed
+    rename ::design_is_routed_openroad ::design_is_routed
     return -options $options $message
 }
 
