@@ -215,9 +215,9 @@ In release-4 the clocks reach the registers with these delays from the pins, whi
 Release-4 meets hold, removal and the antenna rules, and misses setup at ss by 1.663 ns on 76 endpoints inside the enhanced outer encoder and ``superpos``, slew at ss on 257 pins and clock slew at tt on 862 clock pins.
 Its views therefore serve floorplanning and hold checks at the top, and not setup sign-off.
 
-Release 1.0.1 (late change 1) is laid out by run release-14 (``runs/release-14.rst``), one ``make signoff`` in a clean clone of ``37f5435``, and is not signed off: the framing revision passes sign-off (setup +0.154 ns at ss, hold +0.100 ns at ff, port skew 0.387 ns, clk spread 0.853 ns at ss), and the base misses setup at ss by 0.085 ns on one endpoint and port skew at ss (0.533 ns against 0.5 ns), with a clk spread of 0.995 ns at ss. Its views are for integration trials only.
-The latest signed-off databases are release-11's (``runs/release-11.rst``): one ``make signoff`` in a clean clone of ``63ee720`` built both revisions and their hand-off views with ``make VARIANT=... handoff`` and signed both off at the release bars. Their final DEF and netlist are byte for byte release-10's (``runs/release-10.rst``), so release-10's figures below hold for them; the views' read-back was not repeated.
-Clock arrivals at the registers on those final databases (``tests/clock_report.sh``):
+Release 1.0.1 (late change 1) is laid out and signed off by run release-17 (``runs/release-17.rst``): one ``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` in a clean clone of ``a36f8c3`` built both revisions and their hand-off views and gave ``SIGNOFF PASS`` for both, with the clock spread over the plan's budget open (below). It is a recording run: the sign-off command's release bars (``--release``) allow nothing open, and the rows of ``signoff/pending`` are open.
+The views of release 1.0 are release-11's (``runs/release-11.rst``), signed off at the release bars on ``63ee720``.
+Clock arrivals at the registers on release-17's final databases (``tests/clock_report.sh``):
 
 .. list-table::
    :header-rows: 1
@@ -228,21 +228,21 @@ Clock arrivals at the registers on those final databases (``tests/clock_report.s
      - Framing, ss_100C_1v60
      - Framing, ff_n40C_1v95
    * - ``clk``
-     - 3.955 to 4.609 ns
-     - 1.522 to 1.863 ns
-     - 4.112 to 4.965 ns
-     - 1.657 to 2.036 ns
+     - 4.054 to 4.809 ns
+     - 1.598 to 1.954 ns
+     - 4.018 to 4.795 ns
+     - 1.615 to 1.962 ns
    * - ``ctrl_clk``
-     - 3.883 to 4.112 ns
-     - 1.422 to 1.525 ns
-     - 4.015 to 4.230 ns
-     - 1.476 to 1.582 ns
+     - 4.135 to 4.347 ns
+     - 1.514 to 1.609 ns
+     - 4.105 to 4.452 ns
+     - 1.527 to 1.650 ns
 
-Known misses and margins at release-11's sign-offs (``SIGNOFF PASS`` for both revisions, at the release bars):
+Known misses and margins at release-17's sign-offs (``SIGNOFF PASS`` for both revisions):
 
-- Base: no sign-off miss; setup +0.148 ns at ss, hold +0.077 ns at ff, port skew 0.380 ns against 0.5 ns.
-- Framing revision: no sign-off miss; setup +0.048 ns at ss, hold +0.142 ns at ff, port skew 0.276 ns; its outline, pins and pin order equal the base's final database of the same build.
-- Both: the clock spread at ss (0.654 and 0.853 ns) is over the plan's own budget of 0.5 ns; sign-off's port window passes.
+- Base: no sign-off miss; setup +0.022 ns at ss, hold +0.102 ns at ff, port skew 0.341 ns against 0.5 ns.
+- Framing revision: no sign-off miss; setup +0.104 ns at ss, hold +0.109 ns at ff, port skew 0.353 ns; its outline, pins and pin order equal the base's final database of the same build.
+- Both: the clock spread at ss (0.754 and 0.777 ns) is over the plan's own budget of 0.5 ns, and open under the rows ``clock_skew_base`` and ``clock_skew_framing``; sign-off's port window passes.
 
-A top that takes either revision's views should allow for the port-register spread at ss, and for the framing revision's small setup margin at ss.
-The block's own static drop at its met5 feed points is 0.47% of the supply for the base and 0.49% for the framing revision at release-11's sign-offs (release-10's too), so the chip's grid has 2.51% of the 3% limit for its own drop.
+A top that takes either revision's views should allow for the port-register spread at ss, and for the base's small setup margin at ss (+0.022 ns).
+The block's own static drop at its met5 feed points is 0.47% of the supply for the base and 0.49% for the framing revision at release-17's sign-offs (release-11's too), so the chip's grid has 2.51% of the 3% limit for its own drop.

@@ -907,6 +907,26 @@ One row for each run that decided something. Times are wall-clock on 8 threads, 
      - 0
      - 
      - ``release-16.rst``
+   * - release-17, base
+     - ``a36f8c3``, ``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` in a clean clone, 3 h 54 min with the framing revision
+     - ``SIGNOFF PASS`` (29 checks); own scripts pass but the clock report, open under its row (0.754 ns at ss)
+     - +0.022
+     - 0
+     - +0.102 (ff)
+     - 0
+     - 0
+     - cell area 720,624 um2
+     - ``release-17.rst``
+   * - release-17, framing
+     - the same run
+     - ``SIGNOFF PASS`` (30 checks, ``frozen`` included); own scripts pass but the clock report, open under its row (0.777 ns at ss)
+     - +0.104
+     - 0
+     - +0.109 (ff)
+     - 0
+     - 0
+     - cell area 764,411 um2
+     - ``release-17.rst``
 
 WNS and TNS are at ``ss_100C_1v60`` with 5% derates, 10% on the SRAMs and 0.36 ns of setup uncertainty, with ideal clocks before the tree and propagated ones after, and hold is the worst of ``ss_100C_1v60`` and ``ff_n40C_1v95`` with 0.05 ns unless a corner is named.
 Sign-off rows also time ``tt_025C_1v80``.

@@ -7,7 +7,7 @@ It ships in two revisions with the same outline and pins: the base takes baseban
 
 ![Routed layout of the base revision](doc/routed.png)
 
-The base revision of release 1.0.1 (picture from `flow/gds.py`, run release-14 on `37f5435`): met2 in magenta and met3 in cyan over the eight SRAMs, the south row holding the core layer's codeword buffers and both point tables, the north row the enhanced layer's buffers and the interleaver's FIFOs, with the capture-bus channel across the middle.
+The base revision of release 1.0.1 (picture from `flow/gds.py`, run release-17 on `a36f8c3`): met2 in magenta and met3 in cyan over the eight SRAMs, the south row holding the core layer's codeword buffers and both point tables, the north row the enhanced layer's buffers and the interleaver's FIFOs, with the capture-bus channel across the middle.
 `doc/routed_framing.png` shows the framing revision from the same run, with its framers in the reserve at the south-west corner, and `doc/placed.png` the base of release-5 after detailed placement, with the channel and the reserve hatched.
 
 ## Status
@@ -15,25 +15,12 @@ The base revision of release 1.0.1 (picture from `flow/gds.py`, run release-14 o
 Release 1.0 is signed off: one `make signoff THREADS=7 SIGNOFF_FLAGS=--release` in a clean clone of `63ee720` gave `SIGNOFF PASS yamdrok_bicm-base` (30 checks) and `SIGNOFF PASS yamdrok_bicm-framing` (31 checks) at the release bars, with every own script passing (run release-11, `runs/release-11.rst`).
 Release 1.0 stays buildable from `63ee720`.
 
-Release 1.0.1 is release 1.0 with late change 1: four RTL faults at the packet input, the restart and the point table port, and in the base the bank lock of a packet whose first word waits for a free buffer, mended by patches in `eco/eco1/` that make applies to copies of the frozen sources for both revisions, each with a test in the benches that fails on the unmended RTL (`runs/late-change-1.rst`).
-It is laid out by release 1.0's flow with these changes: trunk repeaters on the clock roots of both revisions (release 1.0 gave them to the framing revision alone), an ECO timing step that opens and closes the global router before its repair, which ended a segmentation fault in the router's net callback, up to three ECO timing rounds, and a new stage 5_4 that routes a net that the ECO's antenna rounds leave over the rule on met1 to met3 on met4 and met5.
-Release 1.0.1 is not signed off. One `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of `37f5435` (run release-14, `runs/release-14.rst`) built both revisions and their hand-off views and gave:
+Release 1.0.1 is release 1.0 with late change 1: four RTL faults at the packet input, the restart and the point table port, and in the base the bank lock of a packet whose first word waits for a free buffer, mended by patches in `eco/eco1/` that make applies to copies of the frozen sources for both revisions, each with a test in the benches that fails on the unmended RTL (`runs/late-change-1.rst`, and `runs/release-17.rst` for the same tests on `a36f8c3`).
+It is laid out by release 1.0's flow with these changes: trunk repeaters on the clock roots of both revisions, a band's balancing buffer ahead of its head buffer, an ECO timing step that opens and closes the global router and keeps the placement estimate in its repairs, with up to three timing rounds and no pin swaps, diodes kept off tie cells, and a stage 5_4 for a net that the ECO's antenna rounds leave over the rule on met1 to met3.
 
-- `SIGNOFF PASS yamdrok_bicm-framing` (30 checks, frozen included), with every own script passing but the clock report, which is open under its row.
-- `SIGNOFF FAIL yamdrok_bicm-base` (27 checks passed), on setup at ss (-0.085 ns on one endpoint after three ECO timing rounds) and on port skew at ss (0.533 ns against 0.5 ns). Both misses have rows in `signoff/pending`.
-
-Release-15 (`runs/release-15.rst`), one `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of `6d5c404` with the bank-lock mend and two flow changes (a band's balancing buffer ahead of its head buffer, and no pin swaps in the ECO's timing rounds), signed off neither revision:
-
-- Both ECO stages stopped. The framing revision's stopped in its closing placement check, on two diodes that the antenna repair had put against tie cells; `5ec3e77` legalises such diodes, and with it the framing revision's ECO, final database and hand-off views were made again in the same build (setup +0.120 ns at ss and hold +0.108 ns at ff after the ECO). A sign-off of that database by hand passed 29 checks and failed `frozen`, which had no base final database to compare with, and `record`, on a wire length 4.8% shorter than release-14's; DRC, LVS and slack passed (setup +0.104 ns, hold +0.109 ns).
-- The base's stopped at its first timing round on RSZ-0074, twice. `c790b0b` makes the repair estimate changed nets from their Steiner trees; tried by hand on that round's input, the round then routed with 0 markers and read setup +0.051 ns at ss. No full layout of the base has been built with it, so the base has no final database from release-15.
-- On the base's tree stage the port registers came within 0.165 ns of their mean on the placement estimate (release-14: 0.427 ns), and setup at ss before the ECO was -0.122 ns (release-14: -0.861 ns).
-
-Release-16 (`runs/release-16.rst`), one `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of `3341f01` with both of those mends, signed off neither revision:
-
-- The base's ECO stopped at its first timing round on RSZ-0074 on the same net as release-15's. `repair_timing` sets the parasitics source to `detailed_routing` on a routed design, which undid `c790b0b`, and then builds a rebuffered net's tree from a global route that is whole only for nets that had no wires. `59d2454` makes `design_is_routed` answer 0 while the ECO's repairs run, so that they keep the placement source; tried on release-15's input of that round, the round routed with 0 markers and read setup +0.050 ns at ss and hold +0.150 ns at ff.
-- The framing revision reached its hand-off views with the same ECO figures as release-15's, and a sign-off of that build by hand passed 29 checks and failed `frozen` (no base final database) and `record` (wire length).
-- The base came out of the scan stage different from release-15's, and two nets on the worst path at global route were routed 2,118 and 1,689 um long between pins under 250 um apart; setup at ss before the ECO was -2.398 ns (release-15: -0.122 ns).
-- Release-16b, `make signoff` run again in the same build on `59d2454` and `e3e11a9` (the stages before the ECO kept by their stamps), took both ECOs through: base setup +0.021 ns at ss and hold +0.150 ns at ff, framing +0.120 and +0.108 ns. The antenna-round rule of those commits, which ended the rounds once three reports in a row gave the same nets, left the base's `net12094` over the rule on met3 after stage 5_4, so `26a13ab` takes it out. Its base sign-off (which read the base's slack and clocks rows again) failed `antenna` on that net, and passed slack and clocks but for their rows, so setup at ss (+0.022 ns) and port skew met the limits; the framing revision's sign-off had not run when the run was stopped.
+Release 1.0.1 is signed off: one `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of `a36f8c3` with an empty build (run release-17, `runs/release-17.rst`) built both revisions and their hand-off views and gave `SIGNOFF PASS yamdrok_bicm-base` (29 checks) and `SIGNOFF PASS yamdrok_bicm-framing` (30 checks, `frozen` included).
+Every own script passes but the clock report, which fails on both revisions and is open under its row in `signoff/pending`.
+It is a recording run, not one at the sign-off command's release bars (`--release`), which allow nothing open; the clock report's rows are open.
 
 Release 1.1 (spare-cell islands, decaps, one clock trunk for both revisions, the repeater-run step at placement and diodes on the last global routes) is not in release 1.0.1.
 Its flow is at `b09633e`, and release-12's framing ECO stopped on RSZ-0074 in its timing repair (`runs/release-12.rst`).
@@ -41,34 +28,33 @@ Its flow is at `b09633e`, and release-12's framing ECO stopped on RSZ-0074 in it
 ## Targets and results
 
 Figures come from runs on this machine with signoff 1.6d.
-"Release-14" (`runs/release-14.rst`) is the layout of release 1.0.1: one `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of `37f5435`, 3 h 10 min.
-The commits after `37f5435` add the bank-lock mend and its test, change the tree stage's band balancing and the ECO (no pin swaps, diodes kept off tie cells, the repairs kept to placement estimates, antenna rounds that end when they stop gaining), and change documents, run records and pending rows. Release-15 and release-16 built both revisions up to the ECO and the framing revision to its hand-off views, and release-16b laid out both in full in release-16's build; no `make signoff` of both has passed on them, so the figures below are release-14's.
+"Release-17" (`runs/release-17.rst`) is the layout and sign-off of release 1.0.1: one `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of `a36f8c3`, 3 h 54 min. The commits after it change documents, run records, `runs/signoff.csv`, the layout pictures and the text of two pending rows.
 "Release-11" is release 1.0's `make signoff` on `63ee720` (`runs/release-11.rst`).
 
-| Target | Goal | Base: release-14 | Framing: release-14 | Release-11 (1.0), base and framing |
+| Target | Goal | Base: release-17 | Framing: release-17 | Release-11 (1.0), base and framing |
 |---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL (27 passed; slack and clocks failed, each under a pending row) | SIGNOFF PASS (30 checks; a recording run, not at the release bars) | SIGNOFF PASS, both at the release bars |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (29 checks; a recording run, not at the release bars) | SIGNOFF PASS (30 checks; a recording run, not at the release bars) | SIGNOFF PASS, both at the release bars |
 | Bench on RTL | every run passes | pass (16 of 16 items, 12 runs) | pass (16 of 16 items, 12 runs) | pass |
 | Throughput (`bench_cycles_per_cell`) | 9.0 or fewer | 3.37 | 3.551 | 3.37, 3.551 |
 | Mutants | the sign-off bars | pass, one survivor | pass, two survivors | the same survivors |
 | Coverage (lines, branches) | 90%, 90% | pass (99.93%, 99.86%) | pass (99.93%, 99.87%) | 97.96%, 97.61%; 99.86%, 99.85% |
-| Logic cells after synthesis | planned 42,593 and 46,231 | 42,634 | 46,192 | 42,593, 46,231 |
+| Logic cells after synthesis | planned 42,593 and 46,231 | 42,680 | 46,192 | 42,593, 46,231 |
 | Die area | 6,600,000 to 6,612,000 um2 | 6,611,585 um2 | 6,611,585 um2 | the same |
 | Outline and pins of both revisions equal (`[frozen]`) | pass | | pass: outline, pins and pin order equal to the base's final database of the same build | pass |
 | Detailed route and every ECO route | no violation | 0 | 0 | 0, 0 |
-| Antennas | none | pass, 0 nets (780 after the detailed route) | pass, 0 nets (736 after the detailed route) | 0, 0 |
-| Setup WNS, ss_100C_1v60 | 0 or better | -0.085 ns (est.), 1 endpoint, open | +0.154 ns (est.) | +0.148, +0.048 ns |
-| Setup WNS, tt and ff | 0 or better | +2.627 ns, +3.526 ns (est.) | +2.453 ns, +3.399 ns (est.) | |
-| Hold WNS (worst corner) | 0 or better | +0.145 ns (ff, est.) | +0.100 ns (ff, est.) | +0.077, +0.142 ns (ff) |
+| Antennas | none | pass, 0 nets (728 after the detailed route) | pass, 0 nets (757 after the detailed route) | 0, 0 |
+| Setup WNS, ss_100C_1v60 | 0 or better | +0.022 ns (est.) | +0.104 ns (est.) | +0.148, +0.048 ns |
+| Setup WNS, tt and ff | 0 or better | +2.689 ns, +3.621 ns (est.) | +2.363 ns, +3.462 ns (est.) | |
+| Hold WNS (worst corner) | 0 or better | +0.102 ns (ff, est.) | +0.109 ns (ff, est.) | +0.077, +0.142 ns (ff) |
 | Slew and capacitance | Liberty's and the SDC's limits | pass at every corner | pass at every corner | pass |
-| Clock slew at tt | 150 ps | pass (143.5 ps) | pass (142.3 ps) | 139.0, 141.9 ps |
-| Port skew | sign-off's port window (0.5 ns at ss) | fail: 0.533 ns at ss (26 of 607 port registers over), open; 0.295 ns at tt | pass (0.387 ns) | 0.380, 0.276 ns |
-| Power and IR drop | at most 3% static drop | pass: 159.6 mW (est.), 0.47% drop (est.) | pass: 166.3 mW (est.), 0.48% drop (est.) | 159.4, 166.5 mW; 0.47%, 0.49% |
+| Clock slew at tt | 150 ps | pass (141.8 ps) | pass (145.5 ps) | 139.0, 141.9 ps |
+| Port skew | sign-off's port window (0.5 ns at ss) | pass (0.341 ns) | pass (0.353 ns) | 0.380, 0.276 ns |
+| Power and IR drop | at most 3% static drop | pass: 158.2 mW (est.), 0.47% drop (est.) | pass: 165.9 mW (est.), 0.49% drop (est.) | 159.4, 166.5 mW; 0.47%, 0.49% |
 | DRC and LVS | clean | both pass | both pass | pass |
-| Own scripts (scan shift, reset run, reset structure, clock report, floorplan check) | every one passes | four pass; clock report open: clk skew 0.995 ns at ss (south band 0.837 ns), over the plan's 0.5 ns budget | four pass; clock report open: clk skew 0.853 ns at ss | all five passed before the clock report held the budget (0.654, 0.853 ns) |
-| Cell area (sign-off) | | 727,989 um2 | 778,405 um2 | 731,469, 779,974 um2 |
+| Own scripts (scan shift, reset run, reset structure, clock report, floorplan check) | every one passes | four pass; clock report open: clk skew 0.754 ns at ss (south band 0.616 ns), over the plan's 0.5 ns budget | four pass; clock report open: clk skew 0.777 ns at ss (south band 0.656 ns) | all five passed before the clock report held the budget (0.654, 0.853 ns) |
+| Cell area (sign-off) | | 720,624 um2 | 764,411 um2 | 731,469, 779,974 um2 |
 
-Worst setup and hold at sign-off are the figures that the sign-off report gives; `runs/signoff.csv` holds release-14's, which the record check compares later runs with.
+Worst setup and hold at sign-off are the figures that the sign-off report gives; `runs/signoff.csv` holds release-17's, which the record check compares later runs with.
 Figures marked (est.) rest on the SRAMs' only timing view, `TT_1p8V_25C`, which every corner reads with a 10% derate on the macros, and on the 6 mW a macro that the power check is given, so they are estimates (`doc/integration.rst`). The slew and capacitance rows rest on it too at the SRAM pins.
 
 ## Closed and open
@@ -79,6 +65,7 @@ Closed:
 - The A/322 LDPC tables and group-wise orders, typed into `model/tables/` and checked against the standard's counts, with the project's own rule for 1024NUC and 4096NUC at 16,200 bits.
 - The base RTL, frozen at `8e9e707`, the framing revision as a late change on it (`eco/framing/`), and late change 1 on both (`eco/eco1/`): make applies each revision's patches to a copy of the frozen sources.
 - Late change 1: settings taken at a packet's first word on `pkt_` (base), the `RESTART` response edge (both), the order check behind a padding-only packet (framing), point table writes as the core domain enters reset (both), and the bank lock of a packet whose first word waits for a free buffer (base); each test fails on the unmended RTL and passes on the mended (`runs/late-change-1.rst`).
+- Release 1.0.1 laid out and signed off on both revisions by one `make signoff` (release-17, a recording run), with the hand-off views of both.
 - Both benches, with every run passing, and mutants and coverage over their bars, all in CI (base 12 runs, framing 12).
 - The 11/15 address-table mutant proven equivalent by `make proofs` (`runs/proofs-1.rst`).
 - Both layouts from one floorplan: the framing revision starts from the base's database after pin placement and keeps its outline, macros, grid and pins.
@@ -90,14 +77,13 @@ Closed:
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-- Release 1.0.1 is not signed off: release-14's `make signoff` passed the framing revision and failed the base, and release-15's and release-16's base ECOs stopped on RSZ-0074 (`runs/release-15.rst`, `runs/release-16.rst`). The mend `59d2454` has been through release-16b's ECOs but not through one full `make signoff` in an empty build, and the flow at `26a13ab` has not been run in full.
-- The base's setup and port skew at ss, which failed on release-14 (-0.085 ns; 0.533 ns against 0.5 ns), passed in release-16b's base sign-off, which is not a sign-off of the release: that run failed `antenna` and did not reach the framing revision. They have no pending rows.
 - The cause of the global router's callback fault in the ECO's timing step is not known; opening and closing the router before the repair avoids it (`runs/release-14.rst`). Without the open and close, trial t10 crashed in `getPinGridPositions` under the buffering move, in the same global-route trees that RSZ-0074 comes from.
-- Stage 5_4 routed release-16b's `net12094` on met4 and met5 and left it over the rule on met3 (side area 5,432 against 4,513); why its new route still holds that much met3 was not read from the route, and the stage is not shown to mend a met3 side-area miss, and release-15's base ran 18 antenna rounds on one such net.
-- The base's scan-stage database differed between release-15 and release-16, where the placed databases were equal, and release-16's global route laid two nets of the worst path about ten times longer than their pins' distance with no overflow. Neither cause was traced.
+- Stage 5_4 is not shown to mend a net over the rule on met3 by side area: in release-16b it routed `net12094` on met4 and met5 and left it over the rule on met3 (5,432 against 4,513), and why its new route held that much met3 was not read. In release-17 the antenna rounds ended clean and the stage had nothing to route.
+- The base's scan-stage database differed between release-15 and release-16, where the placed databases were equal, and release-16's global route laid two nets of the worst path about ten times longer than their pins' distance with no overflow. Release-17's base read the same figures before the ECO as release-16's (setup -2.398 ns at ss), which its ECO mended. Neither cause was traced.
 - The test of the bank lock for a waiting first word loads the bank in the middle of the wait, long after the first word is taken and long before the packet gets a buffer. A lock that ended one cycle early, as the chain takes the word, still passed it on a build copy, so the edges of the wait are not tested.
-- Both revisions, clk skew against the plan's budget of 0.5 ns at ss: the clock report fails above it, and `make signoff` reports the miss as open under the rows `clock_skew_base` and `clock_skew_framing`.
+- Both revisions, clk skew against the plan's budget of 0.5 ns at ss (release-17: 0.754 ns on the base, 0.777 ns on the framing revision): the clock report fails above it, and `make signoff` reports the miss as open under the rows `clock_skew_base` and `clock_skew_framing`.
 - The framing revision's mutant 9 in the spare-byte table is not equivalent: a padding request at 12/15 with BCH on the enhanced layer tells it apart, and the released bench has no such request. `make proofs` fails on it, and its row in `signoff/pending` gives the input.
+- Release 1.0.1 is signed off by a recording run, not at the sign-off command's release bars, which allow nothing open; the clock rows are open.
 - Release 1.0's flow keeps the mirroring step of the scan and tree stages, which can orient one repeater either way from run to run, so the base's layout can differ between two runs of one commit (`runs/repeat-1.rst`).
 - `make signoff` starts the framing revision's sign-off only after the base's has ended; two sign-offs of one revision side by side do not fit in this machine's 48 GB (release-10).
 - The constellation labelling is the plan's own rule, and for 1024NUC and 4096NUC at 16,200 bits the group-wise order is the project's own rule; that A/322 gives none at this length was read from public implementations, not from the standard's text. The stored copy of ATSC A/322, Physical Layer Protocol (the proposed standard of June 2016) that we could search gave its cover only, not its section on bit interleaving, so the text did not settle it.
