@@ -19,8 +19,7 @@ Release 1.0.1 is release 1.0 with late change 1: four RTL faults at the packet i
 It is laid out by release 1.0's flow with these changes: trunk repeaters on the clock roots of both revisions, a band's balancing buffer ahead of its head buffer, an ECO timing step that opens and closes the global router and keeps the placement estimate in its repairs, with up to three timing rounds and no pin swaps, diodes kept off tie cells, and a stage 5_4 for a net that the ECO's antenna rounds leave over the rule on met1 to met3.
 
 Release 1.0.1 is signed off: one `make signoff THREADS=7 SIGNOFF_FLAGS=--record` in a clean clone of `a36f8c3` with an empty build (run release-17, `runs/release-17.rst`) built both revisions and their hand-off views and gave `SIGNOFF PASS yamdrok_bicm-base` (29 checks) and `SIGNOFF PASS yamdrok_bicm-framing` (30 checks, `frozen` included).
-Every own script passes but the clock report, which fails on both revisions and is open under its row in `signoff/pending`.
-It is a recording run, not one at the sign-off command's release bars (`--release`), which allow nothing open; the clock report's rows are open.
+Every own script passes but the clock report, which fails on both revisions and is open under its row in `signoff/pending` (see the open list).
 
 Release 1.1 (spare-cell islands, decaps, one clock trunk for both revisions, the repeater-run step at placement and diodes on the last global routes) is not in release 1.0.1.
 Its flow is at `b09633e`, and release-12's framing ECO stopped on RSZ-0074 in its timing repair (`runs/release-12.rst`).
