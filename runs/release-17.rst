@@ -22,7 +22,7 @@ Stage times (``logs/times.txt``), base and framing: synthesis 49 and 58 s, globa
 The base's setup repair at global route went from -1.263 to -0.282 ns on its estimate (60 endpoints, the worst in ``u_superpos``), the framing revision's from -0.528 to -0.039 ns.
 Neither global route overflowed.
 Before the ECO, on the flow's extraction, the base read setup -2.398 ns at ss (TNS -4.242 ns, 25 slew and 6 capacitance pins over) and 728 antenna nets, the same figures as release-16's base; the framing revision read -0.184 ns (TNS -5.075 ns) and 757 antenna nets.
-The base's driver step again named ``_66183_`` on net ``_31242_``, the net that release-16's global route laid 2,118 um long; where the base's scan stage differs from release-15's was not traced in this run either.
+The base's driver step resized ``_66183_`` (o21ai_2 to o21ai_4) on net ``_31242_``, the net that release-16's global route laid 2,118 um long; where the base's scan stage differs from release-15's was not traced in this run either.
 
 The ECO
 -------
